@@ -1,0 +1,32 @@
+# CLOCK MARGINS
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The fakeram Liberty has only a typical view, so its own delays take a 10% derate each way.
+set fakerams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $fakerams
+set_timing_derate -late -cell_delay 1.10 $fakerams
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# CROSSINGS
+set sync_first [get_pins -of_objects [get_cells -hierarchical *.meta*] -filter "name == D"]
+set fifo_words [get_cells -hierarchical u_out_cdc.mem*]
+
+# Every signal between the clocks enters a sync_cell first stage or is a crossing FIFO word. Both are bounded by one
+# core period so that a Gray pointer changes at most one bit per capture, and their hold checks are cut because the
+# two clocks have no phase relation.
+set_max_delay 909 -ignore_clock_latency -to $sync_first
+set_false_path -hold -to $sync_first
+set_max_delay 909 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_fabric]
+set_false_path -hold -from $fifo_words -to [get_clocks clk_fabric]

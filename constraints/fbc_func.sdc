@@ -1,0 +1,44 @@
+# CLOCKS
+create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_fabric -period 1250 [get_ports clk_fabric]
+
+# TEST INPUTS
+# Functional mode holds the shift enable and the reset bypass off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] fbc_common.sdc]
+
+# PIXEL INPUT
+set pixel_inputs [get_ports {pix_valid pix_data[*] pix_type[*] pix_first pix_last}]
+set_input_delay -clock clk_core -max 591 $pixel_inputs
+set_input_delay -clock clk_core -min 0 $pixel_inputs
+set_output_delay -clock clk_core -max 591 [get_ports pix_ready]
+set_output_delay -clock clk_core -min 0 [get_ports pix_ready]
+
+# OUTPUT STREAM
+set_input_delay -clock clk_fabric -max 625 [get_ports m_axis_tready]
+set_input_delay -clock clk_fabric -min 0 [get_ports m_axis_tready]
+set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+set_output_delay -clock clk_fabric -max 625 $stream_outputs
+set_output_delay -clock clk_fabric -min 0 $stream_outputs
+
+# SCAN PORTS
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_core -max 455 $core_scan_inputs
+set_input_delay -clock clk_core -min 0 $core_scan_inputs
+set_output_delay -clock clk_core -max 455 $core_scan_outputs
+set_output_delay -clock clk_core -min 0 $core_scan_outputs
+set_input_delay -clock clk_fabric -max 625 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_fabric -max 625 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_fabric -min 0 [get_ports {scan_out[7]}]
+
+# RESETS
+set reset_pins [get_ports {rst_core_n rst_fabric_n}]
+
+# The reset pins are asynchronous and only reach synchronizer stages in this mode. They are bounded by one core
+# period, and their removal is not checked because release is taken from the synchronizers.
+set_max_delay 909 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
