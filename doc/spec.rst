@@ -65,6 +65,39 @@ Admission is a handshake between ``tile_asm`` and ``out_stage``. ``out_stage`` d
 ``tile_asm`` issues a tile's c0 only in a cycle in which ``admit_ok`` is 1 and then pulses ``tile_admit`` with
 ``admit_fallback_en``, the tile's fallback enable. Two c0 edges are always at least 16 cycles apart.
 
+Front end
+~~~~~~~~~
+
+``tile_asm``, ``haar_xform`` and ``tile_buf`` form the front end, and ``tile_asm`` holds the eight ``lb_ram``
+instances. A cycle cN starts at edge cN, and a register loaded at that edge shows its value during cycle cN. The edge
+c0 is the one at which the first read address of a tile enters the registers beside the four macros of its set.
+``tile_asm`` issues c0 only if ``admit_ok`` was 1 in the cycle before it, and holds ``tile_admit`` high during
+cycle c0 alone.
+
+The front end's boundary signals are all in the ``clk_core`` domain. The six ``pix_`` ports are those of the
+interface note, and the stream signals are those of the table above.
+
+=======================  ================================  =====  ==========================================================
+Signal                   From, to                          Width  Meaning
+=======================  ================================  =====  ==========================================================
+``clk``                  all three                         1      ``clk_core``
+``rst_n``                all three                         1      ``core_rst_n``
+``config_rst_n``         ``tile_asm``                      1      clears the pending and active configuration
+``fabric_reset_seen``    ``tile_asm``                      1      holds ``pix_ready`` low
+``scan_en``              all three                         1      test enable of the clock gates
+``admit_ok``             ``out_stage`` to ``tile_asm``     1      the staging buffer has room for one more tile
+``tile_admit``           ``tile_asm`` to ``out_stage``     1      high in cycle c0 of every tile
+``admit_fallback_en``    ``tile_asm`` to ``out_stage``     1      the tile's fallback enable, valid with ``tile_admit``
+``tile_valid``           ``tile_asm`` to ``haar_xform``    1      high in cycle c6, when ``tile_samples`` is complete
+``tile_samples``         ``tile_asm`` to ``haar_xform``    640    sample x[r][c] in bits 10(8r+c)+9 to 10(8r+c), held from
+                         and ``tile_buf``                         c6 to c18
+``tile_attr``            ``tile_asm`` to ``tile_buf``      20     attributes as in ``stats_attr``, held from c0 to c15
+``coef_valid``           ``haar_xform`` to ``tile_buf``    1      high in cycle c7
+``coef``                 ``haar_xform`` to ``tile_buf``    768    coefficient k in coding order in bits 12k+11 to 12k, 12 bits
+                                                                  signed. Coefficients 0 to 47 are held from c7, 48 to 59
+                                                                  from c8 and 60 to 63 from c9, each for 16 cycles
+=======================  ================================  =====  ==========================================================
+
 Pipeline and latency
 --------------------
 
