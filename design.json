@@ -1,0 +1,35 @@
+{
+  "top": "fbc",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/lb_ram.sv",
+    "rtl/stg_ram.sv",
+    "rtl/tile_asm.sv",
+    "rtl/haar_xform.sv",
+    "rtl/tile_buf.sv",
+    "rtl/band_stats.sv",
+    "rtl/eg_coder.sv",
+    "rtl/bit_packer.sv",
+    "rtl/out_stage.sv",
+    "rtl/out_cdc.sv",
+    "rtl/axis_out.sv",
+    "rtl/fbc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_fabric", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/fbc_func.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
