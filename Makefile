@@ -1,0 +1,61 @@
+include tools/tools.mk
+
+N_ORDERS ?= 8
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/fbc_func.sdc
+SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc
+SIGNOFF_CONFIG := signoff/fbc.toml
+
+.PHONY: all kit synth eqcheck eqcheck-synth early early-synth bench FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# FAKERAM LIBERTY
+FAKERAM_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := build/kit/fakeram_256x64.lib build/kit/fakeram_256x128.lib
+
+kit: $(KIT_LIBS)
+
+build/kit/fakeram_256x64.stamp build/kit/fakeram_256x128.stamp: build/kit/%.stamp: FORCE
+	@scripts/stamp.sh $@ -- scripts/strip_liberty_power.py $(FAKERAM_SOURCE)/$*.lib
+
+$(KIT_LIBS): build/kit/%.lib: build/kit/%.stamp
+	python3 scripts/strip_liberty_power.py $(FAKERAM_SOURCE)/$*.lib $@
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+NETLIST := $(SYNTH_DIR)/fbc.v
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: $(KIT_LIBS) FORCE
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_LIBS)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.stamp
+	$(SYNTH) $(SYNTH_DIR) $(N_ORDERS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# EQUIVALENCE
+eqcheck: eqcheck-synth
+
+eqcheck-synth: build/eq-synth.pass
+
+build/eq-synth.stamp: $(NETLIST) FORCE
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(NETLIST) $(RTL_FILES) tools/eqcheck_job.py tools/tools.mk
+
+build/eq-synth.pass: build/eq-synth.stamp
+	$(EQUIVALENCE) --work build/eq-synth --netlist $(NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages
+	@touch $@
+
+# SIGN-OFF CHECKS
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+early-synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out build/signoff-early-synth
+
+FORCE:
+
+# LAYOUT
+-include flow/layout.mk
