@@ -6,7 +6,7 @@ SDC := constraints/fbc_func.sdc
 SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc
 SIGNOFF_CONFIG := signoff/fbc.toml
 
-.PHONY: all kit synth eqcheck eqcheck-synth early early-synth bench FORCE
+.PHONY: all kit synth eqcheck eqcheck-synth eqcheck-place early early-synth bench ci FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -36,8 +36,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(SYNTH) $(SYNTH_DIR) $(N_ORDERS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 
+# LAYOUT
+-include flow/layout.mk
+
 # EQUIVALENCE
-eqcheck: eqcheck-synth
+eqcheck: eqcheck-synth eqcheck-place
 
 eqcheck-synth: build/eq-synth.pass
 
@@ -48,14 +51,40 @@ build/eq-synth.pass: build/eq-synth.stamp
 	$(EQUIVALENCE) --work build/eq-synth --netlist $(NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages
 	@touch $@
 
+# The placed netlist has stitched chains, so the job holds scan_en and drops scan_out.
+eqcheck-place: build/eq-place.pass
+
+build/eq-place.stamp: $(PLACED_NETLIST) FORCE
+	@test -n "$(PLACED_NETLIST)" || { echo "flow/layout.mk names no PLACED_NETLIST"; exit 1; }
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(PLACED_NETLIST) $(RTL_FILES) tools/eqcheck_job.py tools/tools.mk
+
+build/eq-place.pass: build/eq-place.stamp
+	$(EQUIVALENCE) --work build/eq-place --netlist $(PLACED_NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages --scan
+	@touch $@
+
 # SIGN-OFF CHECKS
+SIGNOFF := signoff run -j 4
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
 early-synth: $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out build/signoff-early-synth
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(NETLIST) --out build/signoff-early-synth
+
+early: $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "flow/layout.mk names no PLACED_DEF"; exit 1; }
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS := bench synth eqcheck early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 FORCE:
-
-# LAYOUT
--include flow/layout.mk
