@@ -98,6 +98,46 @@ Signal                   From, to                          Width  Meaning
                                                                   from c8 and 60 to 63 from c9, each for 16 cycles
 =======================  ================================  =====  ==========================================================
 
+The following rules of the front end are not fixed elsewhere:
+
+* Every ``pix_`` input is registered as it arrives, and a copy of ``pix_ready`` is registered at the same edge to tell
+  taken beats from offered ones. Framing (configuration, stripe state, line and band counters) works on the captured
+  beat, so the beat that completes a band is known one cycle after its edge A, whatever the writer is doing.
+* Sample beats that are written enter a write FIFO of four entries, each with its set, macro, word and a band-start
+  flag. Configuration beats, reserved beats and discarded sample beats never enter it. A band dropped by ``pix_last``
+  or ``pix_first`` leaves its set to the next band, which simply writes it again.
+* ``pix_ready`` is loaded with 1 only if ``fabric_reset_seen`` is 0 and the FIFO, after this cycle's push and pop,
+  can still take the beat that the present ``pix_ready`` may let in and one more. Later pops are not counted on, so
+  the FIFO never overflows. At full rate it holds at most one entry.
+* The writer takes one entry a cycle and waits only on a band-start entry whose set the reader still holds. A band's
+  last beat has at most three entries ahead of it, so it enters its macro's request register by A + 5, before the
+  first read at A + 6.
+* A band descriptor (width, plane, fallback enable, band_row) is queued at A + 1, in a queue of two. The head band
+  may start when the queue holds two bands, or one whose last beat was taken at least five cycles before. A tile is
+  issued when its band may start, the last c0 is at least 16 edges back and ``admit_ok`` is 1.
+* The set is released at edge c3 of the band's last tile, A + 2W - 7 without back-pressure, so the writer's first
+  request to it enters the request registers at c4 or later. At a fixed width that first request comes at A + 2W + 3
+  at the earliest.
+* The first-of-stripe flag is set for band_row 0 and tile_col 0, which is always the first tile of a stripe.
+* The read data registers in ``lb_ram`` load at c2 to c5, and read p goes into a quarter of the tile register at
+  c3 + p, so the tile is complete at c6.
+
+Each transform level works on 2x2 blocks, a and b on the upper line and c and d below them. Every output is formed as
+one sum over the four values, with the low bits that the row lifts drop (p, the low bit of a + b, and q, that of
+c + d) put back, which leaves one carry chain per level and equals the lifting of the interface note exactly:
+
+* LL = (a + b + c + d - p - q) >> 2
+* LH = (a + b - c - d - p + q) / 2
+* HL = (a - b + c - d) >>> 1
+* HH = a - b - c + d
+
+The stage registers keep LL at 10 bits, HL and LH at 11 and HH at 12.
+
+The statistics stream reads the transform's stage registers directly, row t at c8 + t. They hold a tile until the
+next tile's levels arrive, at c23, c24 and c25 at the earliest. A slot of ``tile_buf`` is written once, at c10, with
+the 64 samples and the 64 coefficients at their band widths (724 bits). The coder stream reads it at c28 to c43,
+five cycles after the statistics stream's last row, and the same slot is written again at c58 at the earliest.
+
 Pipeline and latency
 --------------------
 
