@@ -1,0 +1,66 @@
+Design review
+=============
+
+The plan was reviewed before design work, by reading the requirements and the plan and working concrete cases
+through them. A second set of cases came later from a reading of the plan alone. Every case that held is listed
+below with the fix that went into the specification, and the bench run, assertion or flow check that covers it. The
+bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+====  ===========================================================  ========  ===============================================  ===========================
+Case  Failing case                                                 Severity  Fix, or reason for none                          Covered by
+====  ===========================================================  ========  ===============================================  ===========================
+R1    At W = 512 the reader started a band while line 7 was still  high      The reader starts a band only after its last     runs ``widths`` (W = 8,
+      being written into macro 3, so 32 reads met writes on a                sample is written, then one tile every 16        16, 24, 512) and
+      single-port macro.                                                     cycles; the set is free 7 cycles before the      ``workload``; assertion
+                                                                             writer returns.                                  in ``tile_asm``
+R2    With raw tiles at full rate, tile n+1's header was written   high      The header is the first word of the packer's     run ``workload`` (raw and
+      to staging before tile n's fifth payload word.                         own stream, ahead of a three-word queue.         coded tiles, bit exact,
+                                                                                                                              latency figure)
+R3    48% for the base and 52% for the final revision cannot both  high      Utilization counts standard cells and taps       floorplan check script on
+      hold if the macros count as used area.                                 over the core area not covered by macros.        the placed layout
+R4    ``rst_core_n`` alone dropped ``m_axis_tvalid`` between       high      Each pin resets its own domain at once and the   runs ``reset_core``,
+      fabric edges and left the packet without ``tlast``.                    other through a synchronizer; ``axis_out``       ``reset_fabric``,
+                                                                             completes an open packet with padding beats.     ``reset_both``
+R5    Pin channels of 6 um and the staging macros left rows        medium    Narrow channels carry wires only, under hard     sign-off's early tap check
+      without taps and a staging macro's pins facing the other.              blockages; the staging macros stand back to      and the floorplan check
+                                                                             back, the eastern one mirrored.                  script
+R6    ``m_axis_tlast`` and the previous orders had no reset, so    medium    Both take the reset; a stripe's first tile       four-state reset check;
+      the first tile after reset could differ from the model.                uses the start order 3.                          runs ``reset_both``,
+                                                                                                                              ``config``
+R7    A 512-wide stripe followed by a 384-wide one stalls the      medium    None in the structure, since the sets turn over  run ``narrowing``
+      writer for about 256 cycles.                                           by band; the interface note states the bound
+                                                                             2 (W1 - W2).
+R8    The fakeram Liberty's own clock power added to the macro     medium    The flow and sign-off read a copy of each        the Liberty copy script;
+      power that the specification gives.                                    fakeram Liberty without internal power.          sign-off power report
+R9    The coder read orders that the next tile had already         low       The coder latches its own copy of the ten        run ``orders``
+      replaced.                                                              orders with the header.
+R10   With fallback disabled a tile can pass 1,024 bits, past the  low       Placement by the offset modulo 128; the header   run ``fallback``
+      10-bit offset.                                                         size field has 11 bits.
+R11   The size limit of 100,000 cells lets synthesis run to        low       None: the limit is a ceiling against a runaway   run records of the cell
+      150,000 cells before it fails.                                         synthesis; the size target is met with           count per ``N_ORDERS``
+                                                                             ``N_ORDERS``.
+====  ===========================================================  ========  ===============================================  ===========================
+
+Second review
+-------------
+
+====  ===========================================================  ========  ===============================================  ===========================
+Case  Failing case                                                 Severity  Fix, or reason for none                          Covered by
+====  ===========================================================  ========  ===============================================  ===========================
+S1    Clearing the crossing FIFO's pointers asynchronously on      high      Each side clears its pointer on its own clock    run ``reset_core`` (no
+      ``rst_core_n`` could show a false non-empty state to the               edge, only while it sees the other side in       false beat with
+      fabric side, which would send a stale beat.                            reset; the fabric side reads nothing while a     ``m_axis_tready`` at 1)
+                                                                             core reset is seen.
+S2    Reloading the previous orders at a stripe boundary corrupts  high      No reload: a tile that starts a stripe carries   runs ``workload`` and
+      either the old stripe's last tile or the new one's first.              a flag, and ``band_stats`` uses the start order  ``config`` (stripes back to
+                                                                             3 for it.                                        back)
+S3    A fabric-only reset cleared ``pix_ready`` through an         medium    ``pix_ready`` falls through its D input one      run ``reset_fabric``
+      asynchronous clear, late in the cycle and outside timing.              cycle before the synchronized reset clears the   (``pix_ready`` only moves
+                                                                             other core registers.                            on ``clk_core`` edges)
+S4    After a fabric-only reset the codec goes on mid-stripe with  medium    Sample beats are discarded up to the next        run ``reset_fabric``
+      no agreed restart point.                                               ``pix_first``; the configuration survives a
+                                                                             fabric-only reset.
+====  ===========================================================  ========  ===============================================  ===========================
