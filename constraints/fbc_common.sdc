@@ -20,8 +20,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # CROSSINGS
-set sync_first [get_pins -of_objects [get_cells -hierarchical *.meta*] -filter "name == D"]
-set fifo_words [get_cells -hierarchical u_out_cdc.mem*]
+set sync_first [get_pins -of_objects [get_cells -hierarchical *u_sync_*.meta*] -filter "name == D"]
+set fifo_words [get_cells -hierarchical {u_out_cdc.mem*.word* u_out_cdc.mem*.last*}]
 
 # Every signal between the clocks enters a sync_cell first stage or is a crossing FIFO word. Both are bounded by one
 # core period so that a Gray pointer changes at most one bit per capture, and their hold checks are cut because the
