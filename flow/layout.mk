@@ -1,0 +1,96 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LEF = $(PLATFORM_DIR)/lef
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+# The taps are RVT cells, which draw no threshold implant, among the LVT and SLVT logic.
+LAYOUT_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_256x128.lef
+SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT_LIB)/asap7sc7p5t_$(group)))
+MACRO_LIBS ?= $(if $(KIT_LIBS),$(KIT_LIBS),$(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram_256x128.lib)
+
+# SESSION
+LAYOUT_TOOL ?= openroad -exit
+LAYOUT_VIEWER ?= openroad -exit
+LAYOUT_THREADS ?= 8
+FLOW_DIR ?= build/flow
+FLOW_SOURCES = flow
+export FLOW_HOME
+LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(NETLIST) SDC=$(SDC) LEF_FILES="$(LAYOUT_LEFS)" \
+	LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"
+PLACED_DEF = $(FLOW_DIR)/5_stitched.def
+PLACED_NETLIST = $(FLOW_DIR)/5_stitched.v
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, not when a file is merely touched.
+# Each stamp is rewritten only if its content differs, so its date marks the last real change.
+define stage_stamp
+$(FLOW_DIR)/$(1).inputs: FORCE $(3) | $(FLOW_DIR)
+	@{ sha256sum $(FLOW_SOURCES)/setup.tcl $(2) $(3); echo '$$(LAYOUT_ENV) $$(LAYOUT_TOOL)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_stamp,1_floorplan,$(FLOW_SOURCES)/floorplan.tcl,$(NETLIST) $(MACRO_LIBS)))
+$(eval $(call stage_stamp,2_pdn,$(FLOW_SOURCES)/pdn.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage_stamp,3_scan,$(FLOW_SOURCES)/scan_insert.tcl,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call stage_stamp,4_global_place,$(FLOW_SOURCES)/global_place.tcl $(SDC),$(FLOW_DIR)/3_scan.odb))
+$(eval $(call stage_stamp,5_stitched,$(FLOW_SOURCES)/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
+$(eval $(call stage_stamp,6_detail_place,$(FLOW_SOURCES)/place.tcl $(FLOW_SOURCES)/path_classes.tcl $(SDC),$(FLOW_DIR)/5_stitched.odb))
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+# STAGES
+# Each stage writes its database and DEF, and its log beside them.
+define layout_stage
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	@test -n "$$(NETLIST)" -a -n "$$(SDC)" || { echo "layout: NETLIST and SDC must be set"; exit 1; }
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$$(LAYOUT_ENV) $$(LAYOUT_TOOL) $(FLOW_SOURCES)/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan))
+$(eval $(call layout_stage,2_pdn,pdn))
+$(eval $(call layout_stage,3_scan,scan_insert))
+$(eval $(call layout_stage,4_global_place,global_place))
+$(eval $(call layout_stage,5_stitched,scan_stitch))
+$(eval $(call layout_stage,6_detail_place,place))
+
+$(FLOW_DIR)/5_stitched.v $(FLOW_DIR)/5_stitched.def: $(FLOW_DIR)/5_stitched.odb
+$(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
+
+floorplan: $(FLOW_DIR)/2_pdn.odb
+global-place: $(FLOW_DIR)/5_stitched.odb $(PLACED_NETLIST)
+place: $(FLOW_DIR)/6_detail_place.odb
+
+# FLOORPLAN CHECK
+CHECK_STAGE ?= 5_stitched
+CHECK_SCAN ?= 1
+CHECK_RUN = LEF_FILES="$(LAYOUT_LEFS)" FLOW_SOURCES=$(FLOW_SOURCES) $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def CHECK_SCAN=$(CHECK_SCAN) CHAIN_FILE=$(FLOW_DIR)/scan_chains.txt $(CHECK_RUN)
+
+# The check must refuse a floorplan whose first mirrored line buffer has been turned back to R0.
+check-floorplan-bad: $(FLOW_DIR)/1_floorplan.odb
+	awk '!done && / fakeram_256x64 / && / FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' \
+		$(FLOW_DIR)/1_floorplan.def > $(FLOW_DIR)/bad_flipped.def
+	@if CHECK_DEF=$(FLOW_DIR)/bad_flipped.def CHECK_SCAN=0 $(CHECK_RUN) > $(FLOW_DIR)/bad_flipped.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a flipped macro"; exit 1; fi
+	@grep "expected MY" $(FLOW_DIR)/bad_flipped.log
+	@echo "check-floorplan-bad: the flipped macro was refused"
+
+# PICTURE
+PICTURE ?= doc/floorplan_placed.png
+picture: $(FLOW_DIR)/6_detail_place.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def \
+		PICTURE_PNG=$(abspath $(PICTURE)) PICTURE_WIDTH=700 $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+	@test $$(stat -c %s $(PICTURE)) -lt 300000 || { echo "picture: $(PICTURE) is over 300 kB"; exit 1; }
+
+FORCE:
+.PHONY: floorplan global-place place check-floorplan check-floorplan-bad picture FORCE

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_stitched
+set block [ord::get_db_block]
+read_constraints
+
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that the port sees one known cell.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
+# DESIGN REPAIR
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_clock_slack 6_repair_design
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_slack 6_detail_place
+source [file join [file dirname [info script]] path_classes.tcl]
+
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    incr cells
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "place: %d placed cells, %.0f um2" $cells [expr {$cell_area / $dbu / $dbu}]]
+
+save_stage 6_detail_place
+write_verilog [file join $flow_dir 6_detail_place.v]

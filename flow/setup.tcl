@@ -1,0 +1,111 @@
+# SESSION
+set_thread_count $::env(THREADS)
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+# Repairs keep to the cells that synthesis may use: no fractional drives, no DFFHQx4 (no scan
+# twin) and no new scan flops or clock gates.
+proc read_libraries {} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+}
+
+# CONSTRAINTS
+# While the SDC is read, every object query is repeated pattern by pattern, so that a
+# constraint naming nothing stops the flow instead of passing with a warning.
+set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+
+proc strict_query {command args} {
+  set result [uplevel 1 [list ::plain_$command {*}$args]]
+  if {"-quiet" in $args} {
+    return $result
+  }
+  set flags {}
+  set patterns {}
+  set value_next 0
+  foreach arg $args {
+    if {$value_next} {
+      lappend flags $arg
+      set value_next 0
+    } elseif {$arg in {-filter -of_objects -hsc}} {
+      lappend flags $arg
+      set value_next 1
+    } elseif {[string match -* $arg]} {
+      lappend flags $arg
+    } else {
+      lappend patterns {*}$arg
+    }
+  }
+  if {$patterns eq {}} {
+    if {$result eq {}} {
+      lappend ::unmatched [concat $command $args]
+    }
+  } else {
+    foreach pattern $patterns {
+      if {[uplevel 1 [list ::plain_$command -quiet {*}$flags $pattern]] eq {}} {
+        lappend ::unmatched [concat $command $flags [list $pattern]]
+      }
+    }
+  }
+  return $result
+}
+
+proc read_constraints {} {
+  set ::unmatched {}
+  foreach command $::query_commands {
+    rename ::$command ::plain_$command
+    proc ::$command {args} "uplevel 1 \[list strict_query $command {*}\$args\]"
+  }
+  set status [catch {read_sdc $::env(SDC)} message]
+  foreach command $::query_commands {
+    rename ::$command {}
+    rename ::plain_$command ::$command
+  }
+  if {$status} {
+    error $message
+  }
+  if {[llength $::unmatched] > 0} {
+    foreach query $::unmatched {
+      puts "constraint matches nothing: $query"
+    }
+    error "[llength $::unmatched] constraint queries in $::env(SDC) match nothing"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc load_stage {name} {
+  read_db [file join $::flow_dir $name.odb]
+  read_libraries
+}
+
+proc save_stage {name} {
+  write_db [file join $::flow_dir $name.odb]
+  write_def [file join $::flow_dir $name.def]
+}
+
+# TIMING REPORTS
+proc report_clock_slack {stage} {
+  set report [open [file join $::flow_dir $stage.timing.rpt] w]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set worst {}
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group $clock_name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$worst eq {}} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    set line [format "%s: %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $stage $clock_name $worst $total $failing]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
