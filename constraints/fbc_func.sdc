@@ -38,6 +38,12 @@ set_output_delay -clock clk_fabric -min 0 [get_ports {scan_out[7]}]
 # RESETS
 set reset_pins [get_ports {rst_core_n rst_fabric_n}]
 
+# Each reset pin is given its own clock only so that every path from it has a start clock. The set_max_delay below
+# replaces every setup and recovery check from the pins, and their hold and removal checks are cut, so the delay
+# value itself bounds nothing.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
+
 # The reset pins are asynchronous and only reach synchronizer stages in this mode. They are bounded by one core
 # period, and their removal is not checked because release is taken from the synchronizers.
 set_max_delay 909 -ignore_clock_latency -from $reset_pins

@@ -28,6 +28,12 @@ set_output_delay -clock clk_fabric -min 0 $fabric_outputs
 # RESETS
 set reset_pins [get_ports {rst_core_n rst_fabric_n}]
 
+# Each reset pin is given its own clock only so that every path from it has a start clock. The set_max_delay below
+# replaces every setup and recovery check from the pins, and their hold and removal checks are cut, so the delay
+# value itself bounds nothing.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
+
 # With the synchronizers bypassed the reset pins reach every reset register directly. They stay asynchronous, bounded
 # by half the shift period like the other ports, and the tester holds them still while it shifts.
 set_max_delay 5000 -ignore_clock_latency -from $reset_pins
