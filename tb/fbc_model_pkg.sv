@@ -1,4 +1,5 @@
 // Untimed reference model of the tile coder, its packets and their decoder.
+`timescale 1ns/1ps
 package fbc_model_pkg;
 
   // CONSTANTS
