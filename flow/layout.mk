@@ -9,6 +9,7 @@ LAYOUT_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
 SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT_LIB)/asap7sc7p5t_$(group)))
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 MACRO_LIBS ?= $(if $(KIT_LIBS),$(KIT_LIBS),$(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram_256x128.lib)
 
 # SESSION
@@ -85,6 +86,13 @@ check-floorplan-bad: $(FLOW_DIR)/1_floorplan.odb
 	@grep "expected MY" $(FLOW_DIR)/bad_flipped.log
 	@echo "check-floorplan-bad: the flipped macro was refused"
 
+# STATIC DROP ESTIMATE
+# Drop of each rail at the typical corner from the bump points, for sizing the grid before sign-off.
+ir-estimate: $(FLOW_DIR)/6_detail_place.odb
+	$(LAYOUT_ENV) TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" $(LAYOUT_TOOL) $(FLOW_SOURCES)/ir_estimate.tcl \
+		> $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail -20 $(FLOW_DIR)/ir_estimate.log; exit 1; }
+	@grep -A9 "IR report" $(FLOW_DIR)/ir_estimate.log
+
 # PICTURE
 PICTURE ?= doc/floorplan_placed.png
 picture: $(FLOW_DIR)/6_detail_place.odb
@@ -93,4 +101,4 @@ picture: $(FLOW_DIR)/6_detail_place.odb
 	@test $$(stat -c %s $(PICTURE)) -lt 300000 || { echo "picture: $(PICTURE) is over 300 kB"; exit 1; }
 
 FORCE:
-.PHONY: floorplan global-place place check-floorplan check-floorplan-bad picture FORCE
+.PHONY: floorplan global-place place check-floorplan check-floorplan-bad ir-estimate picture FORCE

@@ -16,8 +16,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.4 -pitch 10.8 -offset 1.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -40,8 +40,8 @@ check_power_grid -net VSS
 save_stage 2_pdn
 
 # BUMP POINTS
-# Package bumps stand 50 um apart on each rail, VDD offset from VSS by half a pitch both ways.
-# Each point is moved onto the nearest M9 strap of its net.
+# The package bumps stand in rows 50 um apart, alternating VDD and VSS every 25 um along a row,
+# so each rail's bumps are 50 um apart. Each point is moved onto the nearest M9 strap of its net.
 set bump_pitch 50.0
 set die [$block getDieArea]
 set die_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
@@ -68,15 +68,13 @@ foreach net {VDD VSS} {
   set straps [strap_centres $net M9]
   set vsrc [open [file join $flow_dir bumps_$net.vsrc] w]
   set points {}
-  for {set i -4} {$i <= 4} {incr i} {
-    for {set j -4} {$j <= 4} {incr j} {
-      if {$net eq "VDD"} {
-        set x [expr {$die_x + ($i + 0.5) * $bump_pitch}]
-        set y [expr {$die_y + ($j + 0.5) * $bump_pitch}]
-      } else {
-        set x [expr {$die_x + $i * $bump_pitch}]
-        set y [expr {$die_y + $j * $bump_pitch}]
-      }
+  for {set column -8} {$column <= 8} {incr column} {
+    if {($column % 2 != 0) != ($net eq "VDD")} {
+      continue
+    }
+    for {set row -4} {$row <= 4} {incr row} {
+      set x [expr {$die_x + ($column + 0.5) * $bump_pitch / 2}]
+      set y [expr {$die_y + $row * $bump_pitch}]
       if {$x < 0 || $x > $die_w || $y < 0 || $y > $die_h} {
         continue
       }
