@@ -40,15 +40,22 @@ module band_stats #(
     return {coef[10:0], 1'b0} ^ {12{coef[11]}};
   endfunction
 
-  // floor(log2(value + 1))
+  // floor(log2(value + 1)), from the thermometer code reach[i] = (value >= 2^i - 1), whose top is found by a
+  // one-hot step rather than by an incrementer and a priority chain.
   function automatic logic [3:0] length_exponent(input logic [11:0] value);
-    logic [12:0] incremented;
+    logic [13:0] reach;
     logic [3:0]  exponent;
-    incremented = {1'b0, value} + 13'd1;
+    reach[0]  = 1'b1;
+    reach[13] = 1'b0;
+    for (int i = 1; i < 13; i++) begin
+      logic [11:0] low_mask;
+      low_mask = 12'((13'd1 << i) - 13'd1);
+      reach[i] = (value >> i) != 12'd0 || (value & low_mask) == low_mask;
+    end
     exponent = 4'd0;
-    for (int position = 1; position < 13; position++)
-      if (incremented[position])
-        exponent = 4'(position);
+    for (int i = 1; i < 13; i++)
+      if (reach[i] && !reach[i + 1])
+        exponent = exponent | 4'(i);
     return exponent;
   endfunction
 
@@ -71,15 +78,6 @@ module band_stats #(
     return wins;
   endfunction
 
-  function automatic logic [3:0] one_hot_index(input logic [N_ORDERS-1:0] one_hot);
-    logic [3:0] index;
-    index = 4'd0;
-    for (int j = 0; j < N_ORDERS; j++)
-      if (one_hot[j])
-        index = index | 4'(j);
-    return index;
-  endfunction
-
   function automatic logic [8:0] one_hot_select(input logic [N_ORDERS-1:0] one_hot, input logic [8:0] sums [N_ORDERS]);
     logic [8:0] selected;
     selected = 9'd0;
@@ -90,10 +88,10 @@ module band_stats #(
   endfunction
 
   // INPUT CYCLE AND TILE ATTRIBUTES
+  // stats_attr is held by tile_buf through the whole statistics stream, so it is read in every cycle.
 
   logic [3:0]  next_cycle;
   logic [3:0]  in_cycle;
-  logic [19:0] tile_attr;
   logic [18:0] header_attr;
   logic        first_of_stripe;
 
@@ -106,33 +104,35 @@ module band_stats #(
 
   assign in_cycle = stats_first ? 4'd0 : next_cycle;
 
-  always_ff @(posedge clk) begin
-    if (stats_valid && stats_first)
-      tile_attr <= stats_attr;
-  end
-
   // The next tile's attributes arrive at c24, so the header keeps its own copy.
   always_ff @(posedge clk) begin
     if (stats_valid && in_cycle == 4'd15)
-      header_attr <= tile_attr[18:0];
+      header_attr <= stats_attr[18:0];
   end
 
-  assign first_of_stripe = stats_first ? stats_attr[19] : tile_attr[19];
+  assign first_of_stripe = stats_attr[19];
 
   // STAGE 1: LENGTH UNITS
+  // The window bases of the next stats cycle are looked up one cycle ahead, so that the shifters start from
+  // registers. A band's order is chosen at least nine cycles before that lookup.
 
   logic [3:0] prev_order [10];
-  logic [3:0] in_base [4];
-  logic [3:0] lane_base [4];
-  logic [3:0] lane_exponent [4][N_ORDERS];
-  logic       s1_valid;
-  logic [3:0] s1_cycle;
-  logic       lane_clk;
+  logic [3:0]  upcoming_cycle;
+  logic [3:0]  planned_base [4];
+  logic [3:0]  in_base [4];
+  logic [11:0] in_shifted [4];
+  logic [3:0]  lane_base [4];
+  logic [3:0]  lane_exponent [4][N_ORDERS];
+  logic        s1_valid;
+  logic [3:0]  s1_cycle;
+  logic        lane_clk;
 
-  always_comb begin
+  assign upcoming_cycle = stats_valid ? in_cycle + 4'd1 : next_cycle;
+
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       logic [3:0] order;
-      case (in_cycle)
+      case (upcoming_cycle)
         4'd0, 4'd1, 4'd2, 4'd3:   order = prev_order[0];
         4'd4, 4'd5, 4'd6, 4'd7:   order = prev_order[1];
         4'd8, 4'd9, 4'd10, 4'd11: order = prev_order[2];
@@ -141,7 +141,16 @@ module band_stats #(
         4'd14:                    order = prev_order[5];
         default:                  order = prev_order[6 + lane];
       endcase
-      in_base[lane] = first_of_stripe ? START_BASE : window_base(order);
+      planned_base[lane] <= window_base(order);
+    end
+  end
+
+  // The first-of-stripe flag arrives late, so it picks between two shifted values rather than steer the shifter.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      in_base[lane]    = first_of_stripe ? START_BASE : planned_base[lane];
+      in_shifted[lane] = first_of_stripe ? zigzag(stats_coef[12*lane +: 12]) >> START_BASE
+                                         : zigzag(stats_coef[12*lane +: 12]) >> planned_base[lane];
     end
   end
 
@@ -156,7 +165,7 @@ module band_stats #(
     for (int lane = 0; lane < 4; lane++) begin
       lane_base[lane] <= in_base[lane];
       for (int j = 0; j < N_ORDERS; j++)
-        lane_exponent[lane][j] <= length_exponent((zigzag(stats_coef[12*lane +: 12]) >> in_base[lane]) >> j);
+        lane_exponent[lane][j] <= length_exponent(in_shifted[lane] >> j);
     end
   end
 
@@ -171,20 +180,17 @@ module band_stats #(
   end
 
   // STAGE 2: BAND SUMS
-  // Each sum starts at n (b + j + 1) for a band of n coefficients, so only 2 floor(log2((u >> k) + 1))
-  // is added per coefficient.
+  // Each sum starts at n (b + j + 1) for a band of n coefficients, so only 2 floor(log2((u >> k) + 1)) is
+  // added per coefficient. Bands 0 to 5 end in different cycles and take turns in one set of sums, each read by
+  // the selector in the cycle after its last coefficient. Bands 6 to 9 arrive together and have a set each.
 
-  logic [8:0] level1_sum [3][N_ORDERS];
-  logic [6:0] level2_sum [3][N_ORDERS];
-  logic [4:0] level3_sum [4][N_ORDERS];
-  logic [8:0] shared_sum [N_ORDERS];
+  logic [8:0] band_sum [N_ORDERS];
   logic [4:0] single_sum [4][N_ORDERS];
+  logic [8:0] next_band_sum [N_ORDERS];
+  logic [4:0] next_single_sum [4][N_ORDERS];
   logic [3:0] s2_base [4];
-  logic       s2_valid;
-  logic [3:0] s2_cycle;
-  logic [2:0] level1_clk;
-  logic [2:0] level2_clk;
-  logic       level3_clk;
+  logic       band_clk;
+  logic       single_clk;
 
   always_comb begin
     for (int j = 0; j < N_ORDERS; j++) begin
@@ -198,127 +204,86 @@ module band_stats #(
         start_sum = 9'(window_offset) << 2;
       else if (s1_cycle[1:0] == 2'd0)
         start_sum = 9'(window_offset) << 4;
-      else if (s1_cycle[3:2] == 2'd0)
-        start_sum = level1_sum[0][j];
-      else if (s1_cycle[3:2] == 2'd1)
-        start_sum = level1_sum[1][j];
       else
-        start_sum = level1_sum[2][j];
-      shared_sum[j] = start_sum + 9'({lane_total, 1'b0});
+        start_sum = band_sum[j];
+      next_band_sum[j] = start_sum + 9'({lane_total, 1'b0});
       for (int lane = 0; lane < 4; lane++)
-        single_sum[lane][j] = 5'(lane_base[lane]) + 5'(j + 1) + {lane_exponent[lane][j], 1'b0};
+        next_single_sum[lane][j] = 5'(lane_base[lane]) + 5'(j + 1) + {lane_exponent[lane][j], 1'b0};
     end
   end
 
-  for (genvar band = 0; band < 3; band++) begin : g_level1
-    logic [8:0] sums [N_ORDERS];
+  clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (s1_valid && s1_cycle != 4'd15),
+    .test_enable (scan_en),
+    .gated_clk   (band_clk)
+  );
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (s1_valid && s1_cycle < 4'd12 && s1_cycle[3:2] == 2'(band)),
-      .test_enable (scan_en),
-      .gated_clk   (level1_clk[band])
-    );
-
-    always_ff @(posedge level1_clk[band]) begin
-      sums <= shared_sum;
-    end
-
-    assign level1_sum[band] = sums;
+  always_ff @(posedge band_clk) begin
+    band_sum <= next_band_sum;
   end
 
-  for (genvar band = 0; band < 3; band++) begin : g_level2
-    logic [6:0] sums [N_ORDERS];
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (s1_valid && s1_cycle == 4'(12 + band)),
-      .test_enable (scan_en),
-      .gated_clk   (level2_clk[band])
-    );
-
-    always_ff @(posedge level2_clk[band]) begin
-      for (int j = 0; j < N_ORDERS; j++)
-        sums[j] <= shared_sum[j][6:0];
-    end
-
-    assign level2_sum[band] = sums;
-  end
-
-  clock_gate u_level3_gate (
+  clock_gate u_single_gate (
     .clk         (clk),
     .enable      (s1_valid && s1_cycle == 4'd15),
     .test_enable (scan_en),
-    .gated_clk   (level3_clk)
+    .gated_clk   (single_clk)
   );
 
-  always_ff @(posedge level3_clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      for (int j = 0; j < N_ORDERS; j++)
-        level3_sum[lane][j] <= single_sum[lane][j];
+  always_ff @(posedge single_clk) begin
+    single_sum <= next_single_sum;
   end
 
   always_ff @(posedge clk) begin
     s2_base <= lane_base;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_cycle <= 4'd0;
-    end else begin
-      s2_valid <= s1_valid;
-      s2_cycle <= s1_cycle;
-    end
-  end
-
   // STAGE 3: ORDER CHOICE
-  // Bands 0 to 5 end in different cycles and share one selector. Bands 6 to 9 all end in cycle 15.
+  // The candidate orders b + j are formed beside the comparators and picked by the one-hot result.
 
-  logic                band_done;
-  logic [3:0]          done_band;
-  logic [8:0]          band_sums [N_ORDERS];
+  logic [5:0]          band_done;
+  logic                singles_done;
   logic [N_ORDERS-1:0] band_wins;
+  logic [3:0]          band_order;
   logic [8:0]          single_sums [4][N_ORDERS];
   logic [N_ORDERS-1:0] single_wins [4];
+  logic [3:0]          single_order [4];
   logic                tile_done;
   logic [8:0]          band_min;
   logic                band_min_valid;
   logic                band_min_first;
   logic [4:0]          single_min [4];
 
-  always_comb begin
-    band_done = 1'b0;
-    done_band = 4'd0;
-    if (s2_valid) begin
-      case (s2_cycle)
-        4'd3:    begin band_done = 1'b1; done_band = 4'd0; end
-        4'd7:    begin band_done = 1'b1; done_band = 4'd1; end
-        4'd11:   begin band_done = 1'b1; done_band = 4'd2; end
-        4'd12:   begin band_done = 1'b1; done_band = 4'd3; end
-        4'd13:   begin band_done = 1'b1; done_band = 4'd4; end
-        4'd14:   begin band_done = 1'b1; done_band = 4'd5; end
-        default: ;
-      endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_done    <= 6'd0;
+      singles_done <= 1'b0;
+    end else begin
+      band_done[0] <= s1_valid && s1_cycle == 4'd3;
+      band_done[1] <= s1_valid && s1_cycle == 4'd7;
+      band_done[2] <= s1_valid && s1_cycle == 4'd11;
+      band_done[3] <= s1_valid && s1_cycle == 4'd12;
+      band_done[4] <= s1_valid && s1_cycle == 4'd13;
+      band_done[5] <= s1_valid && s1_cycle == 4'd14;
+      singles_done <= s1_valid && s1_cycle == 4'd15;
     end
   end
 
   always_comb begin
-    for (int j = 0; j < N_ORDERS; j++) begin
-      case (done_band)
-        4'd0:    band_sums[j] = level1_sum[0][j];
-        4'd1:    band_sums[j] = level1_sum[1][j];
-        4'd2:    band_sums[j] = level1_sum[2][j];
-        4'd3:    band_sums[j] = 9'(level2_sum[0][j]);
-        4'd4:    band_sums[j] = 9'(level2_sum[1][j]);
-        default: band_sums[j] = 9'(level2_sum[2][j]);
-      endcase
-      for (int lane = 0; lane < 4; lane++)
-        single_sums[lane][j] = 9'(level3_sum[lane][j]);
+    band_wins  = smallest(band_sum);
+    band_order = 4'd0;
+    for (int j = 0; j < N_ORDERS; j++)
+      if (band_wins[j])
+        band_order = band_order | (s2_base[0] + 4'(j));
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int j = 0; j < N_ORDERS; j++)
+        single_sums[lane][j] = 9'(single_sum[lane][j]);
+      single_wins[lane]  = smallest(single_sums[lane]);
+      single_order[lane] = 4'd0;
+      for (int j = 0; j < N_ORDERS; j++)
+        if (single_wins[lane][j])
+          single_order[lane] = single_order[lane] | (s2_base[lane] + 4'(j));
     end
-    band_wins = smallest(band_sums);
-    for (int lane = 0; lane < 4; lane++)
-      single_wins[lane] = smallest(single_sums[lane]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -326,20 +291,21 @@ module band_stats #(
       for (int band = 0; band < 10; band++)
         prev_order[band] <= START_ORDER;
     end else begin
-      if (band_done)
-        prev_order[done_band] <= s2_base[0] + one_hot_index(band_wins);
-      if (s2_valid && s2_cycle == 4'd15)
+      for (int band = 0; band < 6; band++)
+        if (band_done[band])
+          prev_order[band] <= band_order;
+      if (singles_done)
         for (int lane = 0; lane < 4; lane++)
-          prev_order[6 + lane] <= s2_base[lane] + one_hot_index(single_wins[lane]);
+          prev_order[6 + lane] <= single_order[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (band_done) begin
-      band_min       <= one_hot_select(band_wins, band_sums);
-      band_min_first <= done_band == 4'd0;
+    if (band_done != 6'd0) begin
+      band_min       <= one_hot_select(band_wins, band_sum);
+      band_min_first <= band_done[0];
     end
-    if (s2_valid && s2_cycle == 4'd15)
+    if (singles_done)
       for (int lane = 0; lane < 4; lane++)
         single_min[lane] <= one_hot_select(single_wins[lane], single_sums[lane])[4:0];
   end
@@ -349,8 +315,8 @@ module band_stats #(
       band_min_valid <= 1'b0;
       tile_done      <= 1'b0;
     end else begin
-      band_min_valid <= band_done;
-      tile_done      <= s2_valid && s2_cycle == 4'd15;
+      band_min_valid <= band_done != 6'd0;
+      tile_done      <= singles_done;
     end
   end
 
@@ -393,5 +359,9 @@ module band_stats #(
   assign result_plane    = header_attr[17:16];
   assign result_band_row = header_attr[15:6];
   assign result_tile_col = header_attr[5:0];
+
+  // CHECKS
+
+  stream_aligned: assert property (@(posedge clk) disable iff (!rst_n) !(stats_valid && stats_first) || next_cycle == 4'd0);
 
 endmodule

@@ -84,7 +84,11 @@ module out_cdc (
     .q   (read_hold_seen)
   );
 
-  assign write_level = write_pointer - from_gray(read_gray_synced);
+  // The level is registered for timing. It counts this cycle's write at once and sees reads a cycle late, so it
+  // never shows less than the FIFO holds.
+  always_ff @(posedge clk_core) begin
+    write_level <= write_pointer + 4'(write_en) - from_gray(read_gray_synced);
+  end
 
   // READ SIDE
   // The read side is held while its own domain is in reset or while it sees the core pin in reset. It reads

@@ -147,8 +147,9 @@ module out_stage (
     end else begin
       reserved <= reserved_next;
       tiles    <= tiles_kept + 3'(tile_admit);
-      // The next tile's fallback enable is not known yet, so it is counted at its larger size.
-      admit_ok <= 11'(stored_next) + 11'(reserved_next) + 11'(WORST_CODED) <= 11'(DEPTH);
+      // The next tile's fallback enable is not known yet, so it is counted at its larger size. The sums are a
+      // cycle old, which is safe because tiles are admitted at least 16 cycles apart.
+      admit_ok <= 11'(stored) + 11'(reserved) + 11'(WORST_CODED) <= 11'(DEPTH);
     end
   end
 
