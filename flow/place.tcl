@@ -25,17 +25,22 @@ estimate_parasitics -placement
 report_clock_slack 6_detail_place
 source [file join [file dirname [info script]] path_classes.tcl]
 
+# CELL COUNT AND SLVT SHARE
 set cell_area 0.0
 set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![$master isFiller]} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
     incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-puts [format "place: %d placed cells, %.0f um2" $cells [expr {$cell_area / $dbu / $dbu}]]
+puts [format "place: %d placed cells, %.0f um2, %.1f%% SLVT" $cells [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * $slvt / $cells}]]
 
 save_stage 6_detail_place
 write_verilog [file join $flow_dir 6_detail_place.v]
