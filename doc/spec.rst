@@ -138,6 +138,132 @@ next tile's levels arrive, at c23, c24 and c25 at the earliest. A slot of ``tile
 the 64 samples and the 64 coefficients at their band widths (724 bits). The coder stream reads it at c28 to c43,
 five cycles after the statistics stream's last row, and the same slot is written again at c58 at the earliest.
 
+Back end
+~~~~~~~~
+
+``band_stats``, ``eg_coder``, ``bit_packer``, ``out_stage`` with its two ``stg_ram`` instances, ``out_cdc`` and
+``axis_out`` form the back end. They count cycles as the front end does, and each register below loads at the edge
+given. Everything runs on ``clk_core`` under ``core_rst_n``, except the read side of ``out_cdc`` and ``axis_out``,
+which run on ``clk_fabric``.
+
+==========  ====================================================================================================
+Edge        Registers loaded
+==========  ====================================================================================================
+c9 to c24   length units of ``band_stats``: floor(log2((u >> k) + 1)) of four coefficients for each order k
+c10 to c25  band sums
+c14 to c25  order and smallest sum of bands 0 to 5, at c14, c18, c22, c23, c24 and c25
+c26         orders and smallest sums of bands 6 to 9
+c27         tile size and raw decision, with ``result_valid`` high in c27
+c28         the coder's copy of the orders, the raw flag and the header fields
+c29 to c44  codeword values m = u + 2^k, or raw samples
+c30 to c45  codeword lengths
+c31 to c46  running offset and the end of each codeword in the current word
+c32 to c47  codewords placed in the packer's window
+c33         header word into the packer's output queue
+c34 to c48  payload words into the output queue
+c34         header into ``out_cdc`` through the bypass, when the queue holds nothing older
+==========  ====================================================================================================
+
+The header beat is taken on ``m_axis`` three to four ``clk_fabric`` periods after it enters ``out_cdc``. At full rate
+it can wait one more cycle behind the previous tile's last two words. Our runs measured at most 41.2 ``clk_core``
+cycles from c0 to the header beat.
+
+The units settle the following points, which the rest of this note leaves open.
+
+==============  ================================================================================================
+Unit            Decision
+==============  ================================================================================================
+``band_stats``  The window bases of the next statistics cycle are looked up one cycle ahead, from the cycle
+                counter and the previous orders. The first-of-stripe flag then only chooses between the shifted
+                and the unshifted coefficient. This needs ``stats_attr`` held through the whole statistics stream
+                (c8 to c23), as ``tile_buf`` holds it.
+``band_stats``  A band sum for order k = b + j starts at n (b + j + 1) for a band of n coefficients and adds
+                2 floor(log2((u >> k) + 1)) per coefficient. The sums of bands 0 to 5 never pass 368, so they
+                take 9 bits. Those of bands 6 to 9 take 5.
+``band_stats``  Bands 0 to 5 end in different cycles and take turns in one set of ``N_ORDERS`` sums, which the
+                selector reads in the cycle after the band's last coefficient. Bands 6 to 9 end together and have
+                a set each.
+``band_stats``  One selector serves bands 0 to 5, and one each serves bands 6 to 9. A selector compares every
+                pair of sums at once and takes b + j through its one-hot result.
+``band_stats``  The tile size is the running size of bands 0 to 5 plus the smallest sums of bands 6 to 9. It is
+                formed in c26 and registered with the raw decision at c27.
+``eg_coder``    The coder copies the orders at c28 rather than at c27. The last code cycle (c43) is coded at
+                c44, and by then the next tile's result has been out since c43.
+``eg_coder``    The length is L = 2 floor(log2 m) - k + 1. A raw tile gives its sample as the value and 10 as
+                the length.
+``bit_packer``  The running offset is kept modulo 128, in 7 bits, since placement needs no more. The carry out
+                of the sum marks a completed word.
+``bit_packer``  The window holds the current word and the 91 bits that four codewords can reach past it. A
+                codeword that ends at position e of the current word has its least significant bit at window bit
+                219 - e.
+``bit_packer``  The header enters the queue with the merge of code cycle 0, which never completes a payload
+                word. The last code cycle can complete a word and leave a partial one, so it pushes two. The
+                queue gives one word per cycle to ``out_stage``, which always takes it.
+``out_stage``   A word takes the bypass only when the staging FIFO is empty, no staging read is on its way and
+                ``out_cdc`` has room. Otherwise it is written to the macro that bit 0 of the write pointer selects.
+``out_stage``   A staging read is issued only if the level of ``out_cdc`` plus the reads in flight is below 8.
+                Its request loads in ``stg_ram`` at the next edge, the macro reads at the one after, the read data
+                register loads at the third and ``out_cdc`` at the fourth.
+``out_stage``   The macros hold no last bit. It is rebuilt for every word sent to ``out_cdc`` from the header's
+                size, which gives ceil(size / 128) payload beats.
+``out_stage``   Each admitted tile reserves its worst-case packet (6 or 13 words) until its last word leaves the
+                packer. ``admit_ok`` is 1 when the stored words, the reserved words and 13 more fit in 512. The
+                next tile counts as 13, because its fallback enable is not known before it is admitted. The sums
+                are a cycle old, which is safe as c0 edges are at least 16 cycles apart. At most four tiles are
+                in flight.
+``out_cdc``     ``write_level`` is registered. It counts a write at once and a read a few cycles late, so it
+                never shows less than the FIFO holds. Each word sits behind its own clock gate.
+``axis_out``    One register slice. It counts a packet's payload beats from its header so that it can pad the
+                packet after a core reset.
+``sync_cell``   No reset. Both flops of every bit load on each edge.
+==============  ================================================================================================
+
+Concurrent assertions check the packer's queue, the count of tiles in flight, the staging depth, the fill of
+``out_cdc`` and the packet framing in ``axis_out``.
+
+Resets in detail
+~~~~~~~~~~~~~~~~
+
+The top makes the five resets of the table in Clocks and resets as follows.
+
+=======================  =========================================================================================
+Signal                   Made by
+=======================  =========================================================================================
+``config_rst_n``         ``u_core_reset_sync`` from ``rst_core_n``
+``fabric_rst_n``         ``u_fabric_reset_sync`` from ``rst_fabric_n``
+``fabric_reset_seen``    ``rst_fabric_n`` through ``u_sync_fabric_reset`` on ``clk_core``, inverted
+``core_rst_n``           ``config_rst_n`` and a register that follows the crossed fabric pin one cycle later
+``core_reset_seen``      ``rst_core_n`` through ``u_sync_core_reset`` on ``clk_fabric``, inverted
+=======================  =========================================================================================
+
+In scan mode the two reset synchronizers pass their pins straight through, and ``core_rst_n`` follows
+``rst_core_n`` alone.
+
+``core_rst_n`` clears the control registers of every ``clk_core`` unit, and ``config_rst_n`` the configuration in
+``tile_asm``. ``fabric_rst_n`` clears ``axis_out`` and sets the read side's hold flag in ``out_cdc``. The pointers of
+``out_cdc``, the ``sync_cell`` flops and the register behind ``u_sync_fabric_reset`` take no reset.
+
+The read side of ``out_cdc`` is held while the fabric domain is in reset or ``core_reset_seen`` is 1. While held it
+reads nothing and clears its pointer at every ``clk_fabric`` edge. The hold flag crosses to ``clk_core`` through
+``u_out_cdc/u_sync_read_hold``. The write side clears its pointer at a ``clk_core`` edge while ``core_rst_n`` is 0
+and the hold is seen, so the read side is never reading when the write pointer drops to 0. From ``rst_core_n``
+falling, the hold is set within four ``clk_fabric`` edges (5.0 ns), seen in ``clk_core`` within three edges
+(2.7 ns), the write pointer is cleared at the next edge (0.9 ns) and its synchronized copy is 0 within three
+``clk_fabric`` edges (3.8 ns). That is 12.4 ns, well inside the 25 ns minimum, so both pointers and their
+synchronized copies are 0 before either side leaves reset.
+
+* ``rst_core_n`` alone: ``core_rst_n`` falls at once and ``pix_ready`` with it. Within three ``clk_fabric`` edges
+  ``core_reset_seen`` rises. ``axis_out`` then takes nothing more from ``out_cdc``, keeps its presented beat until
+  it is taken and pads an open packet. Words that crossed before ``core_reset_seen`` rose are still sent, and a
+  packet whose header is among them is padded like any open packet. The core domain leaves reset on the third
+  ``clk_core`` edge after the pin rises, and the hold clears one ``clk_fabric`` edge after ``core_reset_seen``
+  falls.
+* ``rst_fabric_n`` alone: ``axis_out`` is cleared at once and the read side holds. ``fabric_reset_seen`` rises
+  within three ``clk_core`` edges, and at the next edge ``pix_ready`` falls and ``core_rst_n`` follows. The
+  configuration survives. The fabric domain leaves reset on the third ``clk_fabric`` edge after the pin
+  rises, and the core domain one cycle after ``fabric_reset_seen`` falls.
+* Both together: as for ``rst_core_n`` alone, but ``axis_out`` is cleared, so no packet is padded.
+
 Pipeline and latency
 --------------------
 
