@@ -169,6 +169,50 @@ set scan_high [expr {$fabric_x - 6}]
 set_io_pin_constraint -pin_names [ports_matching scan_*] -region bottom:$scan_low-$scan_high
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
+# PORT REGISTERS
+# The pixel capture registers and the pix_ready register are held within 10 um of the west
+# edge, because the pixel budget leaves about 290 ps at the pins for the clock tree and the wire.
+proc port_registers {pattern} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] || [$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+          if {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach other [$inst getITerms] {
+              if {[$other getSigType] eq "SIGNAL" && $other ne $iterm && [$other getNet] ne "NULL"} {
+                lappend nets [$other getNet]
+              }
+            }
+          } elseif {[regexp {^(DFF|SDF)} $master]} {
+            dict set registers [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+set port_margin 10.0
+set region [odb::dbRegion_create $block pixel_ports]
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($pix_low * $dbu)}] \
+  [expr {round($port_margin * $dbu)}] [expr {round($pix_high * $dbu)}]
+set group [odb::dbGroup_create $region pixel_ports]
+set pixel_registers [port_registers pix_*]
+foreach inst $pixel_registers {
+  $group addInst $inst
+}
+puts "floorplan: [llength $pixel_registers] pixel port registers held at the west edge"
+
 # ROUTING LAYERS
 # M1 carries the cell pins and rails, so routing starts on M2, and nothing is routed above M7.
 set_routing_layers -signal M2-M7 -clock M2-M7

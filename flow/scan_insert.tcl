@@ -43,8 +43,12 @@ foreach inst [$block getInsts] {
     set location [$inst getLocation]
     set orientation [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [master_or_fail SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     foreach pin {CLK D QN} {
       [iterm_of $scan $pin] connect [dict get $nets $pin]
     }
@@ -68,6 +72,9 @@ foreach inst [$block getInsts] {
     set data_net [$data getNet]
     set mux_out [odb::dbNet_create $block ${name}_scan_d]
     set mux [odb::dbInst_create $block [master_or_fail AO22x1_ASAP7_75t_$vt] ${name}_scan_mux]
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $mux
+    }
     $data disconnect
     $data connect $mux_out
     [iterm_of $mux Y] connect $mux_out

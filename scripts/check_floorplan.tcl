@@ -278,6 +278,52 @@ foreach {reset clock} {rst_core_n clk_core rst_fabric_n clk_fabric} {
 }
 pass "pin sides checked"
 
+# PIXEL PORT REGISTERS
+# Registers that take a pix_ input or drive pix_ready, through buffers or the data input of a
+# scan mux only, stand within 10 um of the west edge.
+set far 0
+set seen_registers 0
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set toward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$toward} {
+        continue
+      }
+      set through [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+      if {[string match AO22* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "B2"} {
+        set through 1
+      }
+      if {$through} {
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && ($other ne $iterm) && ([$other isOutputSignal] || [$bterm getIoType] eq "OUTPUT") && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        incr seen_registers
+        if {[um [expr {[[$inst getBBox] xMin] - [$die xMin]}]] > 10.0} {
+          incr far
+          fault [format "pixel port register %s stands %.1f um from the west edge" [$inst getName] \
+            [um [expr {[[$inst getBBox] xMin] - [$die xMin]}]]]
+        }
+      }
+    }
+  }
+}
+if {$seen_registers == 0} {
+  fault "no register found at the pixel ports"
+} elseif {$far == 0} {
+  pass "$seen_registers pixel port registers within 10 um of the west edge"
+}
+
 # ROUTING LAYERS
 # Every layer range that the flow's scripts give the router must stay at or below M7, and no
 # signal wire in the layout may lie above it.
