@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-N_ORDERS ?= 8
+N_ORDERS ?= 10
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/fbc_func.sdc
 SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc

@@ -154,10 +154,10 @@ Order choice
 ~~~~~~~~~~~~
 
 Each band has a previous order p, the order chosen for it in the tile before, in coding order. For the first tile
-of a stripe p is the start value 3 for every band, whatever the registers hold. The block evaluates the N = 8
-consecutive orders k = b to b + 7 with::
+of a stripe p is the start value 3 for every band, whatever the registers hold. The block evaluates the N = 10
+consecutive orders k = b to b + 9 with::
 
-    b = min(max(p - 4, 0), 8)
+    b = min(max(p - 5, 0), 6)
 
 It sums L over the band's coefficients for each k and takes the k with the smallest sum, the lower k on a tie. That
 k is the band's order in this tile and its previous order for the next tile. The previous orders are 3 after reset.

@@ -1,6 +1,6 @@
 // Lossless reference-frame compressor that turns a pixel stream into one AXI4-Stream packet per 8x8 tile.
 module fbc #(
-  parameter int N_ORDERS = 8
+  parameter int N_ORDERS = 10
 ) (
   input  logic         clk_core,
   input  logic         clk_fabric,
