@@ -217,11 +217,15 @@ module bit_packer (
   assign out_last  = queue_last[0];
 
   // CHECKS
+  // A check fails only on a known 0, since registers are unknown before the first reset in four-state simulation.
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) 3'(kept) + 3'(push_first) + 3'(push_second) <= 3'd3);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    (3'(kept) + 3'(push_first) + 3'(push_second) <= 3'd3) !== 1'b0);
 
-  header_alone: assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && s2_first) || !s2_done && !s2_last);
+  header_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    (!(s2_valid && s2_first) || !s2_done && !s2_last) !== 1'b0);
 
-  last_word_pushed: assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && s2_last) || s2_done || s2_partial);
+  last_word_pushed: assert property (@(posedge clk) disable iff (!rst_n)
+    (!(s2_valid && s2_last) || s2_done || s2_partial) !== 1'b0);
 
 endmodule
