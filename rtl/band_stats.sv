@@ -117,7 +117,7 @@ module band_stats #(
   // The window bases of the next stats cycle are looked up one cycle ahead, so that the shifters start from
   // registers. A band's order is chosen at least nine cycles before that lookup.
 
-  logic [3:0] prev_order [10];
+  logic [3:0]  prev_order [10];
   logic [3:0]  upcoming_cycle;
   logic [3:0]  planned_base [4];
   logic [3:0]  in_base [4];
