@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-N_ORDERS ?= 10
+N_ORDERS ?= $(shell sed -n 's/^ *parameter int N_ORDERS = \([0-9]*\).*/\1/p' rtl/fbc.sv)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/fbc_func.sdc
 SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc

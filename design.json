@@ -19,17 +19,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_fabric", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fbc_tb",
+    "files": [
+      "tb/fbc_model_pkg.sv",
+      "tb/fbc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=widths",
+      "+test=narrowing",
+      "+test=config",
+      "+test=fallback",
+      "+test=orders",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "model": "tb/fbc_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/fbc_func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/fbc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
