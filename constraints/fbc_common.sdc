@@ -23,9 +23,9 @@ set_load 10 [all_outputs]
 set sync_first [get_pins -of_objects [get_cells -hierarchical *u_sync_*.meta*] -filter "name == D"]
 set fifo_words [get_cells -hierarchical {u_out_cdc.mem*.word* u_out_cdc.mem*.last*}]
 
-# Every signal between the clocks enters a sync_cell first stage or is a crossing FIFO word. Both are bounded by one
-# core period so that a Gray pointer changes at most one bit per capture, and their hold checks are cut because the
-# two clocks have no phase relation.
+# Every signal between the clocks enters a sync_cell first stage or is a crossing FIFO word. One core period keeps
+# the skew between the bits of a Gray pointer under a capture period, and lands a FIFO word long before the
+# synchronized pointer shows it. Hold is cut because the two clocks have no phase relation.
 set_max_delay 909 -ignore_clock_latency -to $sync_first
 set_false_path -hold -to $sync_first
 set_max_delay 909 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_fabric]

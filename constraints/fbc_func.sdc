@@ -44,7 +44,7 @@ set reset_pins [get_ports {rst_core_n rst_fabric_n}]
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 
-# The reset pins are asynchronous and only reach synchronizer stages in this mode. They are bounded by one core
-# period, and their removal is not checked because release is taken from the synchronizers.
+# The reset pins are asynchronous inputs bounded by one core period. Their removal is not checked, because each
+# domain takes the release of a pin through a synchronizer.
 set_max_delay 909 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
