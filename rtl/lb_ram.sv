@@ -90,6 +90,7 @@ module lb_ram (
   end
 
   // The writer and the reader work on different sets, so one macro never gets both.
-  single_port : assert property (@(posedge clk) disable iff (!rst_n) !(write_en && read_en));
+  single_port: assert property (@(posedge clk) disable iff (!rst_n)
+    (!(write_en && read_en)) !== 1'b0);
 
 endmodule

@@ -383,8 +383,11 @@ module tile_asm (
   end
 
   // CHECKS
-  fifo_bound : assert property (@(posedge clk) disable iff (!rst_n) fifo_count <= 3'(FIFO_DEPTH));
-  queue_bound : assert property (@(posedge clk) disable iff (!rst_n) !(band_end && band_count_queued == 2'd2 && !band_pop));
-  issue_full : assert property (@(posedge clk) disable iff (!rst_n) !issue || set_full[read_set]);
+  fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    (fifo_count <= 3'(FIFO_DEPTH)) !== 1'b0);
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    (!(band_end && band_count_queued == 2'd2 && !band_pop)) !== 1'b0);
+  issue_full: assert property (@(posedge clk) disable iff (!rst_n)
+    (!issue || set_full[read_set]) !== 1'b0);
 
 endmodule

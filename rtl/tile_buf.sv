@@ -189,8 +189,11 @@ module tile_buf (
   end
 
   // CHECKS
-  slot_free : assert property (@(posedge clk) disable iff (!rst_n) !(slot_write && code_valid && write_slot == read_slot));
-  stats_gap : assert property (@(posedge clk) disable iff (!rst_n) !coef_valid || stats_row[14:0] == 15'd0);
-  code_gap : assert property (@(posedge clk) disable iff (!rst_n) !code_delay[3] || code_row[14:0] == 15'd0);
+  slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+    (!(slot_write && code_valid && (write_slot & read_slot) != 3'd0)) !== 1'b0);
+  stats_gap: assert property (@(posedge clk) disable iff (!rst_n)
+    (!coef_valid || stats_row[14:0] == 15'd0) !== 1'b0);
+  code_gap: assert property (@(posedge clk) disable iff (!rst_n)
+    (!code_delay[3] || code_row[14:0] == 15'd0) !== 1'b0);
 
 endmodule
