@@ -36,7 +36,13 @@ Module          Function
 ==============  ==========================================================================================
 
 The sizing parameter ``N_ORDERS`` (orders evaluated in parallel) is a parameter of ``fbc`` and ``band_stats``. The
-window base for N orders is b = min(max(p - floor(N/2), 0), 16 - N), which gives the interface note's rule for N = 8.
+window base for N orders is b = min(max(p - floor(N/2), 0), 16 - N), which gives the interface note's rule for N = 10.
+
+We set ``N_ORDERS`` to 10 after the first synthesis. The plan expected about 1,000 cells per order and 50,000 placed
+cells at 8 orders, but synthesis gave 27,255 cells at 6 orders and 29,159 at 10, about 480 cells per order, so even
+the largest accepted value stays well short of the plan's size. We take 10, the value nearest the planned size, and
+correct the planned size to the measured one instead of padding the logic. The counts per value are in the run
+records.
 
 Tile streams
 ~~~~~~~~~~~~
@@ -52,7 +58,7 @@ Signal              Width  Meaning
 ``stats_valid``     1      statistics stream, cycles c8 to c23
 ``stats_first``     1      first cycle of the statistics stream (c8)
 ``stats_coef``      48     four coefficients
-``stats_attr``      20     tile attributes, valid with ``stats_first``: first tile of stripe (19), fallback
+``stats_attr``      20     tile attributes, held from c8 to c23: first tile of stripe (19), fallback
                            enable (18), plane (17:16), band_row (15:6), tile_col (5:0)
 ``code_valid``      1      coder stream, cycles c28 to c43
 ``code_first``      1      first cycle of the coder stream (c28)
@@ -267,48 +273,55 @@ synchronized copies are 0 before either side leaves reset.
 Pipeline and latency
 --------------------
 
-Cycle numbers count from a tile's first line-buffer read (c0).
+Cycle numbers count from a tile's first line-buffer read (c0). The table gives the edges at which the RTL loads each
+step's registers, from the Front end and Back end sections.
 
 =============  ==============================================================================
-Cycles         Step
+Edges          Step
 =============  ==============================================================================
-c0 to c3       four reads from the four macros of one set, 16 samples a cycle
+c0 to c3       read addresses into the request registers of the four macros of one set
 c2 to c5       read data registered beside the macros, tile complete in c6
 c7 to c9       Haar levels 1, 2 and 3
-c8 to c23      band statistics, four coefficients a cycle, level-1 bands first
-c24 to c26     last band's minimum, tile size, raw decision
-c27            header word enters the packer's output stream
-c28 to c43     coder and packer, payload words follow the header
-c28 to c32     header through the write queue and the staging FIFO or its bypass, into ``out_cdc``
-c33 to c38     pointer synchronization and fabric-side read, about four ``clk_fabric`` cycles
-c39 to c41     header beat valid on ``m_axis`` and taken on the next ``clk_fabric`` edge
+c8 to c23      statistics stream, four coefficients a cycle, level-1 bands first
+c9 to c25      length units and band sums
+c14 to c26     each band's order, 3 cycles after its last coefficient at the latest
+c27            tile size and raw decision
+c28            the coder's copy of the orders and header fields
+c28 to c43     coder stream
+c29 to c47     codewords, lengths, running offset and placement in the packer's window
+c33            header word into the packer's output queue
+c34            header into ``out_cdc`` through the bypass
+c35 to c41     pointer synchronization and fabric-side read, three to four ``clk_fabric`` cycles
+c42 at most    header beat taken on ``m_axis``
 =============  ==============================================================================
 
-That is 41 of the 48 cycles that the codec's write scheduler reserves, which leaves 7 cycles of margin. The margin
-must not fall below 4 cycles. A store-and-forward output stage would wait for the last payload word (c43) and miss
-the bound, so the output stage forwards each word as soon as it is written.
+That is about 42 of the 48 cycles that the codec's write scheduler reserves, which leaves 6 cycles of margin. The
+margin must not fall below 4 cycles. A store-and-forward output stage would wait for the last payload word (c48) and
+miss the bound, so the output stage forwards each word as soon as it is written. The bench measures the latency of
+every tile at the ports (Verification).
 
-Each band's order is chosen 3 cycles after its last coefficient, at least 10 cycles before the same band of the next
-tile enters the statistics. The coder latches its own copy of the ten orders with the header, because
-``band_stats`` overwrites its registers with the next tile's choices while this tile is still being coded. A tile
-that is the first of its stripe carries a flag, and ``band_stats`` then uses the start value 3 as that tile's
-previous order, band by band. The registers are never reloaded at a stripe boundary, since a reload would have to
-fall between the old tile's coder copy (c27) and the new tile's first band (the old tile's c24), an empty window.
+Each band's order is chosen at most 3 cycles after its last coefficient, at least 10 cycles before the same band of
+the next tile enters the statistics. The coder copies the ten orders with the header fields, because ``band_stats``
+overwrites its registers with the next tile's choices while this tile is still being coded. A tile that is the first
+of its stripe carries a flag, and ``band_stats`` then uses the start value 3 as that tile's previous order, band by
+band. The registers are never reloaded at a stripe boundary, since a reload would have to fall between the old tile's
+coder copy (c28) and the new tile's first band (the old tile's c24), an empty window.
 
-The packer adds four code lengths to a 10-bit running offset each cycle and places words by the offset modulo 128, so
-a coded tile of more than 1,024 bits (possible with fallback disabled) wraps without harm. The header is the first
-word of the packer's own output stream, so it can never overtake the previous tile's last payload word. A queue of
-three words sits in front of the staging write port.
+The packer adds four code lengths to a running offset each cycle. Placement needs only the offset modulo 128, so the
+offset is kept in 7 bits and a coded tile of more than 1,024 bits (possible with fallback disabled) wraps without
+harm. This is the loop that cannot be retimed: four 5-bit lengths from registers, one adder and the offset register.
+The header is the first word of the packer's own output stream, so it can never overtake the previous tile's last
+payload word. A queue of three words sits in front of the staging write port.
 
 Memories
 --------
 
-==================  =====  ============  =================================================================
-Macro               Count  Wrapper       Use
-==================  =====  ============  =================================================================
-``fakeram_256x64``  8      ``lb_ram``    line buffers: set A in macros 0 to 3, set B in macros 4 to 7
-``fakeram_256x128`` 2      ``stg_ram``   staging FIFO of 512 words, even words in macro 0, odd in macro 1
-==================  =====  ============  =================================================================
+=====================  =====  ============  =================================================================
+Macro                  Count  Wrapper       Use
+=====================  =====  ============  =================================================================
+``fakeram_256x64``     8      ``lb_ram``    line buffers: set A in macros 0 to 3, set B in macros 4 to 7
+``fakeram_256x128``    2      ``stg_ram``   staging FIFO of 512 words, even words in macro 0, odd in macro 1
+=====================  =====  ============  =================================================================
 
 Macro m of a set holds band lines m (words 0 to 127) and m+4 (words 128 to 255), four samples in bits 39 to 0 of each
 word, bits 63 to 40 written as 0. A 512-sample line takes 128 words. A tile takes two words from each of the eight
@@ -316,9 +329,9 @@ lines, so its 16 words come in four reads of the set's four macros: line m words
 in c2 and c3, for tile column t.
 
 The writer fills one set while the reader drains the other. For a stripe width of W samples the writer fills a set in
-2W cycles. The reader starts 6 cycles after the band's last beat is taken and issues its last tile's reads 2W - 16
-cycles later, so the set is released 2W - 6 cycles after the band's last beat, 7 cycles before the writer comes back.
-The writer therefore never waits at a fixed width, down to W = 8.
+2W cycles. The reader starts 6 cycles after the band's last beat is taken (edge A) and issues its last tile's first
+read 2W - 16 cycles later, so the set is released at edge A + 2W - 7. The writer's first request to that set comes at
+A + 2W + 3 at the earliest, so the writer never waits at a fixed width, down to W = 8.
 
 The staging FIFO is single-ported per macro. A write wins over a read of the same macro, and the read retries in the
 next cycle. Words of one tile are consecutive.
@@ -339,18 +352,18 @@ budgets).
 Each reset pin goes through a ``reset_sync`` in its own domain (asynchronous assertion, release on the third edge)
 and through a ``sync_cell`` chain into the other domain. The resets inside the block are:
 
-====================  ===========  ===============================================================================
-Reset                 Domain       Source and use
-====================  ===========  ===============================================================================
-``core_rst_n``        clk_core     ``rst_core_n``, or the fabric pin one cycle after it has crossed; all core
-                                   control registers
-``config_rst_n``      clk_core     ``rst_core_n`` alone; the active and pending configuration
-``fabric_reset_seen`` clk_core     the fabric pin, crossed; drives ``pix_ready`` low through its D input one
-                                   cycle before ``core_rst_n`` clears the other core registers
-``fabric_rst_n``      clk_fabric   ``rst_fabric_n`` alone; ``axis_out``
-``core_reset_seen``   clk_fabric   the core pin, crossed; ``axis_out`` stops reading ``out_cdc`` and completes an
-                                   open packet with padding beats
-====================  ===========  ===============================================================================
+=======================  ===========  ===============================================================================
+Reset                    Domain       Source and use
+=======================  ===========  ===============================================================================
+``core_rst_n``           clk_core     ``rst_core_n``, or the fabric pin one cycle after it has crossed; all core
+                                      control registers
+``config_rst_n``         clk_core     ``rst_core_n`` alone; the active and pending configuration
+``fabric_reset_seen``    clk_core     the fabric pin, crossed; drives ``pix_ready`` low through its D input one
+                                      cycle before ``core_rst_n`` clears the other core registers
+``fabric_rst_n``         clk_fabric   ``rst_fabric_n`` alone; ``axis_out``
+``core_reset_seen``      clk_fabric   the core pin, crossed; ``axis_out`` stops reading ``out_cdc`` and completes an
+                                      open packet with padding beats
+=======================  ===========  ===============================================================================
 
 The ``out_cdc`` pointers and pointer synchronizers are never cleared asynchronously by the other domain's pin. Each
 side clears its pointer on its own clock edge, and only while its own domain is in reset and it sees, through a
@@ -369,3 +382,83 @@ registers evenly, so no chain crosses a domain and no lockup latch is needed. AS
 inverted output, so chains invert. Registers with an asynchronous reset get a scan multiplexer in front. The scan
 ports stand in the RTL with the outputs tied low until stitching. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1
 and both clocks run at 10 ns. In ``func`` mode both are 0. Clock gates take ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, with the data flowing from west to east. We define utilization as
+the standard-cell area, taps included and fill and decap left out, over the core area not covered by macros. A
+project script measures it on the placed and routed layouts. The requirements' 48% for the base revision and 52% for
+the final one differ by the final drop's 8% of logic only in this reading, because the ten macros alone cover
+8,427 um2:
+
+=====================  =====  ==================  ============
+Macro                  Count  Size (um)           Area (um2)
+=====================  =====  ==================  ============
+``fakeram_256x64``     8      16.72 x 42.00       5,618
+``fakeram_256x128``    2      16.72 x 84.00       2,809
+total                                             8,427
+=====================  =====  ==================  ============
+
+At planning we estimated 6,500 um2 of standard cells for the base revision with scan (about 0.13 um2 a cell) and
+7,000 um2 for the final one. The core is then about 8,427 + 7,000 / 0.52 = 21,900 um2, or 181 x 121 um at 3:2. The
+trial layouts use this outline. At RTL freeze the outline is fixed from the base revision's routed cell area times
+1.08 at 52%, together with the pin positions and the macro placement.
+
+The placement follows the data flow:
+
+* West edge, middle third: the ``pix_`` pins. The capture registers, the configuration decoder and the ``pix_ready``
+  register sit within 10 um of them.
+* Line buffers: set A in a row of four macros flush with the north edge, set B in a row flush with the south edge,
+  both from the west edge eastward (about 79 um, 44% of the width). In each row the macros stand in two facing pairs
+  (MY, then R0), so that two macros' pins share one routing-only channel of about 6 um under a hard placement
+  blockage, and the pairs abut back to back. The 37 um between the rows holds ``tile_asm`` and the macro registers at
+  the channel mouths, and carries the data east.
+* Centre: ``haar_xform``, ``tile_buf`` and ``band_stats``. East of centre: ``eg_coder`` and ``bit_packer``.
+* East: the two staging macros back to back in adjacent columns, flush with the north edge. The western one (R0)
+  faces its pins west toward the packer, and the eastern one (MY) faces a strip of rows at least 14 um wide along the
+  east edge. ``out_cdc`` and ``axis_out`` sit in that strip and in the rows below the macros, next to the ``m_axis_``
+  pins.
+* South edge: ``clk_core`` near the middle, ``clk_fabric`` toward the east, each reset beside its clock, and the scan
+  ports.
+* Every macro has a 2 um halo. Rows narrower than 14 um beside a macro get no tap cell, so every such gap is covered
+  by a hard placement blockage and carries wires only.
+
+Signals are routed on M1 to M7.
+
+Power grid
+----------
+
+The grid has M1 rails with M2 followpins, M5 and M6 straps over the core and the macros (whose supply pins lie on
+M4), and M8 and M9 straps that carry the block's supply pins. The static drop limit is 3% per rail, 21 mV at the
+typical corner's 0.7 V. We feed each rail at the chip's bump points on the M9 straps rather than along every strap,
+since a grid fed everywhere shows almost no drop. The IR analysis takes 3 mW for each line-buffer macro and 5 mW for
+each staging macro, as the specification gives.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells and nets, early and late, and 27 ps of
+setup and 8 ps of hold uncertainty on every clock and mode.
+
+==========================  ================================================================================
+Path                        Budget
+==========================  ================================================================================
+``pix_`` inputs             909 - 591 - 27 = 291 ps plus the insertion delay for setup; for hold, the
+                            insertion delay plus 8 ps at FF against a minimum input delay of 0
+``pix_ready``               291 ps from the pin edge, insertion delay included
+``m_axis_`` outputs         1250 - 625 - 27 = 598 ps from the fabric pin edge, insertion delay included
+``m_axis_tready``           598 ps plus the insertion delay for setup, hold as for ``pix_``
+packer offset loop          four 10-bit lengths added to the offset in one cycle, not retimed
+line-buffer read            218 ps clock-to-output plus the 10% derate, then a register
+packer to staging write     a register beside the macro
+``out_cdc`` Gray pointers   bounded by one ``clk_core`` period, no hold check across the crossing
+==========================  ================================================================================
+
+With about 80 ps for the ``pix_ready`` register and its output buffer, the ``clk_core`` insertion delay must stay
+under 200 ps at SS, and the port registers must sit within 30 ps of the tree's mean arrival. We therefore build a
+shallow tree with wide buffers and route the clock on M5 to M7. Input capture gains the insertion delay as setup
+room, but with a minimum input delay of 0 it needs about one insertion delay of hold margin at FF, which hold repair
+gives it.
+
+In shift mode every port has half of the 10 ns period outside the block.
