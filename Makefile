@@ -37,7 +37,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@cat $(SYNTH_DIR)/summary.txt
 
 # LAYOUT
--include flow/layout.mk
+include flow/layout.mk
 
 # EQUIVALENCE
 eqcheck: eqcheck-synth eqcheck-place
