@@ -60,10 +60,18 @@ foreach cell [get_cells *] {
     }
 }
 
+set slvt_percent [expr {100.0 * $slvt_cells / $kit_cells}]
 set summary [open $out_dir/summary.txt w]
 puts $summary "n_orders $n_orders"
 puts $summary "cells $kit_cells"
 puts $summary "slvt_cells $slvt_cells"
-puts $summary [format "slvt_percent %.1f" [expr {100.0 * $slvt_cells / $kit_cells}]]
+puts $summary [format "slvt_percent %.1f" $slvt_percent]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 close $summary
+
+# SLVT LIMIT
+set slvt_limit 25.0
+if {$slvt_percent > $slvt_limit} {
+    puts stderr [format "synthesis: SLVT is %.1f%% of the cells, over the %.0f%% limit" $slvt_percent $slvt_limit]
+    exit 1
+}
