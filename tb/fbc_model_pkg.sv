@@ -5,7 +5,7 @@ package fbc_model_pkg;
   // CONSTANTS
   localparam int TILE_SAMPLES = 64;
   localparam int BANDS = 10;
-  localparam int ORDERS = 8;                  // orders evaluated per band
+  localparam int ORDERS = 10;                  // orders evaluated per band
   localparam int START_ORDER = 3;
   localparam int RAW_BITS = 640;
   localparam int MAX_BEATS = 13;              // header and up to 12 payload beats
