@@ -73,6 +73,13 @@ proc read_constraints {} {
     error "[llength $::unmatched] constraint queries in $::env(SDC) match nothing"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # No clock tree exists before placement ends, so the clock pins of registers, macros and clock
+  # gates take the insertion that the trees may reach: 200 ps on clk_core, the plan's limit for the
+  # pixel ports, and 150 ps on the smaller clk_fabric tree. Port budgets count from the clock pin,
+  # so only port paths and crossings see it.
+  set_clock_latency 200 [all_registers -clock clk_core -clock_pins]
+  set_clock_latency 150 [all_registers -clock clk_fabric -clock_pins]
 }
 
 proc load_stage {name} {
