@@ -238,7 +238,7 @@ Signal                   Made by
 ``config_rst_n``         ``u_core_reset_sync`` from ``rst_core_n``
 ``fabric_rst_n``         ``u_fabric_reset_sync`` from ``rst_fabric_n``
 ``fabric_reset_seen``    ``rst_fabric_n`` through ``u_sync_fabric_reset`` on ``clk_core``, inverted
-``core_rst_n``           ``config_rst_n`` and a register that follows the crossed fabric pin one cycle later
+``core_rst_n``           a register cleared by ``config_rst_n`` that follows the crossed fabric pin two cycles later
 ``core_reset_seen``      ``rst_core_n`` through ``u_sync_core_reset`` on ``clk_fabric``, inverted
 =======================  =========================================================================================
 
@@ -265,7 +265,8 @@ synchronized copies are 0 before either side leaves reset.
   ``clk_core`` edge after the pin rises, and the hold clears one ``clk_fabric`` edge after ``core_reset_seen``
   falls.
 * ``rst_fabric_n`` alone: ``axis_out`` is cleared at once and the read side holds. ``fabric_reset_seen`` rises
-  within three ``clk_core`` edges, and at the next edge ``pix_ready`` falls and ``core_rst_n`` follows. The
+  within three ``clk_core`` edges, at the next edge ``pix_ready`` falls, and ``core_rst_n`` follows one edge
+  later. The
   configuration survives. The fabric domain leaves reset on the third ``clk_fabric`` edge after the pin
   rises, and the core domain one cycle after ``fabric_reset_seen`` falls.
 * Both together: as for ``rst_core_n`` alone, but ``axis_out`` is cleared, so no packet is padded.

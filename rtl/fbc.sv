@@ -30,6 +30,7 @@ module fbc #(
   logic fabric_rst_n;        // fabric pin alone
   logic fabric_pin_seen_n;
   logic fabric_release;
+  logic core_reset_release;
   logic fabric_reset_seen;
   logic core_pin_seen_n;
   logic core_reset_seen;
@@ -66,8 +67,16 @@ module fbc #(
     fabric_release <= fabric_pin_seen_n;
   end
 
+  // The core reset comes from one register, so that it cannot pulse when both of its sources change at one edge.
+  always_ff @(posedge clk_core or negedge config_rst_n) begin
+    if (!config_rst_n)
+      core_reset_release <= 1'b0;
+    else
+      core_reset_release <= fabric_release;
+  end
+
   assign fabric_reset_seen = !fabric_pin_seen_n;
-  assign core_rst_n        = config_rst_n && (scan_mode || fabric_release);
+  assign core_rst_n        = core_reset_release || (scan_mode && config_rst_n);
   assign core_reset_seen   = !core_pin_seen_n;
 
   // FRONT END

@@ -15,7 +15,9 @@ module reset_sync (
       stages <= {stages[1:0], 1'b1};
   end
 
-  // Scan mode hands the pin straight through, so that test can control every reset.
-  assign rst_out_n = scan_mode ? rst_in_n : stages[2];
+  // Scan mode hands the pin straight through, so that test can control every reset. Written as an OR rather than
+  // a multiplexer so that synthesis adds no consensus term from the pin, which would reach every reset register
+  // past the stages in functional mode. The stages are 0 whenever the pin is low, so both forms agree.
+  assign rst_out_n = stages[2] || (scan_mode && rst_in_n);
 
 endmodule
