@@ -262,12 +262,13 @@ foreach chain $chains {
   }
   $scan_out_port connect $previous
 
-  # Each SDFH and DFFASRHQN register drives QN, so every step along a chain inverts.
+  # Each SDFH and DFFASRHQN register drives QN, so every step along a chain inverts. Names are
+  # written as the netlist spells them, without the database's escapes.
   set length [llength $chain]
   puts $chain_file "chain $index $domain_name length $length inverting [expr {$length % 2 ? "yes" : "no"}]"
   set position 0
   foreach name $chain {
-    puts $chain_file "$index $position $name"
+    puts $chain_file "$index $position [string map {\\ {}} $name]"
     incr position
   }
   puts "scan: chain $index on $domain_name, $length registers, [expr {$length % 2 ? "inverting" : "not inverting"}]"

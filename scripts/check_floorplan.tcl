@@ -464,7 +464,12 @@ if {$::env(CHECK_SCAN)} {
       if {[string match SDF* $master]} {
         set next [pin_of $inst SI]
       } elseif {[string match DFFASRHQN* $master]} {
-        set next [pin_of [[driver_of [[pin_of $inst D] getNet]] getInst] A2]
+        set mux [driver_of [[pin_of $inst D] getNet]]
+        if {$mux eq "NULL" || ![string match AO22* [[[$mux getInst] getMaster] getName]]} {
+          fault "[$inst getName] on chain $chain has no scan mux"
+          break
+        }
+        set next [pin_of [$mux getInst] A2]
       } else {
         fault "chain $chain passes through [$inst getName] ($master)"
         break
@@ -477,7 +482,10 @@ if {$::env(CHECK_SCAN)} {
         break
       }
       dict set scanned [$inst getName] $chain
-      set order [linsert $order 0 [$inst getName]]
+      if {[llength $order] == 0} {
+        set last $inst
+      }
+      set order [linsert $order 0 [string map {\\ {}} [$inst getName]]]
       lassign [source_of [$next getNet]] driver net passed
       incr inverters $passed
     }
@@ -491,10 +499,9 @@ if {$::env(CHECK_SCAN)} {
     # No chain may end on the first stage of a synchronizer: a register whose D comes from the
     # other domain or a reset pin, or a reset synchronizer's first stage with a tied D.
     if {[llength $order] > 0} {
-      set last [$block findInst [lindex $order end]]
       set resettable [string match DFFASRHQN* [[$last getMaster] getName]]
       set data_net [[pin_of $last D] getNet]
-      if {$resettable} {
+      if {$resettable && [driver_of $data_net] ne "NULL"} {
         set data_net [[pin_of [[driver_of $data_net] getInst] B2] getNet]
       }
       lassign [source_of $data_net] source net passed
