@@ -465,6 +465,7 @@ module fbc_tb;
   int packets_checked = 0;
   int packets_closed_by_reset = 0;
   int late_headers = 0;                       // loaded after rst_core_n fell, before the core side stopped
+  longint latest_header_ps = 0;               // longest such delay
   int padding_beats = 0;
   int raw_packets = 0;
   int coded_packets = 0;
@@ -572,8 +573,11 @@ module fbc_tb;
       if (lost_queue.size() > 0 && present_start_ps <= lost_deadline_ps) begin
         open_entry = lost_queue.pop_front();
         closing = 1;
-        if (present_start_ps > core_pin_fall_ps)
+        if (present_start_ps > core_pin_fall_ps) begin
           late_headers++;
+          if (present_start_ps - core_pin_fall_ps > latest_header_ps)
+            latest_header_ps = present_start_ps - core_pin_fall_ps;
+        end
       end else begin
         lost_queue.delete();
         if (expected_queue.size() == 0) begin
@@ -1194,7 +1198,8 @@ module fbc_tb;
     $display("BENCH %0d beats taken, %0d packets checked (%0d raw, %0d coded), %0d closed by a core reset",
              beats_taken, packets_checked, raw_packets, coded_packets, packets_closed_by_reset);
     if (late_headers > 0)
-      $display("BENCH %0d headers were loaded after rst_core_n fell", late_headers);
+      $display("BENCH %0d headers were loaded after rst_core_n fell, the latest %0d ps after it", late_headers,
+               latest_header_ps);
     if (timed_headers > 0)
       $display("BENCH worst latency %0.2f cycles over %0d tiles", worst_latency, timed_headers);
     if (packets_checked == 0)
