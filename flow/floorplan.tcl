@@ -61,16 +61,16 @@ if {[llength $line_buffers] != 8 || [llength $staging] != 2} {
   error "expected 8 fakeram_256x64 and 2 fakeram_256x128, found [llength $line_buffers] and [llength $staging]"
 }
 
-set lb_master [[$block findInst [lindex $line_buffers 0]] getMaster]
-set lb_width [expr {[$lb_master getWidth] / double($dbu)}]
-set lb_height [expr {[$lb_master getHeight] / double($dbu)}]
-set stg_master [[$block findInst [lindex $staging 0]] getMaster]
-set stg_width [expr {[$stg_master getWidth] / double($dbu)}]
-set stg_height [expr {[$stg_master getHeight] / double($dbu)}]
+set line_buffer_master [[$block findInst [lindex $line_buffers 0]] getMaster]
+set line_buffer_width [expr {[$line_buffer_master getWidth] / double($dbu)}]
+set line_buffer_height [expr {[$line_buffer_master getHeight] / double($dbu)}]
+set staging_master [[$block findInst [lindex $staging 0]] getMaster]
+set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
+set staging_height [expr {[$staging_master getHeight] / double($dbu)}]
 
-# Line buffers: set A (0 to 3) on the north edge, set B (4 to 7) on the south edge, each row
-# from the west as two facing pairs (MY then R0) with back-to-back pairs between them.
-set row_y [list [snap_down [expr {$core_top - $lb_height}] $m4_pitch] [snap_up $core_bottom $m4_pitch]]
+# Set A of the line buffers (0 to 3) lines the north edge and set B (4 to 7) the south edge, each
+# from the west as two facing pairs (MY then R0) that stand back to back.
+set row_y [list [snap_down [expr {$core_top - $line_buffer_height}] $m4_pitch] [snap_up $core_bottom $m4_pitch]]
 foreach set_index {0 1} {
   set y [lindex $row_y $set_index]
   set x [snap_up $core_left $site]
@@ -83,20 +83,20 @@ foreach set_index {0 1} {
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     if {$position % 2 == 0} {
-      set x [snap_up [expr {$x + $lb_width + $pin_channel}] $site]
+      set x [snap_up [expr {$x + $line_buffer_width + $pin_channel}] $site]
     } else {
-      set x [snap_up [expr {$x + $lb_width}] $site]
+      set x [snap_up [expr {$x + $line_buffer_width}] $site]
     }
   }
 }
 
-# Staging: back to back against the north edge, the western one facing the packer and the
-# eastern one facing a strip of tapped rows along the east edge.
-set stg_y [snap_down [expr {$core_top - $stg_height}] $m4_pitch]
-set east_x [snap_down [expr {$core_right - $row_strip - $halo - $stg_width}] $site]
-set west_x [snap_down [expr {$east_x - $stg_width}] $site]
-place_macro -macro_name [lindex $staging 0] -location [list $west_x $stg_y] -orientation R0 -exact
-place_macro -macro_name [lindex $staging 1] -location [list $east_x $stg_y] -orientation MY -exact
+# The staging macros stand back to back against the north edge, the western one facing the
+# packer and the eastern one facing a strip of tapped rows along the east edge.
+set staging_y [snap_down [expr {$core_top - $staging_height}] $m4_pitch]
+set east_x [snap_down [expr {$core_right - $row_strip - $halo - $staging_width}] $site]
+set west_x [snap_down [expr {$east_x - $staging_width}] $site]
+place_macro -macro_name [lindex $staging 0] -location [list $west_x $staging_y] -orientation R0 -exact
+place_macro -macro_name [lindex $staging 1] -location [list $east_x $staging_y] -orientation MY -exact
 
 set macros {}
 foreach name [concat $line_buffers $staging] {
@@ -153,14 +153,14 @@ proc ports_matching {pattern} {
 }
 
 set middle_x [expr {$die_width / 2}]
-set fabric_x [expr {($west_x + $east_x + $stg_width) / 2}]
+set fabric_x [expr {($west_x + $east_x + $staging_width) / 2}]
 place_pin -pin_name clk_core -layer M5 -location [list $middle_x 0] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$middle_x - 2}] 0] -force_to_die_boundary
 place_pin -pin_name clk_fabric -layer M5 -location [list $fabric_x 0] -force_to_die_boundary
 place_pin -pin_name rst_fabric_n -layer M5 -location [list [expr {$fabric_x - 2}] 0] -force_to_die_boundary
 
 # The pixel pins enter between the line-buffer rows, inside the middle third of the west edge.
-set pix_low [expr {max($die_height / 3, [lindex $row_y 1] + $lb_height + $halo)}]
+set pix_low [expr {max($die_height / 3, [lindex $row_y 1] + $line_buffer_height + $halo)}]
 set pix_high [expr {min(2 * $die_height / 3, [lindex $row_y 0] - $halo)}]
 set_io_pin_constraint -pin_names [ports_matching pix_*] -region left:$pix_low-$pix_high
 set_io_pin_constraint -pin_names [ports_matching m_axis_*] -region right:*
@@ -172,44 +172,39 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -mi
 # PORT REGISTERS
 # The pixel capture registers and the pix_ready register are held within 10 um of the west
 # edge, because the pixel budget leaves about 290 ps at the pins for the clock tree and the wire.
-proc port_registers {pattern} {
-  set registers {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set nets [list [$bterm getNet]]
-    while {[llength $nets] > 0} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] || [$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-          if {[regexp {^(BUF|INV|HB)} $master]} {
-            foreach other [$inst getITerms] {
-              if {[$other getSigType] eq "SIGNAL" && $other ne $iterm && [$other getNet] ne "NULL"} {
-                lappend nets [$other getNet]
-              }
-            }
-          } elseif {[regexp {^(DFF|SDF)} $master]} {
-            dict set registers [$inst getName] $inst
-          }
-        }
-      }
-    }
-  }
-  return [dict values $registers]
-}
-
 set port_margin 10.0
 set region [odb::dbRegion_create $block pixel_ports]
 odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($pix_low * $dbu)}] \
   [expr {round($port_margin * $dbu)}] [expr {round($pix_high * $dbu)}]
 set group [odb::dbGroup_create $region pixel_ports]
-set pixel_registers [port_registers pix_*]
-foreach inst $pixel_registers {
-  $group addInst $inst
+set pixel_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set toward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$toward} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && $other ne $iterm && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {[regexp {^DFF} $master] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        lappend pixel_registers $inst
+      }
+    }
+  }
 }
 puts "floorplan: [llength $pixel_registers] pixel port registers held at the west edge"
 
