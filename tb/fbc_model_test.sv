@@ -65,18 +65,18 @@ module fbc_model_test;
     decoder = new();
 
     // FLAT TILE
-    // 63 zero coefficients of one bit at order 0, LL3 = 1024 at order 7 in 14 bits.
+    // 63 zero coefficients of one bit at order 0, LL3 = 1024 at order 9 in 12 bits.
     tile = flat_tile(512);
     packet = coder.encode(tile);
-    check(packet.size == 77, $sformatf("flat tile size %0d, expected 77", packet.size));
+    check(packet.size == 75, $sformatf("flat tile size %0d, expected 75", packet.size));
     check(packet.beats == 2, $sformatf("flat tile beats %0d", packet.beats));
     expected = '0;
-    expected[10:0] = 11'd77;
-    expected[71:68] = 4'd7;
+    expected[10:0] = 11'd75;
+    expected[71:68] = 4'd9;
     check(packet.beat[0] == expected, $sformatf("flat tile header %h", packet.beat[0]));
     expected = '0;
     expected[127:65] = '1;
-    expected[64:51] = 14'd1152;
+    expected[64:53] = 12'd1536;
     check(packet.beat[1] == expected, $sformatf("flat tile payload %h", packet.beat[1]));
 
     // SINGLE SAMPLES
@@ -97,7 +97,7 @@ module fbc_model_test;
     check(code_length(4092, 0) == 23, "L(4092, 0)");
     check(code_length(1, 0) == 3, "L(1, 0)");
     check(code_length(0, 15) == 16, "L(0, 15)");
-    check(window_base(3) == 0 && window_base(9) == 5 && window_base(15) == 8, "window base");
+    check(window_base(3) == 0 && window_base(9) == 4 && window_base(15) == 6, "window base");
 
     // RAW DECISION
     // A noise tile codes to well over 640 bits, so it goes raw with fallback enabled.
