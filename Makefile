@@ -38,6 +38,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 # LAYOUT
 include flow/layout.mk
+include checks.mk
 
 # EQUIVALENCE
 eqcheck: eqcheck-synth eqcheck-place
