@@ -7,6 +7,6 @@ gives the synthesis estimate at 10 orders, before any layout.
 =============  =======  ==============  ==========  ========  ========  ========  ====  ===========
 Run            Commit   Stage reached   WNS (ps)    TNS (ps)  Hold      Overflow  DRC   Area (um2)
 =============  =======  ==============  ==========  ========  ========  ========  ====  ===========
-synth-orders   9e72754  synthesis       -14.1       -55.0     n/a       n/a       n/a   5,092
+synth-orders   9e72754  synthesis       -34.0       -222.7    n/a       n/a       n/a   5,092
 place-trial    5c4a6f9  placement       0.0         0.0       n/a       n/a       n/a   6,129
 =============  =======  ==============  ==========  ========  ========  ========  ====  ===========
