@@ -36,6 +36,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set halo 2.0
 set pin_channel 6.0
 set row_strip 15.0
+# Back-to-back macros keep at least the M4 spacing between their full-size obstructions, because
+# snapping to sites otherwise leaves a sliver of 0.02 um that the router flags.
+set back_gap 0.024
 set site 0.054
 set m4_pitch 0.048
 
@@ -85,7 +88,7 @@ foreach set_index {0 1} {
     if {$position % 2 == 0} {
       set x [snap_up [expr {$x + $line_buffer_width + $pin_channel}] $site]
     } else {
-      set x [snap_up [expr {$x + $line_buffer_width}] $site]
+      set x [snap_up [expr {$x + $line_buffer_width + $back_gap}] $site]
     }
   }
 }
@@ -94,7 +97,7 @@ foreach set_index {0 1} {
 # packer and the eastern one facing a strip of tapped rows along the east edge.
 set staging_y [snap_down [expr {$core_top - $staging_height}] $m4_pitch]
 set east_x [snap_down [expr {$core_right - $row_strip - $halo - $staging_width}] $site]
-set west_x [snap_down [expr {$east_x - $staging_width}] $site]
+set west_x [snap_down [expr {$east_x - $staging_width - $back_gap}] $site]
 place_macro -macro_name [lindex $staging 0] -location [list $west_x $staging_y] -orientation R0 -exact
 place_macro -macro_name [lindex $staging 1] -location [list $east_x $staging_y] -orientation MY -exact
 

@@ -10,18 +10,21 @@ SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT_LIB)/asap7sc7p5t_$(group)))
 TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 MACRO_LIBS ?= $(if $(KIT_LIBS),$(KIT_LIBS),$(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram_256x128.lib)
 
 # SESSION
 LAYOUT_TOOL ?= openroad -exit
 LAYOUT_VIEWER ?= openroad -exit
 LAYOUT_THREADS ?= 8
+SHIFT_SDC ?= $(subst _func,_shift,$(SDC))
 FLOW_DIR ?= build/flow
 FLOW_SOURCES = flow
 export FLOW_HOME
 LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(NETLIST) SDC=$(SDC) LEF_FILES="$(LAYOUT_LEFS)" \
-	LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"
+	LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	SHIFT_SDC=$(SHIFT_SDC)
 PLACED_DEF = $(FLOW_DIR)/5_stitched.def
 PLACED_NETLIST = $(FLOW_DIR)/5_stitched.v
 
@@ -40,6 +43,9 @@ $(eval $(call stage_stamp,3_scan,$(FLOW_SOURCES)/scan_insert.tcl,$(FLOW_DIR)/2_p
 $(eval $(call stage_stamp,4_global_place,$(FLOW_SOURCES)/global_place.tcl $(SDC),$(FLOW_DIR)/3_scan.odb))
 $(eval $(call stage_stamp,5_stitched,$(FLOW_SOURCES)/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
 $(eval $(call stage_stamp,6_detail_place,$(FLOW_SOURCES)/place.tcl $(FLOW_SOURCES)/path_classes.tcl $(SDC),$(FLOW_DIR)/5_stitched.odb))
+$(eval $(call stage_stamp,7_cts,$(FLOW_SOURCES)/cts.tcl $(SDC_FILES),$(FLOW_DIR)/6_detail_place.odb))
+$(eval $(call stage_stamp,8_global_route,$(FLOW_SOURCES)/global_route.tcl $(SDC_FILES),$(FLOW_DIR)/7_cts.odb))
+$(eval $(call stage_stamp,9_route,$(FLOW_SOURCES)/route.tcl $(SDC_FILES),$(FLOW_DIR)/8_global_route.odb))
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -61,6 +67,9 @@ $(eval $(call layout_stage,3_scan,scan_insert))
 $(eval $(call layout_stage,4_global_place,global_place))
 $(eval $(call layout_stage,5_stitched,scan_stitch))
 $(eval $(call layout_stage,6_detail_place,place))
+$(eval $(call layout_stage,7_cts,cts))
+$(eval $(call layout_stage,8_global_route,global_route))
+$(eval $(call layout_stage,9_route,route))
 
 $(FLOW_DIR)/5_stitched.v $(FLOW_DIR)/5_stitched.def: $(FLOW_DIR)/5_stitched.odb
 $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
@@ -68,6 +77,9 @@ $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detai
 floorplan: $(FLOW_DIR)/2_pdn.odb
 global-place: $(FLOW_DIR)/5_stitched.odb $(PLACED_NETLIST)
 place: $(FLOW_DIR)/6_detail_place.odb
+cts: $(FLOW_DIR)/7_cts.odb
+global-route: $(FLOW_DIR)/8_global_route.odb
+route: $(FLOW_DIR)/9_route.odb
 
 # FLOORPLAN CHECK
 CHECK_STAGE ?= 5_stitched
@@ -101,4 +113,4 @@ picture: $(FLOW_DIR)/6_detail_place.odb
 	@test $$(stat -c %s $(PICTURE)) -lt 300000 || { echo "picture: $(PICTURE) is over 300 kB"; exit 1; }
 
 FORCE:
-.PHONY: floorplan global-place place check-floorplan check-floorplan-bad ir-estimate picture FORCE
+.PHONY: floorplan global-place place cts global-route route check-floorplan check-floorplan-bad ir-estimate picture FORCE

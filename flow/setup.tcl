@@ -52,13 +52,13 @@ proc strict_query {command args} {
   return $result
 }
 
-proc read_constraints {} {
+proc read_strict {sdc args} {
   set ::unmatched {}
   foreach command $::query_commands {
     rename ::$command ::plain_$command
     proc ::$command {args} "uplevel 1 \[list strict_query $command {*}\$args\]"
   }
-  set status [catch {read_sdc $::env(SDC)} message]
+  set status [catch {read_sdc {*}$args $sdc} message]
   foreach command $::query_commands {
     rename ::$command {}
     rename ::plain_$command ::$command
@@ -70,8 +70,12 @@ proc read_constraints {} {
     foreach query $::unmatched {
       puts "constraint matches nothing: $query"
     }
-    error "[llength $::unmatched] constraint queries in $::env(SDC) match nothing"
+    error "[llength $::unmatched] constraint queries in $sdc match nothing"
   }
+}
+
+proc read_constraints {} {
+  read_strict $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # No clock tree exists before placement ends, so the clock pins of registers, macros and clock
@@ -80,6 +84,43 @@ proc read_constraints {} {
   # so only port paths and crossings see it.
   set_clock_latency 200 [all_registers -clock clk_core -clock_pins]
   set_clock_latency 150 [all_registers -clock clk_fabric -clock_pins]
+}
+
+# SCENES
+# From the clock tree on, both modes are timed with the slow and the fast libraries loaded: setup is
+# judged at SS and hold at FF. The fakeram views are typical only and serve both corners.
+proc read_scene_libraries {} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    if {$lib ni $::env(LIB_FILES)} {
+      read_liberty $lib
+    }
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+}
+
+proc set_dont_use_except_gates {} {
+  reset_dont_use
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF*}
+}
+
+# The SDC of each mode is read, and read again after the tree with ::clock_tree_built set, which
+# makes the clocks propagated. No planned latency is set in either case.
+proc read_mode_constraints {} {
+  read_strict $::env(SDC) -mode func
+  read_strict $::env(SHIFT_SDC) -mode shift
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform prices clock wires at 51 ohm/um. The tree runs on M5 to M7, so it takes M5's values.
+  set_wire_rc -clock -layer M5
+}
+
+proc define_timing_scenes {} {
+  define_scene func_slow -mode func -liberty $::env(LIB_FILES)
+  define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
+  define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 }
 
 proc load_stage {name} {
@@ -113,6 +154,40 @@ proc report_clock_slack {stage} {
     set line [format "%s: %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $stage $clock_name $worst $total $failing]
     puts $line
     puts $report $line
+  }
+  close $report
+}
+
+# Setup at each mode's slow scene and hold at its fast scene, clock by clock.
+proc report_scene_slack {stage} {
+  set report [open [file join $::flow_dir $stage.timing.rpt] w]
+  foreach mode {func shift} {
+    foreach {check delay scene} [list setup max ${mode}_slow hold min ${mode}_fast] {
+      foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set worst {}
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_group $clock_name -path_delay $delay -scenes $scene \
+            -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+          set slack [get_property $path slack]
+          if {$worst eq {}} {
+            set worst $slack
+          }
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        if {$worst eq {}} {
+          set worst NaN
+        }
+        set line [format "%s: %s %s %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
+          $stage $mode $clock_name $check $worst $total $failing]
+        puts $line
+        puts $report $line
+      }
+    }
   }
   close $report
 }
