@@ -1,11 +1,10 @@
 # LAYOUT INPUTS
-# The checks read the final layout where it exists, and otherwise the latest stage of the flow.
+# The checks read the final layout where it exists, and otherwise the latest stage of the flow. Scan shift
+# simulates a netlist written from that DEF, unless CHECK_NETLIST names one.
 CHECKS_DIR ?= build/checks
-FINAL_NETLIST ?= build/final/fbc.v
 FINAL_DEF ?= build/final/fbc.def
-latest_stage = $(shell ls -v $(FLOW_DIR)/[0-9]*_*.$(1) 2>/dev/null | tail -1)
-CHECK_NETLIST ?= $(or $(wildcard $(FINAL_NETLIST)),$(call latest_stage,v))
-CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(call latest_stage,def))
+CHECK_DEF ?= $(or $(wildcard $(FINAL_DEF)),$(shell ls -v $(FLOW_DIR)/[0-9]*_*.def 2>/dev/null | tail -1))
+CHECK_NETLIST ?=
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_TIMEOUT ?= 600
 SIMULATION = tools/simulate.sh
@@ -17,15 +16,18 @@ OWN_CHECKS += scan-shift reset-check slvt-share
 .PHONY: scan-shift scan-shift-bad reset-check reset-check-bad slvt-share slvt-share-bad
 
 # SCAN SHIFT
-# The chain list and the netlist must come from the same layout run.
+# The chain list and the layout must come from the same run of the flow.
 define scan_shift_run
-	@test -f "$(CHECK_NETLIST)" || { echo "scan-shift: no layout netlist (CHECK_NETLIST='$(CHECK_NETLIST)')"; exit 1; }
 	@test -f "$(2)" || { echo "scan-shift: no chain list $(2)"; exit 1; }
 	@mkdir -p $(1)
-	python3 $(CELL_MODELS) --netlist $(CHECK_NETLIST) --out $(1)/cell_models.v --list $(1)/models.f
+	$(if $(CHECK_NETLIST),,@test -f "$(CHECK_DEF)" || { echo "scan-shift: no layout DEF (CHECK_DEF='$(CHECK_DEF)')"; exit 1; })
+	$(if $(CHECK_NETLIST),,LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(CHECK_DEF) NETLIST_OUT=$(1)/layout.v \
+		$(LAYOUT_VIEWER) scripts/scan_shift_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; })
+	@test -f "$(3)" || { echo "scan-shift: no netlist $(3)"; exit 1; }
+	python3 $(CELL_MODELS) --netlist $(3) --out $(1)/cell_models.v --list $(1)/models.f
 	python3 scripts/scan_shift.py --chains $(2) --out $(1)/scan_chains.svh
-	{ cat $(1)/models.f; echo $(CHECK_NETLIST); echo tests/scan/scan_shift_tb.sv; } > $(1)/sim.f
-	@echo "scan-shift: $(CHECK_NETLIST)"
+	{ cat $(1)/models.f; echo $(3); echo tests/scan/scan_shift_tb.sv; } > $(1)/sim.f
+	@echo "scan-shift: $(or $(CHECK_NETLIST),$(CHECK_DEF))"
 	@start=$$(date +%s); timeout $(CHECK_TIMEOUT) $(SIMULATION) --gates --include $(1) --top scan_shift_tb \
 		--list $(1)/sim.f --log $(1)/sim.log; status=$$?; \
 	grep '^SCAN chain [0-9]*: length' $(1)/sim.log; \
@@ -33,8 +35,11 @@ define scan_shift_run
 	test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/sim.log && ! grep -q 'FAIL' $(1)/sim.log
 endef
 
+# A chain list newer than the layout belongs to a later run of the flow, whose layout is not finished.
 scan-shift:
-	$(call scan_shift_run,$(CHECKS_DIR)/scan,$(SCAN_CHAINS))
+	@test -n "$(CHECK_NETLIST)" || test ! "$(SCAN_CHAINS)" -nt "$(CHECK_DEF)" || \
+		{ echo "scan-shift: $(SCAN_CHAINS) is newer than $(CHECK_DEF)"; exit 1; }
+	$(call scan_shift_run,$(CHECKS_DIR)/scan,$(SCAN_CHAINS),$(or $(CHECK_NETLIST),$(CHECKS_DIR)/scan/layout.v))
 
 # Two registers of chain 1 change places and chain 7 loses one register in the list. Both must be seen.
 scan-shift-bad:
@@ -51,7 +56,7 @@ scan-shift-bad:
 
 .PHONY: scan-shift-run-bad
 scan-shift-run-bad:
-	$(call scan_shift_run,$(CHECKS_DIR)/scan-bad,$(CHECKS_DIR)/scan-bad/scan_chains.txt)
+	$(call scan_shift_run,$(CHECKS_DIR)/scan-bad,$(CHECKS_DIR)/scan-bad/scan_chains.txt,$(or $(CHECK_NETLIST),$(CHECKS_DIR)/scan-bad/layout.v))
 
 # FOUR-STATE RESET CHECK
 # Each seed starts the fabric clock at another phase. RESET_NETLIST runs the bench on a netlist in place of the RTL.

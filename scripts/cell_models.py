@@ -8,6 +8,7 @@ from pathlib import Path
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
 CELL_LINE = re.compile(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)')
 INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', re.M)
+CONNECTED = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\.', re.M)
 MODULE = re.compile(r'^\s*module\s+([A-Za-z_][\w$]*)', re.M)
 
 # The kit's integrated clock gate: transparent while CLK is low, GCLK = CLK & (ENA | SE).
@@ -205,6 +206,11 @@ def main():
         for name, text in cell_chunks(lib, wanted - set(models)):
             attributes, groups = parse_cell(text)
             models[name] = write_model(name, attributes, groups)
+
+    # Fill and other cells that no instance connects need only an empty module.
+    connected = {master for master, _ in CONNECTED.findall(netlist_text)}
+    for name in sorted(wanted - set(models) - connected):
+        models[name] = f"module {name} ();\nendmodule\n"
 
     missing = sorted(wanted - set(models))
     if missing:
