@@ -49,21 +49,24 @@
       "tb/fbc_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "plusargs": [
-      "+test=workload",
-      "+test=widths",
-      "+test=narrowing",
-      "+test=config",
-      "+test=fallback",
-      "+test=orders",
-      "+test=gaps",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both"
+    "data": [
+      "tests/cases/worst_tiles.hex"
     ],
-    "timescale": "1ns/1ps"
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=widths +seed=2",
+      "+test=narrowing +seed=3",
+      "+test=config +seed=4",
+      "+test=fallback +seed=5",
+      "+test=orders +seed=6",
+      "+test=gaps +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_fabric +seed=10",
+      "+test=reset_both +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/fbc_model_pkg.sv",

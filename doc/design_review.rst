@@ -37,8 +37,9 @@ R8    The fakeram Liberty's own clock power added to the macro     medium    The
       power that the specification gives.                                    fakeram Liberty without internal power.          sign-off power report
 R9    The coder read orders that the next tile had already         low       The coder latches its own copy of the ten        run ``orders``
       replaced.                                                              orders with the header.
-R10   With fallback disabled a tile can pass 1,024 bits, past the  low       Placement by the offset modulo 128; the header   run ``fallback``
-      10-bit offset.                                                         size field has 11 bits.
+R10   With fallback disabled a tile can pass 1,024 bits, past the  low       Placement by the offset modulo 128; the header   run ``fallback`` (with
+      10-bit offset.                                                         size field has 11 bits. With ten orders no       fallback disabled, up to
+                                                                             tile found passes 789 bits.                      789 bits)
 R11   The size limit of 100,000 cells lets synthesis run to        low       None: the limit is a ceiling against a runaway   run records of the cell
       150,000 cells before it fails.                                         synthesis; the size target is met with           count per ``N_ORDERS``
                                                                              ``N_ORDERS``.

@@ -161,7 +161,9 @@ consecutive orders k = b to b + 9 with::
 
 It sums L over the band's coefficients for each k and takes the k with the smallest sum, the lower k on a tie. That
 k is the band's order in this tile and its previous order for the next tile. The previous orders are 3 after reset.
-The coded size S of a tile is the sum of the ten smallest sums, which lies between 64 and 1,472 bits.
+The coded size S of a tile is the sum of the ten smallest sums. It is at least 64 bits, and since no codeword is
+longer than 23 bits it can never pass 1,472 bits. The window of ten orders keeps the real maximum well below that
+bound: the largest size that a search over worst-case tiles found with the reference model is 789 bits.
 
 The tile is sent raw when ``fallback_en`` of its stripe is 1 and S > 640. A raw tile carries the 64 samples in
 raster order (r, then c), 10 bits each, most significant bit first, 640 bits in all. A coded tile carries the 64
@@ -196,8 +198,9 @@ Payload beats
 
 The payload is a string of bits p[0] to p[size - 1], codewords or raw samples one after another, each most
 significant bit first. Bit p[n] is bit 127 - (n mod 128) of payload beat floor(n / 128). Bits after the end of the
-payload in the last beat are 0. A coded tile takes 1 to 12 payload beats, and a raw tile 5. A packet is therefore at
-most 6 beats long with fallback enabled and 13 with it disabled.
+payload in the last beat are 0. A coded tile takes at most 12 payload beats by the bound above, and a raw tile 5. A
+packet is therefore at most 6 beats long with fallback enabled, and the staging buffer reserves 13 for a tile with
+fallback disabled.
 
 Decoding
 ~~~~~~~~
@@ -261,12 +264,15 @@ Reset                   What is seen at the ports
                         configuration returns to its reset values. On ``m_axis`` a beat already presented
                         stays presented until it is taken. If a packet is open, it is then completed with
                         padding beats (``m_axis_tdata`` 0) up to the beat count that its header gives, the
-                        last with ``m_axis_tlast``. No other packet starts until the core domain has been
-                        released and has coded a new tile.
+                        last with ``m_axis_tlast``. Words that crossed to ``clk_fabric`` before the fabric
+                        side sees the reset, within 4 ``clk_fabric`` edges of the pin falling, are still
+                        sent, and a packet that they open is completed the same way. No other packet
+                        starts until the core domain has been released and has coded a new tile.
 ``rst_fabric_n`` alone  ``m_axis_tvalid`` falls at once. ``pix_ready`` falls on a ``clk_core`` edge within
-                        4 edges and rises again within 8 ``clk_core`` cycles after the core domain is
-                        released. Tiles in flight are lost, but the configuration is kept. The first packet
-                        after the reset is a new tile's, starting with its header.
+                        4 edges and rises again within 17 ``clk_core`` edges after the pin rises. Beats
+                        taken before ``pix_ready`` falls and tiles in flight are lost, but the
+                        configuration is kept. The first packet after the reset is a new tile's, starting
+                        with its header.
 both together           As for ``rst_core_n`` alone, with no padding: ``m_axis_tvalid`` falls at once.
 ======================  ===================================================================================
 
