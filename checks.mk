@@ -59,14 +59,18 @@ scan-shift-run-bad:
 	$(call scan_shift_run,$(CHECKS_DIR)/scan-bad,$(CHECKS_DIR)/scan-bad/scan_chains.txt,$(or $(CHECK_NETLIST),$(CHECKS_DIR)/scan-bad/layout.v))
 
 # FOUR-STATE RESET CHECK
-# Each seed starts the fabric clock at another phase. RESET_NETLIST runs the bench on a netlist in place of the RTL.
+# Each seed starts the fabric clock at another phase. RESET_NETLIST runs the bench on a netlist, or on a netlist
+# written from a DEF, in place of the RTL.
 RESET_NETLIST ?=
 RESET_SEEDS ?= 1 2 3 4
+reset_gates = $(if $(filter %.def,$(RESET_NETLIST)),$(1)/layout.v,$(RESET_NETLIST))
 
 define reset_check_run
 	@mkdir -p $(1)
-	$(if $(RESET_NETLIST),python3 $(CELL_MODELS) --netlist $(RESET_NETLIST) --out $(1)/cell_models.v --list $(1)/models.f)
-	{ $(if $(RESET_NETLIST),cat $(1)/models.f; echo $(RESET_NETLIST),printf '%s\n' models/kit_cells.sv \
+	$(if $(filter %.def,$(RESET_NETLIST)),LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RESET_NETLIST) NETLIST_OUT=$(1)/layout.v \
+		$(LAYOUT_VIEWER) scripts/scan_shift_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; })
+	$(if $(RESET_NETLIST),python3 $(CELL_MODELS) --netlist $(call reset_gates,$(1)) --out $(1)/cell_models.v --list $(1)/models.f)
+	{ $(if $(RESET_NETLIST),cat $(1)/models.f; echo $(call reset_gates,$(1)),printf '%s\n' models/kit_cells.sv \
 		models/fakeram_256x64.sv models/fakeram_256x128.sv $(2)); echo tests/reset/reset_check_tb.sv; } > $(1)/sim.f
 	@echo "reset-check: $(if $(RESET_NETLIST),$(RESET_NETLIST),RTL of $(words $(2)) files)"
 	@status=0; for seed in $(RESET_SEEDS); do \
