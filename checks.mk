@@ -22,7 +22,7 @@ define scan_shift_run
 	@mkdir -p $(1)
 	$(if $(CHECK_NETLIST),,@test -f "$(CHECK_DEF)" || { echo "scan-shift: no layout DEF (CHECK_DEF='$(CHECK_DEF)')"; exit 1; })
 	$(if $(CHECK_NETLIST),,LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(CHECK_DEF) NETLIST_OUT=$(1)/layout.v \
-		$(LAYOUT_VIEWER) scripts/scan_shift_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; })
+		$(LAYOUT_VIEWER) scripts/layout_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; })
 	@test -f "$(3)" || { echo "scan-shift: no netlist $(3)"; exit 1; }
 	python3 $(CELL_MODELS) --netlist $(3) --out $(1)/cell_models.v --list $(1)/models.f
 	python3 scripts/scan_shift.py --chains $(2) --out $(1)/scan_chains.svh
@@ -68,7 +68,7 @@ reset_gates = $(if $(filter %.def,$(RESET_NETLIST)),$(1)/layout.v,$(RESET_NETLIS
 define reset_check_run
 	@mkdir -p $(1)
 	$(if $(filter %.def,$(RESET_NETLIST)),LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RESET_NETLIST) NETLIST_OUT=$(1)/layout.v \
-		$(LAYOUT_VIEWER) scripts/scan_shift_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; })
+		$(LAYOUT_VIEWER) scripts/layout_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; })
 	$(if $(RESET_NETLIST),python3 $(CELL_MODELS) --netlist $(call reset_gates,$(1)) --out $(1)/cell_models.v --list $(1)/models.f)
 	{ $(if $(RESET_NETLIST),cat $(1)/models.f; echo $(call reset_gates,$(1)),printf '%s\n' models/kit_cells.sv \
 		models/fakeram_256x64.sv models/fakeram_256x128.sv $(2)); echo tests/reset/reset_check_tb.sv; } > $(1)/sim.f
