@@ -19,6 +19,7 @@ LAYOUT_VIEWER ?= openroad -exit
 LAYOUT_THREADS ?= 8
 SHIFT_SDC ?= $(subst _func,_shift,$(SDC))
 FLOW_DIR ?= build/flow
+FINAL_DIR ?= build/final
 FLOW_SOURCES = flow
 export FLOW_HOME
 LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -46,6 +47,7 @@ $(eval $(call stage_stamp,6_detail_place,$(FLOW_SOURCES)/place.tcl $(FLOW_SOURCE
 $(eval $(call stage_stamp,7_cts,$(FLOW_SOURCES)/cts.tcl $(SDC_FILES),$(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call stage_stamp,8_global_route,$(FLOW_SOURCES)/global_route.tcl $(SDC_FILES),$(FLOW_DIR)/7_cts.odb))
 $(eval $(call stage_stamp,9_route,$(FLOW_SOURCES)/route.tcl $(SDC_FILES),$(FLOW_DIR)/8_global_route.odb))
+$(eval $(call stage_stamp,10_eco,$(FLOW_SOURCES)/eco.tcl $(SDC_FILES),$(FLOW_DIR)/9_route.odb))
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -70,6 +72,7 @@ $(eval $(call layout_stage,6_detail_place,place))
 $(eval $(call layout_stage,7_cts,cts))
 $(eval $(call layout_stage,8_global_route,global_route))
 $(eval $(call layout_stage,9_route,route))
+$(eval $(call layout_stage,10_eco,eco))
 
 $(FLOW_DIR)/5_stitched.v $(FLOW_DIR)/5_stitched.def: $(FLOW_DIR)/5_stitched.odb
 $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
@@ -80,6 +83,7 @@ place: $(FLOW_DIR)/6_detail_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_global_route.odb
 route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 
 # FLOORPLAN CHECK
 CHECK_STAGE ?= 5_stitched
@@ -112,5 +116,56 @@ picture: $(FLOW_DIR)/6_detail_place.odb
 		PICTURE_PNG=$(abspath $(PICTURE)) PICTURE_WIDTH=700 $(LAYOUT_VIEWER) scripts/layout_picture.tcl
 	@test $$(stat -c %s $(PICTURE)) -lt 300000 || { echo "picture: $(PICTURE) is over 300 kB"; exit 1; }
 
+ROUTED_PICTURE ?= doc/layout_routed.png
+picture-routed: $(FINAL_DIR)/fbc.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" PICTURE_DEF=$(FINAL_DIR)/fbc.def PICTURE_ROUTED=1 PICTURE_TARGET=picture-routed \
+		PICTURE_PNG=$(abspath $(ROUTED_PICTURE)) PICTURE_WIDTH=600 $(LAYOUT_VIEWER) scripts/layout_picture.tcl
+	@test $$(stat -c %s $(ROUTED_PICTURE)) -lt 300000 || { echo "picture: $(ROUTED_PICTURE) is over 300 kB"; exit 1; }
+
 FORCE:
-.PHONY: floorplan global-place place cts global-route route check-floorplan check-floorplan-bad ir-estimate picture FORCE
+.PHONY: picture-routed floorplan global-place place cts global-route route eco check-floorplan check-floorplan-bad ir-estimate picture FORCE
+
+# FINAL VIEWS
+# The DEF, the database and the netlist are written by the ECO stage before any extraction. The
+# GDS merges the kit's cell layouts into the DEF by KLayout; the fakeram macros have no layout in
+# the platform and stay empty cells.
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TOOL ?= klayout -zz -r
+
+$(FINAL_DIR):
+	mkdir -p $@
+
+$(FINAL_DIR)/fbc.def $(FINAL_DIR)/fbc.v: $(FINAL_DIR)/fbc.%: $(FLOW_DIR)/10_eco.odb | $(FINAL_DIR)
+	cp $(FLOW_DIR)/10_eco.$* $@
+
+$(FINAL_DIR)/fbc.gds: $(FINAL_DIR)/fbc.def $(FLOW_SOURCES)/gds.py
+	GDS_DEF=$(FINAL_DIR)/fbc.def GDS_OUT=$@ LEF_FILES="$(LAYOUT_LEFS)" CELL_GDS_FILES="$(CELL_GDS)" \
+		TECHNOLOGY_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt EMPTY_CELLS=fakeram \
+		$(GDS_TOOL) $(FLOW_SOURCES)/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_DIR)/fbc.gds $(FINAL_DIR)/fbc.v
+.PHONY: gds
+
+# CLOCK REPORT
+# Insertion delay, skew, the macros and the port registers against the tree's mean, at SS and FF.
+CLOCK_DEF ?= $(FINAL_DIR)/fbc.def
+CLOCK_RUN = LEF_FILES="$(LAYOUT_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) CLOCK_DEF=$(CLOCK_DEF) \
+	$(LAYOUT_VIEWER) scripts/clock_report.tcl
+
+clock-report: $(CLOCK_DEF)
+	CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_DIR)/clock_slow.rpt LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+		$(CLOCK_RUN) > $(FLOW_DIR)/clock_slow.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_slow.log; exit 1; }
+	CLOCK_CORNER=fast CLOCK_REPORT=$(FLOW_DIR)/clock_fast.rpt LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+		$(CLOCK_RUN) > $(FLOW_DIR)/clock_fast.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_fast.log; exit 1; }
+	@cat $(FLOW_DIR)/clock_slow.rpt $(FLOW_DIR)/clock_fast.rpt
+
+# The report must refuse the placed design, which has no clock tree yet.
+clock-report-bad: $(FLOW_DIR)/6_detail_place.odb
+	@if CLOCK_DEF=$(FLOW_DIR)/6_detail_place.def CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_DIR)/clock_bad.rpt \
+		LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" LEF_FILES="$(LAYOUT_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) \
+		$(LAYOUT_VIEWER) scripts/clock_report.tcl > $(FLOW_DIR)/clock_bad.log 2>&1; then \
+		echo "clock-report-bad: the report passed a design without a tree"; exit 1; fi
+	@grep "missing" $(FLOW_DIR)/clock_bad.log
+
+.PHONY: clock-report clock-report-bad

@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db [file join $flow_dir 9_route.odb]
+read_scene_libraries
+set_dont_use_except_gates
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_mode_constraints
+define_timing_scenes
+set rules [file join $platform_dir rcx_patterns.rules]
+
+proc timing_violations {} {
+  llength [find_timing_paths -path_delay min_max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+}
+
+proc electrical_violations {} {
+  set report [file join $::flow_dir 10_electrical.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set handle [open $report]
+  set count [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  return $count
+}
+
+# ROUTED TIMING
+# Extraction drops the router's patches from the database in memory, so this session writes no
+# layout until the ECO's own detailed route has run.
+extract_parasitics -for_timing -ext_model_file $rules
+report_scene_slack 10_routed
+set timing [timing_violations]
+set electrical [electrical_violations]
+puts "eco: $timing timing and $electrical electrical violations on the routed design"
+
+# ECO ROUND
+# Fillers come out, the repairs work on the extracted wires, and only the nets that they touched
+# are routed again.
+if {$timing > 0 || $electrical > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 2
+  repair_timing -hold -hold_margin 2
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc [file join $flow_dir 10_eco.drc.rpt] -verbose 1
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+  puts "eco: [check_antennas -report_file [file join $flow_dir 10_antenna.rpt]] antenna violations"
+  save_stage 10_eco
+  write_verilog [file join $flow_dir 10_eco.v]
+} else {
+  file copy -force [file join $flow_dir 9_route.odb] [file join $flow_dir 10_eco.odb]
+  file copy -force [file join $flow_dir 9_route.def] [file join $flow_dir 10_eco.def]
+  write_verilog [file join $flow_dir 10_eco.v]
+}
+
+# FINAL TIMING
+extract_parasitics -for_timing -ext_model_file $rules
+report_clock_latency
+report_scene_slack 10_eco
+puts "eco: [timing_violations] timing and [electrical_violations] electrical violations after the ECO"
