@@ -76,6 +76,26 @@ early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "flow/layout.mk names no PLACED_DEF"; exit 1; }
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
+# FULL SIGN-OFF
+# Outside CI: synthesis, every layout stage and the GDS, then the sign-off command on the result and the
+# project's own checks. Each own check runs even after a failure, and the last line counts them.
+SIGNOFF_OUT := build/signoff/full
+OWN_CHECKS += clock-report check-floorplan-final
+
+.PHONY: signoff check-floorplan-final
+check-floorplan-final: $(FINAL_DIR)/fbc.def
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=10_eco
+
+signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@failed=0; \
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || { failed=1; echo "signoff: the sign-off command failed"; }; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check failed"; }; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
 CI_STEPS := bench synth eqcheck early check-floorplan
