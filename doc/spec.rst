@@ -299,7 +299,7 @@ c42 at most    header beat taken on ``m_axis``
 That is about 42 of the 48 cycles that the codec's write scheduler reserves, which leaves 6 cycles of margin. The
 margin must not fall below 4 cycles. A store-and-forward output stage would wait for the last payload word (c48) and
 miss the bound, so the output stage forwards each word as soon as it is written. The bench measures the latency of
-every tile at the ports (Verification).
+every tile at the ports, as the verification note describes.
 
 Each band's order is chosen at most 3 cycles after its last coefficient, at least 10 cycles before the same band of
 the next tile enters the statistics. The coder copies the ten orders with the header fields, because ``band_stats``
