@@ -1,8 +1,9 @@
 #!/bin/sh
 set -u
-usage="usage: simulate.sh [--gates] [--include DIR] --top MODULE --list FILE --log FILE [+PLUSARG ...]"
+usage="usage: simulate.sh [--gates] [--include DIR] [--random-start MODULE:SEED] --top MODULE --list FILE --log FILE [+PLUSARG ...]"
 gates=0
 include=""
+random_start=""
 top=""
 list=""
 log=""
@@ -10,6 +11,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --gates) gates=1; shift ;;
     --include) include="$2"; shift 2 ;;
+    --random-start) random_start="$2"; shift 2 ;;
     --top) top="$2"; shift 2 ;;
     --list) list="$2"; shift 2 ;;
     --log) log="$2"; shift 2 ;;
@@ -27,6 +29,10 @@ set -- -f "$list" --top "$top" --threads "$threads" --build-threads "$threads" "
 # Netlists run with zero-delay cell models, so the kit's specify blocks are left out.
 if [ "$gates" -eq 1 ]; then
   set -- -nospecify "$@"
+fi
+# Every register of MODULE starts from a two-state value drawn from SEED.
+if [ -n "$random_start" ]; then
+  set -- "--two-state=random:${random_start#*:}" --two-state-module "${random_start%%:*}" "$@"
 fi
 if [ -n "$include" ]; then
   set -- "+incdir+$include" "$@"
