@@ -18,8 +18,8 @@ module fbc_tb;
   // PORTS
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
-  logic rst_core_n = 1'b1;
-  logic rst_fabric_n = 1'b1;
+  logic rst_core_n = 1'b0;                    // the block powers up in reset
+  logic rst_fabric_n = 1'b0;
   logic pix_valid = 1'b0;
   logic pix_ready;
   logic [39:0] pix_data = '0;
@@ -155,7 +155,7 @@ module fbc_tb;
   beat_t offer_queue[$];
   beat_t after_fall[$];                       // offered once a reset has taken effect
   bit hold_for_reset = 0;
-  bit idle_noise = 0;                         // random pix_valid before the first reset
+  bit idle_noise = 0;                         // random beats before a reset of one pin
   beat_t current;
   bit offering = 0;
   int gap_left = 0;
@@ -352,6 +352,7 @@ module fbc_tb;
   int stall_stripe = 0;                       // count only inside this stripe, if not 0
   int stall_cycles = 0;
   longint ready_deadline = -1;                // core edge by which pix_ready must be high
+  longint core_pin_rise_edge = -1;            // last core edge before rst_core_n rose
   longint core_pin_fall_ps = -1;
   longint fabric_pin_fall_ps = -1;
   int beats_taken = 0;
@@ -371,6 +372,12 @@ module fbc_tb;
         fail("pix_ready is unknown");
       if (!rst_core_n && pix_ready !== 1'b0)
         fail("pix_ready is high while rst_core_n is low");
+
+      // The core domain leaves reset on the third edge after the pin rises and core_rst_n one edge later, so
+      // pix_ready can first be loaded with 1 on the fifth edge, and is seen at the sixth.
+      if (core_pin_rise_edge >= 0 && core_edges - core_pin_rise_edge <= 5 && ready_now)
+        fail($sformatf("pix_ready high at the clk_core edge %0d after rst_core_n rose",
+                       core_edges - core_pin_rise_edge));
       if (expect_ready_high && !ready_now && rst_core_n && rst_fabric_n && ready_deadline < 0)
         fail("pix_ready is low at a fixed width without back-pressure");
       if (count_stall && !ready_now && (stall_stripe == 0 || (framer.stripes == stall_stripe && framer.in_stripe)))
@@ -749,37 +756,53 @@ module fbc_tb;
       offer_queue.push_back(after_fall[i]);
     after_fall.delete();
     wait_until_ps(clear_of_edges(fall + length));
-    rst_core_n = 1'b1;
-    rst_fabric_n = 1'b1;
+    release_pins();
     if (checks_on)
       ready_deadline = core_edges + ((pins & FABRIC_PIN) ? 17 : 11);
   endtask
 
-  // Power-up with both pins high and the inputs toggling, then the first reset.
+  function automatic void release_pins();
+    if (!rst_core_n)
+      core_pin_rise_edge = core_edges;
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+  endfunction
+
+  // Power-up from the simulator's start state, both pins low from time 0 for the shortest reset and up to two
+  // core cycles more. The checks start once every register has seen a clock edge in reset. A run of the fabric
+  // pin alone then drives random beats and tready through the running block before it pulses that pin.
   task automatic random_start(int pins);
+    #5;
+    checks_on = 1;
+    wait_until_ps(clear_of_edges(reset_length_ps + random_below(2 * int'(core_period_ps))));
+    release_pins();
+    ready_deadline = core_edges + 17;
+    if (pins == BOTH_PINS)
+      return;
+
+    repeat (6)
+      @(posedge clk_core);
+    checks_on = 0;
+    ready_deadline = -1;
     idle_noise = 1;
     tready_mode = 1;
-    repeat (20 + random_below(40))
+    repeat (100 + random_below(300))
       @(posedge clk_core);
     idle_noise = 0;
     tready_mode = 0;
     pulse_reset(pins, now_ps() + 200 + random_below(900), reset_length_ps);
     #5;
     checks_on = 1;
+    held_valid = 0;
     reset_model(pins != FABRIC_PIN);
     ready_deadline = core_edges + 17;
   endtask
 
-  // Both pins fall before the first clock edge, so every register is reset asynchronously.
   task automatic plain_start();
-    #0.1;
-    rst_core_n = 1'b0;
-    rst_fabric_n = 1'b0;
     #5;
     checks_on = 1;
-    #30;
-    rst_core_n = 1'b1;
-    rst_fabric_n = 1'b1;
+    wait_until_ps(clear_of_edges(30000));
+    release_pins();
     ready_deadline = core_edges + 17;
   endtask
 
