@@ -6,7 +6,7 @@ SDC := constraints/fbc_func.sdc
 SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc
 SIGNOFF_CONFIG := signoff/fbc.toml
 
-.PHONY: all kit synth eqcheck eqcheck-synth eqcheck-place early early-synth bench ci FORCE
+.PHONY: all kit synth eqcheck eqcheck-synth eqcheck-place early early-synth bench verify bench-random bench-random-bad ci FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -69,6 +69,48 @@ SIGNOFF := signoff run -j 4
 bench:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
+# The bench, coverage and mutants in one run, so that the bench is built once.
+verify:
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-verify
+
+# RANDOM STARTS
+# Every bench run of the design file in the four-state simulator, with the block's registers drawn at random
+# before the power-up reset.
+BENCH_LIST ?= tb/bench.f
+BENCH_RANDOM_DIR ?= build/bench-random
+BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench-random:
+	@mkdir -p $(BENCH_RANDOM_DIR)
+	@passed=0; failed=0; \
+	for seed in $(BENCH_RANDOM_SEEDS); do \
+	    for run in $(BENCH_RUNS); do \
+	        log=$(BENCH_RANDOM_DIR)/$$(echo $$run | sed 's/+//g; s/=/-/g; s/,/_/g')_start$$seed.log; \
+	        if $(SIMULATION) --random-start fbc:$$seed --top fbc_tb --list $(BENCH_LIST) --log $$log \
+	            $$(echo $$run | tr , ' ') && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	            passed=$$((passed + 1)); \
+	        else \
+	            failed=$$((failed + 1)); echo "bench-random: $$run from start $$seed failed, see $$log"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "bench-random: $$passed runs passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# A copy of the RTL whose axis_out has lost the reset of packet_open must fail.
+BENCH_RANDOM_BAD_DIR = build/bench-random-bad
+bench-random-bad:
+	@mkdir -p $(BENCH_RANDOM_BAD_DIR)
+	awk '/packet_open +<= 1.b0;/ && !done { done = 1; next } { print }' rtl/axis_out.sv > $(BENCH_RANDOM_BAD_DIR)/axis_out.sv
+	@! cmp -s rtl/axis_out.sv $(BENCH_RANDOM_BAD_DIR)/axis_out.sv || { echo "bench-random-bad: the packet_open reset was not found"; exit 1; }
+	sed 's|^rtl/axis_out.sv$$|$(BENCH_RANDOM_BAD_DIR)/axis_out.sv|' $(BENCH_LIST) > $(BENCH_RANDOM_BAD_DIR)/bench.f
+	@if $(MAKE) --no-print-directory bench-random BENCH_LIST=$(BENCH_RANDOM_BAD_DIR)/bench.f \
+		BENCH_RANDOM_DIR=$(BENCH_RANDOM_BAD_DIR) > $(BENCH_RANDOM_BAD_DIR)/make.log 2>&1; then \
+		echo "bench-random-bad: the runs passed an unreset packet_open"; exit 1; fi
+	@grep '^bench-random: .* runs passed' $(BENCH_RANDOM_BAD_DIR)/make.log
+	@echo "bench-random-bad: the unreset packet_open was refused"
+
 early-synth: $(NETLIST)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(NETLIST) --out build/signoff-early-synth
 
@@ -98,7 +140,7 @@ signoff: gds
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := bench synth eqcheck early check-floorplan
+CI_STEPS := verify bench-random synth eqcheck early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
