@@ -1,0 +1,222 @@
+Krennerite-FBC verification
+===========================
+
+The block is verified at its ports. A self-checking testbench drives the pixel stream and the fabric side of
+``fbc``, predicts every packet with an untimed reference model and checks the handshakes, the reset behaviour, the
+throughput and the latency that the interface note (Krennerite-FBC interface) fixes. The bench sees nothing inside
+the design. Concurrent assertions in the RTL check the internal rules of the specification (Krennerite-FBC
+specification, Back end) in the same runs, and a failed assertion fails the run.
+
+Reference model
+---------------
+
+The model (``tb/fbc_model_pkg.sv``) is written from the interface note alone. It has three parts:
+
+- a framer that takes the accepted beats and applies the rules for configuration, stripes, early and late
+  ``pix_last``, ``pix_first`` inside a stripe and discarded beats, and hands out each completed band's tiles
+- a coder that runs the lifting, the order choice with its window and previous orders, the raw fallback and the
+  packing, and gives the packet beat by beat
+- a decoder that takes a received packet back to the 64 samples
+
+Every packet that the bench takes is compared bit for bit with the coder's packet and is also decoded and compared
+with the samples that were sent. The model has its own self-test (``tb/fbc_model_test.sv``) with known answers and
+round trips of random tiles. The worst-case tiles of the ``fallback`` and ``backpressure`` runs are read from
+``tests/cases/worst_tiles.hex``.
+
+Bench
+-----
+
+The bench (``tb/fbc_tb.sv``) runs ``clk_core`` at 0.909 ns and ``clk_fabric`` at 1.25 ns, with the first fabric edge
+at 0.317 ns, so that the phase between the clocks walks through every value in a run. Its inputs change 120 ps
+after their clock edge. Its random numbers come from its own generator, so a seed gives the same stimulus in every
+simulator. Each run is chosen by ``+test`` and ``+seed``, and the last line of a passing run is ``BENCH PASS``.
+
+Every run powers up with both reset pins low from time 0, as a chip does. The plain runs release them at 30 ns. The
+reset runs release them after the shortest reset (25 ns) plus up to two ``clk_core`` cycles, at a random phase, so
+that the first reset starts from whatever the simulator put into the registers.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+- Each packet equals the model's, header and payload beats, with ``m_axis_tlast`` on the last beat only, and decodes
+  back to its input samples.
+- Packets arrive in tile order, and no beat arrives without a tile to send.
+- Once ``m_axis_tvalid`` is high it stays high with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged until the beat
+  is taken.
+- ``pix_ready`` changes only on a ``clk_core`` edge or when ``rst_core_n`` falls, and the ``m_axis`` outputs only on
+  a ``clk_fabric`` edge or when ``rst_fabric_n`` falls.
+- No handshake output is unknown, and ``m_axis_tdata`` is known on every presented beat.
+- ``pix_ready`` is low while ``rst_core_n`` is low and ``m_axis_tvalid`` is low while ``rst_fabric_n`` is low.
+- After the core pin rises, ``pix_ready`` is low up to the fifth ``clk_core`` edge, since the core domain leaves
+  reset on the third edge and ``core_rst_n`` one edge later. It must be high again within 11 edges of the core pin
+  rising, or 17 of the fabric pin rising.
+- With ``m_axis_tready`` held at 1, every header is taken at most 48 ``clk_core`` cycles after its tile's c0.
+- A watchdog ends the run at 200 us.
+
+The bench takes each tile's c0 from the reader rule of the interface note (Pixel input, Tile reader timing): the
+edge A + 6 for a band's first tile, 16 edges after the previous tile's c0 otherwise, with A the edge at which the
+band's last beat is taken. The latency of a tile is the time from that edge to the edge at which its header is
+taken, in ``clk_core`` periods. It is measured only in runs that hold ``m_axis_tready`` at 1, because the rule gives
+c0 exactly only without back-pressure.
+
+Runs
+~~~~
+
+The design file lists eleven runs, of the twelve that sign-off allows. In the sign-off run below they took 0.82 s
+together in Verilator.
+
+==================  ====  ==============================================================================
+Run (``+test``)     Seed  Stimulus and what it checks
+==================  ====  ==============================================================================
+``workload``        1     three stripes 512 wide and 24 lines tall at full rate, coded and raw tiles mixed
+                          (576 tiles); ``pix_ready`` must stay high; prints ``FIGURE tile_cycles`` and
+                          ``FIGURE tile_latency_cycles``; its activity gives the power figures
+``widths``          2     stripes 8, 16, 24 and 512 wide at full rate, each next configuration sent inside
+                          the stripe before; ``pix_ready`` must stay high; prints cycles per tile by width
+``narrowing``       3     width 512 to 384 and 64 to 16; ``pix_ready`` low time inside the narrower stripe
+                          against the bound 2 (W1 - W2)
+``config``          4     configuration before the first stripe and replaced, flags and reserved bits
+                          ignored, a configuration inside a stripe, early ``pix_last`` inside a band and on
+                          a band boundary, late ``pix_last``, ``pix_first`` inside a band and on a boundary,
+                          both flags on one beat, reserved beats, stripes back to back ended by the height
+``fallback``        5     noise tiles sent raw, worst-case tiles coded with fallback disabled (coded sizes
+                          above 768 bits, packets of 8 beats or more)
+``orders``          6     band statistics that move every tile, with both fallback settings; fails if a
+                          tile keeps all ten orders
+``gaps``            7     random idle cycles between beats at four widths
+``backpressure``    8     random ``m_axis_tready``, a stall that must drop ``pix_ready`` for 100 cycles or
+                          more, then long random stalls with fallback disabled
+``reset_core``      9     ``rst_core_n`` with a packet open (padding up to the header's count), the
+                          configuration back to its reset values, ``pix_first`` offered as the reset ends, a
+                          reset with the crossing FIFO empty and ``m_axis_tready`` high, then 44 resets in
+                          mid-traffic
+``reset_fabric``    10    random beats and ``m_axis_tready`` for 100 to 400 cycles, then ``rst_fabric_n``
+                          alone; the configuration kept and beats discarded up to ``pix_first``,
+                          ``pix_first`` offered as the reset ends, then 44 resets in mid-traffic
+``reset_both``      11    both pins in mid-traffic, then 44 resets of both in mid-traffic
+==================  ====  ==============================================================================
+
+In each of the 44 mid-traffic resets a band of two tiles is sent and the pins fall 22 ``clk_core`` cycles after the
+first tile's c0 plus 937 ps for each earlier step. Over the 44 steps the fall moves through every phase of both
+clocks and through the transfer of the tiles between them. Each reset is 25 ns plus 0 to 6 times 113 ps, and the
+first beat after it, with ``pix_first``, waits on the pins as the reset ends.
+
+Design review findings
+----------------------
+
+The review cases and the run, assertion or flow check that covers each stand in the design review (Design review,
+First review and Second review). The reset runs above are those of cases R4, R6, S1, S3 and S4.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures both on the RTL with the eleven runs. The figures below come from one sign-off run of lock,
+design, bench, mutants and coverage (the checks of ``make verify``) on commit f8142e1, which passed all five. A run
+of the mutants on the bench before its power-up change gave the same catches and the same six survivors.
+
+=====================  ==========  ======================================================
+Item                   Bar         Result
+=====================  ==========  ======================================================
+line coverage          90%         100% (644 of 644)
+branch coverage        90%         100% (216 of 216)
+mutants, all           26 of 30    27 of 30 caught, 1 proved equivalent, 1 set aside
+mutants, control       14 of 20    17 of 20 caught
+=====================  ==========  ======================================================
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each survivor was worked through against the ports. None of them changes what the ports show for any input that
+the interface note allows, so no bench check can catch them, and the RTL keeps them.
+
+======  ============================================  ==========================================================
+Number  Mutant                                        Why no port shows it
+======  ============================================  ==========================================================
+0       ``u_band_stats.tile_done`` loses its reset    ``singles_done`` is cleared by the reset, so the first
+                                                      ``clk_core`` edge in reset clears ``tile_done`` too. In
+                                                      that cycle ``result_valid`` is held at 0, and the result
+                                                      registers that it may load are loaded again at the edge
+                                                      that raises ``result_valid`` for the next tile.
+6       ``read_en`` stuck at 1 in the chip enable of  The macro reads its last address in every idle cycle and
+        ``u_tile_asm.g_ram[2].u_lb_ram``              its read data register follows, but the tile register
+                                                      takes read p only at c3 + p, from the read issued at
+                                                      c0 + p. The extra reads cost power alone.
+14      ``u_fabric_reset_sync.stages[1]`` stuck at 1  The fabric domain leaves reset on the first
+                                                      ``clk_fabric`` edge after the pin rises instead of the
+                                                      third. The fabric pin also resets the core domain, which
+                                                      leaves reset later and needs at least one band of beats
+                                                      (16 beats), the reader's 6 cycles and the back end's
+                                                      34 cycles before a word can reach ``out_cdc``. No beat
+                                                      can be presented in those two fabric cycles. In test
+                                                      mode the stages are bypassed.
+92      ``u_out_stage.u_stg_ram1.access_q`` loses     ``access`` is 0 while the core domain is in reset, so the
+        its reset                                     first edge in reset clears ``access_q``. The macro may
+                                                      make one read in that cycle, which nothing takes, since
+                                                      the read data register's enable is held at 0.
+100     ``2'(entry) == kept`` inverted for entry 2    Entry 2 would lose a word pushed when two words are kept,
+        in ``u_bit_packer.queue_load``                and would take the spill word on other pushes. The queue
+                                                      never holds three words: only a tile's last code cycle
+                                                      pushes two, a middle cycle pushes at most one while one
+                                                      leaves, and four codewords of at most 23 bits cannot fill
+                                                      a 128-bit word in every one of the 14 middle cycles, so at
+                                                      most one word is left before the last cycle. Entry 2 is
+                                                      never read.
+109     ``u_fabric_reset_sync.stages[0]`` stuck at 1  As for 14, with the release on the second edge.
+======  ============================================  ==========================================================
+
+For mutant 100 we also ran all eleven runs with a monitor bound into the packer, outside the project: the queue
+held at most two words, and at most 64 code bits arrived in one cycle.
+
+Project checks
+--------------
+
+Besides sign-off, the Makefile has these checks of its own. Each has a second target that feeds it a bad input and
+must see it fail.
+
+===================  ===========================================================  ==============================
+Target               What it runs                                                  Bad input (target)
+===================  ===========================================================  ==============================
+``bench-random``     every bench run of the design file in the four-state          ``axis_out`` without the reset
+                     simulator, with the registers of ``fbc`` drawn at random      of ``packet_open``
+                     for each of three seeds before the power-up reset             (``bench-random-bad``)
+``reset-check``      a short four-state simulation in which no output may be       ``m_axis_tlast`` without its
+                     unknown after reset, on the RTL or a netlist                  reset (``reset-check-bad``)
+``scan-shift``       a shift through every scan chain of the layout's netlist      a chain list with two
+                                                                                   registers swapped and one lost
+                                                                                   (``scan-shift-bad``)
+``slvt-share``       the share of SLVT cells in the layout against 25%             a limit of 1%
+                                                                                   (``slvt-share-bad``)
+===================  ===========================================================  ==============================
+
+``bench-random`` passed its 33 runs. ``bench-random-bad`` failed 24 of them on the ``last_on_count`` assertion of
+``axis_out``, two of them also with bench errors on a padded packet. Before the bench powered up in reset, the
+random start 3 of ``reset_fabric`` made ``header_not_last`` fire while the clocks ran ahead of the first reset.
+For this note we also ran ``reset-check`` on the RTL, which passed with its four seeds. The layout checks were not
+run for it.
+
+Continuous integration
+----------------------
+
+``make ci`` runs ``verify`` (the bench, coverage and mutants in one sign-off run, so that the bench is built once),
+``bench-random`` and the synthesis, equivalence, early sign-off and floorplan steps, and ends with the count of
+passed and failed steps. The sign-off run of ``verify`` on commit f8142e1 took 21 minutes of wall time with 4
+jobs, on a machine shared with other work (load average about 9). The mutants ended last, at 1,273 s, and the
+bench and coverage at about 1,010 s. ``bench-random`` takes about 9 s. A run with 8 jobs has not been measured.
+
+Known weaknesses
+----------------
+
+- The six survivors above stay. Mutants 14 and 109 show that the release of the fabric domain on the third edge
+  is not checked at all, because no stimulus can place a word on ``m_axis`` that early.
+- The third word of the packer's queue is never used (see mutant 100). This is a finding against the RTL, which
+  this note does not change.
+- The resets of one pin do not start from arbitrary register contents. The power-up reset of both pins does, and
+  the fabric pin alone starts from a state that random beats have made. The core pin alone and both pins later in a
+  run start from states of mid-traffic.
+- The bench derives c0 from the reader rule and cannot see it, so a reader that starts late and a back end that is
+  correspondingly faster would give the same latency figure.
+- ``tile_cycles`` is judged only through ``pix_ready`` staying high and the latency bound. The per-width rates of
+  ``widths`` are printed, not judged.
+- The sign-off run of ``verify`` alone takes about 21 minutes, so CI as a whole is over its 20-minute aim.
+- The unit bench of the back end (``tests/unit/back_end_tb.sv``) and the model's self-test pass in the four-state
+  simulator but have no make target, and CI does not run them.
