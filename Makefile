@@ -80,6 +80,7 @@ BENCH_LIST ?= tb/bench.f
 BENCH_RANDOM_DIR ?= build/bench-random
 BENCH_RANDOM_SEEDS ?= 1 2 3
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+OWN_CHECKS += bench-random
 
 bench-random:
 	@mkdir -p $(BENCH_RANDOM_DIR)
@@ -120,8 +121,10 @@ early: $(PLACED_DEF)
 
 # FULL SIGN-OFF
 # Outside CI: synthesis, every layout stage and the GDS, then the sign-off command on the result and the
-# project's own checks. Each own check runs even after a failure, and the last line counts them.
+# project's own checks. Each own check runs even after a failure, and the last line counts them. After a change
+# that moves the main figures, SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_RECORD ?=
 OWN_CHECKS += clock-report check-floorplan-final
 
 .PHONY: signoff check-floorplan-final
@@ -131,7 +134,7 @@ check-floorplan-final: $(FINAL_DIR)/fbc.def
 signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=0; \
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || { failed=1; echo "signoff: the sign-off command failed"; }; \
+	$(SIGNOFF) $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || { failed=1; echo "signoff: the sign-off command failed"; }; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check failed"; }; \
 	done; \

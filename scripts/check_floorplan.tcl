@@ -348,18 +348,25 @@ foreach script [glob -nocomplain [file join $::env(FLOW_SOURCES) *.tcl]] {
 if {$range_count == 0} {
   fault "no set_routing_layers found in the flow"
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# Signal wires of a routed DEF are read from its NETS section, since the database gives no
+# shape list of a wire to Tcl.
+set above {}
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_index} {
+    lappend above [$layer getName]
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_index} {
-        fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
+}
+set handle [open $::env(CHECK_DEF)]
+set def_text [read $handle]
+close $handle
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if {$nets_start >= 0 && $nets_end > $nets_start && [llength $above] > 0} {
+  set nets_text [string range $def_text $nets_start $nets_end]
+  set pattern "(ROUTED|NEW)\\s+([join $above |])\\s"
+  set high_wires [regexp -all $pattern $nets_text]
+  if {$high_wires > 0} {
+    fault "$high_wires signal wire segments lie above $top_signal_layer"
   }
 }
 pass "routing layers checked ($range_count ranges in the flow)"
@@ -440,6 +447,23 @@ proc source_of {net} {
   }
 }
 
+# Pin swapping in timing repair may exchange the scan mux's A1 and A2, or B1 and B2, so the chain
+# and data inputs are the pins of each pair that scan_en does not reach.
+proc from_scan_enable {iterm} {
+  lassign [source_of [$iterm getNet]] driver net passed
+  if {$driver ne "NULL" || $net eq "NULL"} {
+    return 0
+  }
+  return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0}]
+}
+
+proc mux_input {mux first second} {
+  if {[from_scan_enable [pin_of $mux $first]]} {
+    return [pin_of $mux $second]
+  }
+  return [pin_of $mux $first]
+}
+
 if {$::env(CHECK_SCAN)} {
   set domains [dict create clk_core [clock_domain clk_core] clk_fabric [clock_domain clk_fabric]]
   set scanned {}
@@ -464,12 +488,12 @@ if {$::env(CHECK_SCAN)} {
       if {[string match SDF* $master]} {
         set next [pin_of $inst SI]
       } elseif {[string match DFFASRHQN* $master]} {
-        set mux [driver_of [[pin_of $inst D] getNet]]
+        set mux [lindex [source_of [[pin_of $inst D] getNet]] 0]
         if {$mux eq "NULL" || ![string match AO22* [[[$mux getInst] getMaster] getName]]} {
           fault "[$inst getName] on chain $chain has no scan mux"
           break
         }
-        set next [pin_of [$mux getInst] A2]
+        set next [mux_input [$mux getInst] A2 A1]
       } else {
         fault "chain $chain passes through [$inst getName] ($master)"
         break
@@ -501,8 +525,9 @@ if {$::env(CHECK_SCAN)} {
     if {[llength $order] > 0} {
       set resettable [string match DFFASRHQN* [[$last getMaster] getName]]
       set data_net [[pin_of $last D] getNet]
-      if {$resettable && [driver_of $data_net] ne "NULL"} {
-        set data_net [[pin_of [[driver_of $data_net] getInst] B2] getNet]
+      set mux [lindex [source_of $data_net] 0]
+      if {$resettable && $mux ne "NULL"} {
+        set data_net [[mux_input [$mux getInst] B2 B1] getNet]
       }
       lassign [source_of $data_net] source net passed
       set first_stage 0
