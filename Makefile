@@ -129,7 +129,7 @@ OWN_CHECKS += clock-report check-floorplan-final
 
 .PHONY: signoff check-floorplan-final
 check-floorplan-final: $(FINAL_DIR)/fbc.def
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=10_eco
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=10_eco CHECK_CHAINS=$(FINAL_CHAINS)
 
 signoff: gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))

@@ -82,6 +82,9 @@ dict for {name pins} $macro_clocks {
 detailed_placement
 global_connect
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_mode_constraints

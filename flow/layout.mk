@@ -44,7 +44,7 @@ $(eval $(call stage_stamp,3_scan,$(FLOW_SOURCES)/scan_insert.tcl,$(FLOW_DIR)/2_p
 $(eval $(call stage_stamp,4_global_place,$(FLOW_SOURCES)/global_place.tcl $(SDC),$(FLOW_DIR)/3_scan.odb))
 $(eval $(call stage_stamp,5_stitched,$(FLOW_SOURCES)/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
 $(eval $(call stage_stamp,6_detail_place,$(FLOW_SOURCES)/place.tcl $(FLOW_SOURCES)/path_classes.tcl $(SDC),$(FLOW_DIR)/5_stitched.odb))
-$(eval $(call stage_stamp,7_cts,$(FLOW_SOURCES)/cts.tcl $(SDC_FILES),$(FLOW_DIR)/6_detail_place.odb))
+$(eval $(call stage_stamp,7_cts,$(FLOW_SOURCES)/cts.tcl $(FLOW_SOURCES)/scan_order.tcl $(SDC_FILES),$(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call stage_stamp,8_global_route,$(FLOW_SOURCES)/global_route.tcl $(SDC_FILES),$(FLOW_DIR)/7_cts.odb))
 $(eval $(call stage_stamp,9_route,$(FLOW_SOURCES)/route.tcl $(SDC_FILES),$(FLOW_DIR)/8_global_route.odb))
 $(eval $(call stage_stamp,10_eco,$(FLOW_SOURCES)/eco.tcl $(SDC_FILES),$(FLOW_DIR)/9_route.odb))
@@ -88,10 +88,11 @@ eco: $(FLOW_DIR)/10_eco.odb
 # FLOORPLAN CHECK
 CHECK_STAGE ?= 5_stitched
 CHECK_SCAN ?= 1
+CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_RUN = LEF_FILES="$(LAYOUT_LEFS)" FLOW_SOURCES=$(FLOW_SOURCES) $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
 
 check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
-	CHECK_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def CHECK_SCAN=$(CHECK_SCAN) CHAIN_FILE=$(FLOW_DIR)/scan_chains.txt $(CHECK_RUN)
+	CHECK_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def CHECK_SCAN=$(CHECK_SCAN) CHAIN_FILE=$(CHECK_CHAINS) $(CHECK_RUN)
 
 # The check must refuse a floorplan whose first mirrored line buffer has been turned back to R0.
 check-floorplan-bad: $(FLOW_DIR)/1_floorplan.odb
@@ -146,6 +147,10 @@ $(FINAL_DIR)/fbc.gds: $(FINAL_DIR)/fbc.def $(FLOW_SOURCES)/gds.py
 
 gds: $(FINAL_DIR)/fbc.gds $(FINAL_DIR)/fbc.v
 .PHONY: gds
+
+# The clock tree stage regroups each chain by leaf net and writes the order of the routed layout.
+FINAL_CHAINS = $(FLOW_DIR)/7_scan_chains.txt
+SCAN_CHAINS ?= $(if $(wildcard $(FINAL_CHAINS)),$(FINAL_CHAINS),$(FLOW_DIR)/scan_chains.txt)
 
 # CLOCK REPORT
 # Insertion delay, skew, the macros and the port registers against the tree's mean, at SS and FF.
