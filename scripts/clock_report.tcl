@@ -107,7 +107,7 @@ foreach clock_name {clk_core clk_fabric} {
   if {[dict size $leaf_nets] > 1 && ![dict exists $leaf_nets $port_net]} {
     line tree [format "%s %d registers on %d leaf nets" $clock_name [dict size $arrivals] [dict size $leaf_nets]]
   }
-  line insertion [format "%s min %.1f mean %.1f max %.1f ps, skew %.1f ps" $clock_name \
+  line insertion [format "%s late arrival with derates min %.1f mean %.1f max %.1f ps, skew %.1f ps" $clock_name \
     [tcl::mathfunc::min {*}$values] $average [tcl::mathfunc::max {*}$values] \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 
