@@ -69,7 +69,7 @@ SIGNOFF := signoff run -j 4
 bench:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
-# The bench, coverage and mutants in one run, so that the bench is built once.
+# The bench, coverage and mutants in one sign-off run, whose simulation models build one after another.
 verify:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-verify
 

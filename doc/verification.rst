@@ -197,11 +197,15 @@ run for it.
 Continuous integration
 ----------------------
 
-``make ci`` runs ``verify`` (the bench, coverage and mutants in one sign-off run, so that the bench is built once),
-``bench-random`` and the synthesis, equivalence, early sign-off and floorplan steps, and ends with the count of
-passed and failed steps. The sign-off run of ``verify`` on commit f8142e1 took 21 minutes of wall time with 4
-jobs, on a machine shared with other work (load average about 9). The mutants ended last, at 1,273 s, and the
-bench and coverage at about 1,010 s. ``bench-random`` takes about 9 s. A run with 8 jobs has not been measured.
+``make ci`` runs ``verify`` (the bench, coverage and mutants in one sign-off run), ``bench-random`` and the
+synthesis, equivalence, early sign-off and floorplan steps, and ends with the count of passed and failed steps.
+
+The sign-off run of ``verify`` took 21 minutes of wall time with 4 jobs on commit f8142e1, and 20 minutes 40
+seconds through ``make verify`` on commit afb17ce, on a machine shared with other work. In the second run the three
+simulation models of sign-off were built one after another: the bench in 5 minutes, the mutant bench in 5 and the
+coverage bench in 6. The runs and the mutant proofs took the last 5 minutes. One run of all three saves about
+3 minutes against three runs, since the bench, coverage and mutants alone took 6, 6.5 and 11 minutes.
+``bench-random`` takes about 9 s. A run with 8 jobs has not been measured.
 
 Known weaknesses
 ----------------
