@@ -402,9 +402,34 @@ total                                             8,427
 =====================  =====  ==================  ============
 
 At planning we estimated 6,500 um2 of standard cells for the base revision with scan (about 0.13 um2 a cell) and
-7,000 um2 for the final one. The core is then about 8,427 + 7,000 / 0.52 = 21,900 um2, or 181 x 121 um at 3:2. The
-trial layouts use this outline. At RTL freeze the outline is fixed from the base revision's routed cell area times
-1.08 at 52%, together with the pin positions and the macro placement.
+7,000 um2 for the final one. The core is then about 8,427 + 7,000 / 0.52 = 21,900 um2, or 181 x 121 um at 3:2, and
+the trial layouts used that outline, 181.44 x 120.96 um on the site and row grid.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 2cec4d7. The outline is then fixed from the base revision's routed area, standard
+cells and taps, which the floorplan check measured as 6,526 um2 on the route-2 layout. The final revision is taken
+as 1.08 times that, 7,048 um2, and must land at 52%:
+
+* core area = 8,427 + 7,048 / 0.52 = 21,981 um2
+* at 3:2, 181.6 x 121.0 um
+* on the grid (a whole, even number of 0.27 um rows, so that the width is a whole number of 0.054 um sites):
+  448 rows give 181.44 x 120.96 um and 450 rows give 182.25 x 121.50 um
+
+========================  ==================  ==================
+Outline (core, um)        Base                Final (x 1.08)
+========================  ==================  ==================
+181.44 x 120.96           48.3%               52.1%
+182.25 x 121.50           47.6%               51.4%
+========================  ==================  ==================
+
+We keep 181.44 x 120.96 um, which is nearest 52% for the final revision and equals the trial outline, so the trial
+layouts already stand in the frozen outline. The die adds 3.24 um on the west and east and 2.16 um on the north and
+south, 187.92 x 125.28 um. The pin positions and the macro placement that the floorplan script derives from this
+outline are frozen with it. The final revision must keep them. Its sign-off configuration is to hold the pins, the
+pin order and the outline to the base's routed layout, and a project script its macro names, places and
+orientations. Neither exists yet.
 
 The placement follows the data flow:
 

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # OUTLINE
-# Core size in microns, a whole number of 0.054 um sites by 0.27 um rows, frozen later from the routed cell area.
+# Core size in microns, a whole number of 0.054 um sites by 0.27 um rows, frozen at RTL freeze from the routed
+# cell area of the base revision. The pins and macros below follow from it and are frozen with it.
 set core_width 181.44
 set core_height 120.96
 
