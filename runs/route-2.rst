@@ -95,8 +95,13 @@ feed nets lie at different levels of the tree.
 What is open
 ------------
 
-- Setup at SS has 3.2 ps of margin, on ``pix_ready``. Its budget holds the whole insertion delay, so a deeper tree
-  or a longer wire to the west pins would miss it.
+- Setup at SS has 3.2 ps of margin, at the pixel capture registers (``capture_first`` and ``capture_data``, all
+  within 5 ps). Their inputs carry the buffers that hold at FF needs against a minimum input delay of 0, and those
+  buffers are much slower at SS, so the pixel inputs are held between the two corners. Sign-off's report lines::
+
+      slack  max  setup  0  0.003159  u_tile_asm.capture_first$_DFF_P_/D  pix_first
+      slack  max  setup  0  0.003200  u_tile_asm.capture_data[32]$_DFF_P_/D  pix_data[32]
+      slack  min  hold   0  0.009426  u_tile_buf.g_slot[2].slot_coef[22]$_DFF_P_/SI  u_tile_buf.g_slot[2].slot_coef[66]$_DFF_P_/QN
 - Hold repair still adds about 3,200 buffers, mostly for the pixel inputs, whose minimum input delay of 0 meets
   about 120 ps of insertion at FF, and for the macro inputs.
 - The fakeram timing is typical only, so every path through a macro is an estimate, and the macros have no layout
