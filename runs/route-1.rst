@@ -27,8 +27,8 @@ macros, which snapping to sites had left 0.02 um apart::
         bbox = (42.6940, 2.1600) - (42.7140, 44.1600) on Layer M4
 
 The floorplan now keeps at least the M4 spacing (0.024 um) between back-to-back macros, and the route closed with no
-violation. The ECO stage found 14 setup misses on extracted wires (worst -5.0 ps, all on ``pix_ready`` and its
-neighbours), repaired them and rerouted the touched nets with no violation.
+violation. The ECO stage found 14 setup misses on extracted wires (worst -5.0 ps, with ``pix_ready`` the worst endpoint
+in its repair table), repaired them and rerouted the touched nets with no violation.
 
 Results
 -------
