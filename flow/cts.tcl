@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db [file join $flow_dir 6_detail_place.odb]
 read_scene_libraries
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own and clock them well before the
@@ -37,9 +36,10 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -max_sink_slew 70 -max_skew 25
 report_cts -out_file [file join $flow_dir 7_cts.cts.rpt]
 
+# MACRO CLOCKS
 # Each macro gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf buffer of the ungated register tree. The macro's edge then comes with its registers' edges. Hung on a
-# leaf net directly, two macros shared one wire across the core and came 90 ps late.
+# nearest leaf buffer of the ungated register tree. Hung on a leaf net directly, two macros shared
+# one wire across the core and were clocked about 100 ps after their registers.
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set leaf_buffers {}
 foreach inst [$block getInsts] {
