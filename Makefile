@@ -6,7 +6,7 @@ SDC := constraints/fbc_func.sdc
 SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc
 SIGNOFF_CONFIG := signoff/fbc.toml
 
-.PHONY: all kit synth eqcheck eqcheck-synth eqcheck-place early early-synth bench verify bench-random bench-random-bad ci FORCE
+.PHONY: all kit synth equivalence equivalence-synth equivalence-place early early-synth bench verify bench-random bench-random-bad ci FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -41,23 +41,23 @@ include flow/layout.mk
 include checks.mk
 
 # EQUIVALENCE
-eqcheck: eqcheck-synth eqcheck-place
+equivalence: equivalence-synth equivalence-place
 
-eqcheck-synth: build/eq-synth.pass
+equivalence-synth: build/eq-synth.pass
 
 build/eq-synth.stamp: $(NETLIST) FORCE
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(NETLIST) $(RTL_FILES) tools/eqcheck_job.py tools/tools.mk
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(NETLIST) $(RTL_FILES) $(wildcard tools/*)
 
 build/eq-synth.pass: build/eq-synth.stamp
 	$(EQUIVALENCE) --work build/eq-synth --netlist $(NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages
 	@touch $@
 
 # The placed netlist has stitched chains, so the job holds scan_en and drops scan_out.
-eqcheck-place: build/eq-place.pass
+equivalence-place: build/eq-place.pass
 
 build/eq-place.stamp: $(PLACED_NETLIST) FORCE
 	@test -n "$(PLACED_NETLIST)" || { echo "flow/layout.mk names no PLACED_NETLIST"; exit 1; }
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(PLACED_NETLIST) $(RTL_FILES) tools/eqcheck_job.py tools/tools.mk
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(PLACED_NETLIST) $(RTL_FILES) $(wildcard tools/*)
 
 build/eq-place.pass: build/eq-place.stamp
 	$(EQUIVALENCE) --work build/eq-place --netlist $(PLACED_NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages --scan
@@ -143,7 +143,7 @@ signoff: gds
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := verify bench-random synth eqcheck early check-floorplan
+CI_STEPS := verify bench-random synth equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
