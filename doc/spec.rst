@@ -461,6 +461,24 @@ typical corner's 0.7 V. We feed each rail at the chip's bump points on the M9 st
 since a grid fed everywhere shows almost no drop. The IR analysis takes 3 mW for each line-buffer macro and 5 mW for
 each staging macro, as the specification gives.
 
+The straps were sized from the load before the layout existed:
+
+* Load: about 68 mW at TT with an activity of 0.1, 34 mW of it the macros' specified power, or about 100 mA per
+  rail.
+* Bumps: rows 50 um apart with VDD and VSS alternating every 25 um, so each rail has a bump every 50 um, 12 per rail
+  over the block, about 8 mA each. The flow writes their places for the IR analysis.
+* M8 and M9: 1.6 um straps every 5.4 um per rail. At about 0.4 ohm a square the mesh acts as about 1.35 ohm a square
+  in each direction, and the spreading drop around a bump is about 3 mV. A pitch of 10.8 um gave 3.3% in the
+  estimate.
+* M7: 0.288 um every 10.8 um per rail, needed because M6 and M8 both run east to west.
+* M6: 0.288 um every 5.4 um. M5: 0.12 um every 2.7 um per rail, half the usual pitch, because at 5.4 um the rails
+  beside the western staging macro ran 4.4 um past their last strap and dropped 2.2%.
+* Cut pitches of 0.078 um between M6 and M7 and 0.114 um between M8 and M9 keep the via arrays within the deck's
+  spacing.
+
+The flow's own estimate gave 1.1% on VDD and 1.2% on VSS. Sign-off measured 0.88% (6.2 mV) at 44.7 mW on the
+workload run (run route-2).
+
 Timing budgets
 --------------
 
