@@ -506,3 +506,10 @@ room, but with a minimum input delay of 0 it needs about one insertion delay of 
 gives it.
 
 In shift mode every port has half of the 10 ns period outside the block.
+
+The signed-off layout (run route-2) has a mean ``clk_core`` arrival of 173 ps at SS and 111 ps at FF, 23 ps of skew,
+its pixel port registers within 6.1 ps of the mean and its stream port registers within 1.5 ps. The tree is built
+with its wires on M5 to M7. Each macro's clock pin is taken off the tree before it is built and then driven by a
+buffer of its own from the nearest leaf of the ungated tree, so that a macro is clocked with its registers. After
+the tree the scan chains are regrouped leaf by leaf, which more than halved the hold buffers on the scan links
+(run records cts-trees and route-2).
