@@ -39,6 +39,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 # LAYOUT
 include flow/layout.mk
 include checks.mk
+include views.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place
