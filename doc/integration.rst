@@ -16,12 +16,6 @@ views-check`` compares them. ``make views`` never starts the layout flow itself,
 database that was signed off, and it fails if that database is missing. Each view is written again only when the
 content of its inputs changes. All views together take about 30 s once the layout exists.
 
-The view check holds every port of the RTL to the abstract, to each timing model and to the netlist, with its
-direction, and allows no other signal pin. It also requires the signal pins on M1 to M7, ``VDD`` and ``VSS`` on M8
-and M9 only, and the abstract's size equal to the routed die. On the base revision it found all 199 ports in every
-view and no fault. ``make views-check-bad`` runs it on a copy of the abstract without ``pix_valid``, which it must
-refuse.
-
 =============================  ==============================================================================
 File                           Content
 =============================  ==============================================================================
@@ -39,6 +33,12 @@ File                           Content
 The fakeram macros have no layout in the kit, so they stay empty cells (``fakeram_256x64`` and
 ``fakeram_256x128``) in the GDS. The chip's GDS must supply the memories' layouts under those names.
 
+The view check first confirms that the final layout is the ECO stage's, and then holds every port of the RTL to the abstract, to each timing model and to the netlist, with its
+direction, and allows no other signal pin. It also requires the signal pins on M1 to M7, ``VDD`` and ``VSS`` on M8
+and M9 only, and the abstract's size equal to the routed die. On the base revision it found all 199 ports in every
+view and no fault. ``make views-check-bad`` runs it on a copy of the abstract without ``pix_valid``, which it must
+refuse.
+
 Each timing model is written in a session with only its own corner loaded, because with several corners loaded the
 fast model takes the slow clock-to-output. The models are functional mode only, with propagated clocks and the
 parasitics of the same session's extraction. They are written from a copy of the functional constraints without two
@@ -54,8 +54,19 @@ models' reset arcs may be tighter than the block's own constraints.
 
 The three SPEF files come from one extraction with the kit's rules, which hold a single RC model, so they differ
 only in their header date. Their total capacitance is 47.8 pF, against 43.3 pF in the sign-off run's own
-extraction of the same layout, which keeps more coupling capacitors. Timing read with these files can therefore
-differ from the sign-off figures, and the sign-off figures are the signed-off ones.
+extraction of the same layout, which keeps more coupling capacitors. We timed the routed database in functional
+mode with the full constraints, once with each extraction:
+
+==============  ===================  =====================  ====================
+Clock           Check                With ``fbc_*.spef``    With sign-off's RC
+==============  ===================  =====================  ====================
+``clk_core``    setup at SS          +2.2 ps                +3.1 ps
+``clk_core``    hold at FF           +9.5 ps                +9.4 ps
+``clk_fabric``  setup at SS          +103.1 ps              +109.2 ps
+``clk_fabric``  hold at FF           +11.1 ps               +11.1 ps
+==============  ===================  =====================  ====================
+
+The sign-off figures are the signed-off ones.
 
 Pins
 ----
@@ -139,12 +150,12 @@ at 12 bump points on its M9 straps. That figure holds only if the chip feeds the
 block's drop adds to the top's, so the two must share the 3% limit. The flow writes the points to
 ``build/flow/bumps.toml``.
 
-=====  =========================================  ====================
-Rail   x (um)                                     y (um)
-=====  =========================================  ====================
-VDD    31.590, 80.190, 128.790, 182.790           12.640, 62.640, 112.640
-VSS    7.290, 55.890, 104.490, 158.490            12.640, 62.640, 112.640
-=====  =========================================  ====================
+=====  ====================================  =========================
+Rail   x (um)                                y (um)
+=====  ====================================  =========================
+VDD    31.590, 80.190, 128.790, 182.790      12.640, 62.640, 112.640
+VSS    7.290, 55.890, 104.490, 158.490       12.640, 62.640, 112.640
+=====  ====================================  =========================
 
 The grid itself is described in the specification (Power grid).
 
@@ -154,7 +165,7 @@ Keep-outs
 The abstract blocks M1 to M9, and the threshold implant layers, over the whole die, so the top routes no wire across
 the block and places no cell over it. We block the whole area because the views time no top-level wire over the
 block. The default abstract, which only grows the block's own shapes, still blocked between 36% (M7) and 86% (M2)
-of each signal layer. The pins are the only openings.
+of each signal layer. The obstruction also covers the pin shapes at the die edge.
 
 * The die has 3.24 um on the west and east and 2.16 um on the north and south between its edge and the block's rows
   and macros (specification, Outline at RTL freeze).
@@ -173,9 +184,9 @@ also rest on the specification's fixed macro power (3 mW for each ``fakeram_256x
 Open
 ----
 
-* No top has read these views. The abstract's whole-die obstruction on M9 over the supply pins, and a top grid that
-  joins them on M9, are untested.
+* No top has read these views. Access to the pins through the whole-die obstruction, and a top grid that joins the
+  supply pins on M9, are untested.
 * The models were not compared with a flat timing run of a top that contains the block.
-* The SPEF files come from the router's extraction with the kit's rules and not from the sign-off run's extraction,
-  whose total capacitance is about 9% lower.
+* The SPEF files come from the router's extraction with the kit's rules and not from the sign-off run's extraction.
+  With them, ``clk_core`` setup at SS reads 0.9 ps worse than with sign-off's, and shift mode was not compared.
 * The views exist for the base revision only. The final revision, with Golomb-Rice orders, is not built.
