@@ -8,7 +8,8 @@ VIEW_CORNERS := slow typical fast
 VIEW_SOURCES = flow/setup.tcl flow/views.tcl $(FLOW_DIR)/10_eco.odb
 VIEW_RUN = THREADS=$(VIEWS_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 	SHIFT_SDC=$(SHIFT_SDC)
-VIEW_FILES := $(VIEWS_DIR)/fbc.gds $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)/fbc.lef $(VIEWS_DIR)/fbc_func.sdc $(VIEWS_DIR)/fbc_shift.sdc \
+VIEW_FILES := $(VIEWS_DIR)/fbc.gds $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)/fbc.lef \
+	$(VIEWS_DIR)/fbc_func.sdc $(VIEWS_DIR)/fbc_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fbc_$(corner).lib $(VIEWS_DIR)/fbc_$(corner).spef)
 
 slow_VIEW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
@@ -97,7 +98,8 @@ views-check-bad: views $(VIEWS_DIR)/final.stamp
 	@mkdir -p $(VIEWS_DIR)/bad
 	awk '/^ *PIN pix_valid$$/ { skip = 1 } !skip { print } skip && /^ *END pix_valid$$/ { skip = 0 }' \
 		$(VIEWS_DIR)/fbc.lef > $(VIEWS_DIR)/bad/fbc.lef
-	@! cmp -s $(VIEWS_DIR)/fbc.lef $(VIEWS_DIR)/bad/fbc.lef || { echo "views-check-bad: pix_valid was not found"; exit 1; }
+	@! cmp -s $(VIEWS_DIR)/fbc.lef $(VIEWS_DIR)/bad/fbc.lef || \
+		{ echo "views-check-bad: pix_valid was not found"; exit 1; }
 	@if $(VIEW_CHECK) --lef $(VIEWS_DIR)/bad/fbc.lef > $(VIEWS_DIR)/bad/check.log 2>&1; then \
 		echo "views-check-bad: the check passed an abstract without pix_valid"; exit 1; fi
 	@grep 'pix_valid' $(VIEWS_DIR)/bad/check.log

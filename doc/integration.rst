@@ -33,11 +33,11 @@ File                           Content
 The fakeram macros have no layout in the kit, so they stay empty cells (``fakeram_256x64`` and
 ``fakeram_256x128``) in the GDS. The chip's GDS must supply the memories' layouts under those names.
 
-The view check first confirms that the final layout is the ECO stage's, and then holds every port of the RTL to the abstract, to each timing model and to the netlist, with its
-direction, and allows no other signal pin. It also requires the signal pins on M1 to M7, ``VDD`` and ``VSS`` on M8
-and M9 only, and the abstract's size equal to the routed die. On the base revision it found all 199 ports in every
-view and no fault. ``make views-check-bad`` runs it on a copy of the abstract without ``pix_valid``, which it must
-refuse.
+The view check first confirms that the final layout is the ECO stage's, and then holds every port of the RTL to the
+abstract, to each timing model and to the netlist, with its direction, and allows no other signal pin. It also
+requires the signal pins on M1 to M7, ``VDD`` and ``VSS`` on M8 and M9 only, and the abstract's size equal to the
+routed die. On the base revision it found all 199 ports in every view and no fault. ``make views-check-bad`` runs it
+on a copy of the abstract without ``pix_valid``, which it must refuse.
 
 Each timing model is written in a session with only its own corner loaded, because with several corners loaded the
 fast model takes the slow clock-to-output. The models are functional mode only, with propagated clocks and the
