@@ -40,6 +40,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 include flow/layout.mk
 include checks.mk
 include views.mk
+-include resets.mk
+-include final.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place

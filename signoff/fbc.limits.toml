@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling at twice the base estimate of 50,000, since synthesis settings alone move the count by half
+cells = 64000                  # twice the final revision's estimate of about 32,000 synthesized cells (base 29,162 at 10 orders, plus 8%), since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3.0
@@ -75,3 +75,11 @@ max = 16.0
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 48.0
+
+# OUTLINE
+# Fixed at RTL freeze: a 181.44 x 120.96 um core (3:2) in a 187.92 x 125.28 um die, where the base revision's
+# routed standard cells fill 48% of the core area outside the macros and the final revision's are expected at 52%.
+[[goal]]
+figure = "die_area_um2"
+min = 23542.0
+max = 23543.0
