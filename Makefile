@@ -42,6 +42,7 @@ include checks.mk
 include views.mk
 -include resets.mk
 -include final.mk
+-include layout_reports.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place
