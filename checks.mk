@@ -11,9 +11,10 @@ SIMULATION = tools/simulate.sh
 CELL_MODELS = scripts/cell_models.py --lib $(SLOW_CELL_LIBS) --cell-dir $(PLATFORM_DIR)/verilog/stdcell \
 	--have models/kit_cells.sv models/fakeram_256x64.sv models/fakeram_256x128.sv
 
-OWN_CHECKS += scan-shift reset-check slvt-share
+OWN_CHECKS += scan-shift reset-check reset-check-routed slvt-share
 
-.PHONY: scan-shift scan-shift-bad reset-check reset-check-bad slvt-share slvt-share-bad
+.PHONY: scan-shift scan-shift-bad reset-check reset-check-bad reset-check-routed reset-check-routed-bad slvt-share \
+	slvt-share-bad
 
 # SCAN SHIFT
 # The chain list and the layout must come from the same run of the flow.
@@ -59,30 +60,35 @@ scan-shift-run-bad:
 	$(call scan_shift_run,$(CHECKS_DIR)/scan-bad,$(CHECKS_DIR)/scan-bad/scan_chains.txt,$(or $(CHECK_NETLIST),$(CHECKS_DIR)/scan-bad/layout.v))
 
 # FOUR-STATE RESET CHECK
-# Each seed starts the fabric clock at another phase. RESET_NETLIST runs the bench on a netlist, or on a netlist
+# Each seed starts the fabric clock at another phase. RESET_NETLIST runs reset-check on a netlist, or on a netlist
 # written from a DEF, in place of the RTL.
+RESET_RTL_FILES ?= $(RTL_FILES)
 RESET_NETLIST ?=
 RESET_SEEDS ?= 1 2 3 4
-reset_gates = $(if $(filter %.def,$(RESET_NETLIST)),$(1)/layout.v,$(RESET_NETLIST))
+reset_gates = $(if $(filter %.def,$(2)),$(1)/layout.v,$(2))
 
 define reset_check_run
 	@mkdir -p $(1)
-	$(if $(filter %.def,$(RESET_NETLIST)),LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RESET_NETLIST) NETLIST_OUT=$(1)/layout.v \
+	$(if $(3),@test -f "$(3)" || { echo "reset-check: no netlist $(3)"; exit 1; },@test -n "$(strip $(2))" && ls $(2) > /dev/null || \
+		{ echo "reset-check: RTL files missing"; exit 1; })
+	$(if $(filter %.def,$(3)),LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(3) NETLIST_OUT=$(1)/layout.v \
 		$(LAYOUT_VIEWER) scripts/layout_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; })
-	$(if $(RESET_NETLIST),python3 $(CELL_MODELS) --netlist $(call reset_gates,$(1)) --out $(1)/cell_models.v --list $(1)/models.f)
-	{ $(if $(RESET_NETLIST),cat $(1)/models.f; echo $(call reset_gates,$(1)),printf '%s\n' models/kit_cells.sv \
+	$(if $(3),python3 $(CELL_MODELS) --netlist $(call reset_gates,$(1),$(3)) --out $(1)/cell_models.v --list $(1)/models.f)
+	{ $(if $(3),cat $(1)/models.f; echo $(call reset_gates,$(1),$(3)),printf '%s\n' models/kit_cells.sv \
 		models/fakeram_256x64.sv models/fakeram_256x128.sv $(2)); echo tests/reset/reset_check_tb.sv; } > $(1)/sim.f
-	@echo "reset-check: $(if $(RESET_NETLIST),$(RESET_NETLIST),RTL of $(words $(2)) files)"
-	@status=0; for seed in $(RESET_SEEDS); do \
-		timeout $(CHECK_TIMEOUT) $(SIMULATION) $(if $(RESET_NETLIST),--gates) --top reset_check_tb --list $(1)/sim.f \
+	@echo "reset-check: $(if $(3),$(3),RTL of $(words $(2)) files from $(dir $(firstword $(2))))"
+	@status=0; for seed in $(4); do \
+		start=$$(date +%s); \
+		timeout $(CHECK_TIMEOUT) $(SIMULATION) $(if $(3),--gates) --top reset_check_tb --list $(1)/sim.f \
 			--log $(1)/sim_$$seed.log +seed=$$seed || status=1; \
 		grep '^RESET' $(1)/sim_$$seed.log; \
 		grep -q '^RESET CHECK PASS' $(1)/sim_$$seed.log && ! grep -q 'FAIL' $(1)/sim_$$seed.log || status=1; \
+		echo "reset-check: seed $$seed took $$(( $$(date +%s) - start )) s"; \
 	done; test $$status -eq 0
 endef
 
 reset-check:
-	$(call reset_check_run,$(CHECKS_DIR)/reset,$(RTL_FILES))
+	$(call reset_check_run,$(CHECKS_DIR)/reset,$(RESET_RTL_FILES),$(RESET_NETLIST),$(RESET_SEEDS))
 
 # A copy of the RTL whose m_axis_tlast has lost its reset must fail.
 RESET_BAD_DIR = $(CHECKS_DIR)/reset-bad
@@ -92,14 +98,38 @@ reset-check-bad:
 	awk '/negedge rst_n/ { in_reset = 1 } in_reset && /m_axis_tlast +<= 1.b0;/ && !done { done = 1; next } { print }' \
 		rtl/axis_out.sv > $(RESET_BAD_DIR)/rtl/axis_out.sv
 	@! cmp -s rtl/axis_out.sv $(RESET_BAD_DIR)/rtl/axis_out.sv || { echo "reset-check-bad: the tlast reset was not found"; exit 1; }
-	@if $(MAKE) --no-print-directory reset-check-run-bad RESET_NETLIST= > $(RESET_BAD_DIR)/make.log 2>&1; then \
+	@if $(MAKE) --no-print-directory reset-check-run-bad > $(RESET_BAD_DIR)/make.log 2>&1; then \
 		echo "reset-check-bad: the check passed an unreset m_axis_tlast"; exit 1; fi
 	@cat $(RESET_BAD_DIR)/sim_*.log | grep -m 3 'm_axis_tlast is' || { echo "reset-check-bad: the failure does not name m_axis_tlast"; exit 1; }
 	@echo "reset-check-bad: the unreset m_axis_tlast was refused"
 
 .PHONY: reset-check-run-bad
 reset-check-run-bad:
-	$(call reset_check_run,$(RESET_BAD_DIR),$(addprefix $(RESET_BAD_DIR)/rtl/,$(notdir $(RTL_FILES))))
+	$(call reset_check_run,$(RESET_BAD_DIR),$(addprefix $(RESET_BAD_DIR)/rtl/,$(notdir $(RTL_FILES))),,$(RESET_SEEDS))
+
+# ROUTED RESET CHECK
+# The same bench on the routed netlist with the kit's cell models, every register starting unknown.
+RESET_ROUTED_NETLIST ?= $(FINAL_DIR)/fbc.v
+
+reset-check-routed:
+	$(call reset_check_run,$(CHECKS_DIR)/reset-routed,,$(RESET_ROUTED_NETLIST),$(RESET_SEEDS))
+
+# A copy of the routed netlist whose m_axis_tlast register has its reset pin tied high must fail. The register is
+# found by its name from synthesis, so the target fails if that name is not found.
+RESET_ROUTED_BAD_DIR = $(CHECKS_DIR)/reset-routed-bad
+reset-check-routed-bad:
+	@mkdir -p $(RESET_ROUTED_BAD_DIR)
+	@test -f "$(RESET_ROUTED_NETLIST)" || { echo "reset-check-routed-bad: no netlist $(RESET_ROUTED_NETLIST)"; exit 1; }
+	awk '/^ *DFF[A-Za-z0-9_]* +\\u_axis_out\.m_axis_tlast\$$[^ ]* +\(/ { inside = 1 } \
+		inside && sub(/\.RESETN\([^)]*\)/, ".RESETN(1'"'"'b1)") { tied++ } { print } \
+		inside && /\);$$/ { inside = 0 } END { if (tied != 1) exit 1 }' $(RESET_ROUTED_NETLIST) > $(RESET_ROUTED_BAD_DIR)/fbc.v || \
+		{ echo "reset-check-routed-bad: the m_axis_tlast register was not found once"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-check-routed CHECKS_DIR=$(RESET_ROUTED_BAD_DIR) \
+		RESET_ROUTED_NETLIST=$(RESET_ROUTED_BAD_DIR)/fbc.v > $(RESET_ROUTED_BAD_DIR)/make.log 2>&1; then \
+		echo "reset-check-routed-bad: the check passed an unreset m_axis_tlast"; exit 1; fi
+	@cat $(RESET_ROUTED_BAD_DIR)/reset-routed/sim_*.log | grep -m 3 'm_axis_tlast is' || \
+		{ echo "reset-check-routed-bad: the failure does not name m_axis_tlast"; exit 1; }
+	@echo "reset-check-routed-bad: the unreset m_axis_tlast register was refused"
 
 # SLVT SHARE
 SLVT_LIMIT ?= 25

@@ -71,9 +71,13 @@ module reset_check_tb;
   assign fabric_in_reset = asserted && fabric_edges_after < LEAVE_EDGES;
 
   // CHECKS
-  // Outputs are sampled mid-cycle, away from the edges that change them.
-  typedef enum int {PIX_READY, TVALID, TLAST, SCAN_OUT, TDATA} output_index;
-  localparam string OUTPUT_NAME [5] = '{"pix_ready", "m_axis_tvalid", "m_axis_tlast", "scan_out", "m_axis_tdata"};
+  // Outputs are sampled mid-cycle, away from the edges that change them. m_axis_tdata is data, not control, so it is
+  // judged only on a presented beat, whose bits the packet format fixes. scan_out is a test output and is counted
+  // but not judged, because in functional mode a layout netlist shows there the last register of each chain, an
+  // unreset datapath register.
+  typedef enum int {PIX_READY, TVALID, TLAST, TDATA, SCAN_OUT} output_index;
+  localparam string OUTPUT_NAME [5] = '{"pix_ready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tdata", "scan_out"};
+  localparam bit    JUDGED [5]      = '{1, 1, 1, 1, 0};
 
   int unknown [5];
   int unknown_samples;
@@ -88,11 +92,12 @@ module reset_check_tb;
 
   function automatic void note_unknown(input output_index index, input string value, input string domain);
     unknown[index]++;
+    if (!JUDGED[index])
+      return;
     unknown_samples++;
     report($sformatf("%s is %s (%s sample)", OUTPUT_NAME[index], value, domain));
   endfunction
 
-  // m_axis_tdata is judged only on a presented beat, whose bits the packet format fixes.
   function automatic void check_known(input string domain);
     if (!asserted)
       return;
@@ -103,10 +108,10 @@ module reset_check_tb;
       note_unknown(TVALID, $sformatf("%b", m_axis_tvalid), domain);
     if ($isunknown(m_axis_tlast))
       note_unknown(TLAST, $sformatf("%b", m_axis_tlast), domain);
-    if ($isunknown(scan_out))
-      note_unknown(SCAN_OUT, $sformatf("%b", scan_out), domain);
     if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata))
       note_unknown(TDATA, $sformatf("%h", m_axis_tdata), domain);
+    if ($isunknown(scan_out))
+      note_unknown(SCAN_OUT, $sformatf("%b", scan_out), domain);
   endfunction
 
   always @(negedge clk_core) begin
@@ -203,7 +208,8 @@ module reset_check_tb;
     $display("RESET %0d samples, %0d beats and %0d packets taken, %0d unknown outputs, %0d outputs active in reset",
              samples, beats, packets, unknown_samples, reset_faults);
     foreach (unknown[index])
-      $display("RESET %s unknown in %0d samples", OUTPUT_NAME[index], unknown[index]);
+      $display("RESET %s unknown in %0d samples%s", OUTPUT_NAME[index], unknown[index],
+               JUDGED[index] ? "" : " (test output, not judged)");
     if (packets < 1)
       $error("RESET CHECK FAIL: no packet left the block after reset");
     else if (unknown_samples != 0 || reset_faults != 0)
