@@ -189,7 +189,7 @@ Bits       Field          Meaning
 29:20      ``band_row``   band number in the stripe, 0 to H/8 - 1
 31:30                     0
 71:32      ``order``      order of band b in bits 32 + 4b + 3 to 32 + 4b
-81:72                     0 (one code bit per band in the final revision)
+81:72                     0 (the final revision's code bits, see Final revision)
 127:82                    0
 =========  =============  =================================================================
 
@@ -287,3 +287,100 @@ In test mode (``scan_mode`` = 1) the reset pins drive both domains' resets direc
 ``clk_fabric`` registers, from ``scan_in[i]`` to ``scan_out[i]``. The chains invert, since the scan flip-flop has only
 an inverted output; the layout's chain list gives each chain's order and polarity. Until the chains are stitched in
 the layout, ``scan_out`` is 0.
+
+Final revision
+--------------
+
+The final revision adds Golomb-Rice orders to the order choice, with an escape on long prefixes, and marks each
+band's code with one header bit. Everything above holds for it, except for the order choice, the header's bits 81:72
+and the decoding, which this section replaces.
+
+Golomb-Rice code
+~~~~~~~~~~~~~~~~
+
+A coefficient is mapped to u (0 to 4092) as for the exponential-Golomb code. Its Golomb-Rice codeword of order k
+(0 to 11) depends on the quotient q = u >> k:
+
+* For q < 8 the codeword is q zeros, a 1, then the k low bits of u. This is the value 2^k + (u mod 2^k) written in
+  q + 1 + k bits, most significant bit first.
+* For q >= 8 the codeword is an escape: 8 zeros, then u in 12 bits. This is the value u written in 20 bits.
+
+A codeword without escape is at most 8 + k bits long, and none is longer than 20 bits. Some cases for the testbench:
+
+=====  ==  =========================  ======
+u      k   Codeword                   Length
+=====  ==  =========================  ======
+0      0   ``1``                      1
+7      0   ``00000001``               8
+8      0   ``00000000 000000001000``  20
+31     2   ``0000000111``             10
+32     2   ``00000000 000000100000``  20
+4092   0   ``00000000 111111111100``  20
+4092   11  ``01 11111111100``         13
+=====  ==  =========================  ======
+
+Candidates
+~~~~~~~~~~
+
+The two codes form one ladder of 28 candidates, ordered by the magnitude that they suit. A candidate c (0 to 27)
+stands for a code and an order:
+
+===============  ====================  ===========
+Candidate c      Code                  Order k
+===============  ====================  ===========
+0 to 22, even    Golomb-Rice           c / 2
+1 to 23, odd     exponential-Golomb    (c - 1) / 2
+24 to 27         exponential-Golomb    c - 12
+===============  ====================  ===========
+
+Each band has a previous candidate p, the candidate chosen for it in the tile before, in coding order. For the first
+tile of a stripe p is the start candidate 7 (exponential-Golomb order 3) for every band, whatever the registers hold,
+and the previous candidates are 7 after reset. The block evaluates the N = 10 consecutive candidates c = b to b + 9
+with::
+
+    b = min(max(p - 5, 0), 18)
+
+It sums the codeword lengths over the band's coefficients for each candidate and takes the candidate with the
+smallest sum, the lower c on a tie. That candidate gives the band's code and order in this tile and is its previous
+candidate for the next tile. The window at both ends of the ladder and at the start candidate:
+
+=========  ==  ===================================================
+p          b   Candidates evaluated
+=========  ==  ===================================================
+0 to 5     0   Golomb-Rice 0 to 4, exponential-Golomb 0 to 4
+7 (start)  2   Golomb-Rice 1 to 5, exponential-Golomb 1 to 5
+23 to 27   18  Golomb-Rice 9 to 11, exponential-Golomb 9 to 15
+=========  ==  ===================================================
+
+The coded size S of a tile is the sum of the ten smallest sums. It is at least 64 bits, and since no codeword of
+either code is longer than 23 bits it can never pass 1,472 bits, as in the base revision. The raw fallback rule and
+the raw tile format are unchanged, so the tile is sent raw when ``fallback_en`` of its stripe is 1 and S > 640. The
+candidates are chosen and the previous candidates updated in both cases. The size field, the payload beat count and
+the staging reserve of the base revision therefore hold as they stand.
+
+Header beat
+~~~~~~~~~~~
+
+Bits 71:32 still carry the order k of band b in bits 32 + 4b + 3 to 32 + 4b. Bit 72 + b carries the code of band b,
+1 for Golomb-Rice and 0 for exponential-Golomb. Bits 127:82 and 31:30 stay 0, and every other field is as in the
+base revision. A raw tile carries the orders and code bits of its chosen candidates.
+
+Decoding
+~~~~~~~~
+
+A receiver decodes a coded tile band by band with the orders and code bits of the header. An exponential-Golomb
+band is decoded as in the base revision. For each coefficient of a Golomb-Rice band it counts zeros z, stopping at
+the first 1 or at the eighth zero:
+
+* z < 8: it skips the 1, reads k bits r and takes u = z 2^k + r.
+* z = 8: it reads the next 12 bits as u.
+
+It then takes v from u as for the exponential-Golomb code. Note that the 12 bits of an escape can begin with zeros,
+so the count must stop at 8.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision keeps one tile every 16 ``clk_core`` cycles and the 48-cycle bound on the header beat, with the
+reader rule for c0 unchanged. Its statistics pipeline is one cycle longer, so without back-pressure a header beat
+leaves about one ``clk_core`` cycle later than in the base revision.

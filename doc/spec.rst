@@ -429,7 +429,7 @@ layouts already stand in the frozen outline. The die adds 3.24 um on the west an
 south, 187.92 x 125.28 um. The pin positions and the macro placement that the floorplan script derives from this
 outline are frozen with it. The final revision must keep them. Its sign-off configuration is to hold the pins, the
 pin order and the outline to the base's routed layout, and a project script its macro names, places and
-orientations. Neither exists yet.
+orientations. The section Final revision describes both.
 
 The placement follows the data flow:
 
@@ -513,3 +513,145 @@ with its wires on M5 to M7. Each macro's clock pin is taken off the tree before 
 buffer of its own from the nearest leaf of the ungated tree, so that a macro is clocked with its registers. After
 the tree the scan chains are regrouped leaf by leaf, which more than halved the hold buffers on the scan links
 (run records cts-trees and route-2).
+
+Final revision
+--------------
+
+The final revision adds twelve Golomb-Rice orders, with an escape on long prefixes, to the same order choice, and one
+header bit per band that names the band's code. The interface note's section Final revision fixes the code, the
+ladder of 28 candidates, the window and the header bits. Here we derive the code's limits and describe how
+``band_stats`` and the coder compute it, the pipeline that results and how the revision is built beside the base.
+
+Code limits
+~~~~~~~~~~~
+
+Every zigzag value u lies in 0 to 4092, below 2^12. The limits of the Golomb-Rice code follow from that range.
+
+* Orders. At k = 11 the quotient q = u >> 11 is at most 1, so a codeword is 12 or 13 bits long. At k = 12 the
+  quotient is always 0 and every codeword is 13 bits, never shorter than at k = 11, and each higher order adds a
+  bit. Orders 0 to 11 are therefore the only ones that can win, and they fit the header's 4-bit order field.
+* Prefix limit. An escape after P zeros is P + 12 bits long. It must not pass the longest exponential-Golomb
+  codeword, 23 bits (u = 4092 at order 0), for which the packer and the size bound are built, so P is at most 11.
+  We take P = 8, which gives a 20-bit escape. The coder's value (16 bits) and length (5 bits), the packer's window of
+  91 bits past the current word, the bound S <= 1,472 bits, the 11-bit size field and the staging reserve of 13 words
+  then stay as they are.
+* A codeword without escape is at most 8 + k bits. Escapes can occur only at k <= 8, because 4092 >> 9 = 7, and at
+  k = 9 the longest codeword is 17 bits.
+* The ladder has 28 candidates, so the ten previous-candidate registers are 5 bits wide. They reset to 7.
+
+Every window holds at least three Golomb-Rice candidates, and no Golomb-Rice codeword is longer than 20 bits, so S
+is in fact at most 64 x 20 = 1,280 bits. We keep the base's bound and reserve all the same, so that the size field
+and the staging logic do not change.
+
+Length units
+~~~~~~~~~~~~
+
+Both codes have a length of the base's form, a start term k + 1 and an increment:
+
+* exponential-Golomb: L = k + 1 + 2 floor(log2((u >> k) + 1)), as in the base
+* Golomb-Rice: L = k + 1 + q for q < 8, and k + 1 + (19 - k) = 20 for an escape
+
+The increment is at most 22 for exponential-Golomb (u = 4092 at k = 0) and 19 for Golomb-Rice (an escape at
+k = 0), so it takes 5 bits.
+
+A window of ten candidates spans at most seven orders. Its lowest order is k_lo = floor(b / 2), at most 9, and slot j
+(0 to 9) stands for candidate b + j with order k_lo + d. Over all 19 bases the offset d runs from 0 to 6 for
+exponential-Golomb slots and from 0 to 5 for Golomb-Rice slots, and each slot's code and offset depend on b alone.
+Each lane's length unit therefore has two register stages:
+
+==============  ============  =======================================================================================
+Stage           Edges         Registers
+==============  ============  =======================================================================================
+first           c9 to c24     b, and from u >> k_lo the exponent floor(log2((u >> (k_lo + d)) + 1)) for d = 0 to 6
+                              and the quotient min(u >> (k_lo + d), 8) for d = 0 to 5, 4 bits each
+second (new)    c10 to c25    the ten slots' increments, each picked by the code multiplexer from twice the
+                              exponent or the Golomb-Rice term (q, or 19 - k for a quotient of 8) of its offset
+==============  ============  =======================================================================================
+
+The window bases are looked up one cycle ahead, as in the base, now from 5-bit candidates with
+b = min(max(p - 5, 0), 18). For the first tile of a stripe the flag picks the value shifted for the start window
+(b = 2, k_lo = 1) instead of the planned one. The Golomb-Rice term and the code multiplexer sit in the new stage to
+keep the first stage's depth that of the base.
+
+Sums, choice and results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulators and the selectors are the base's. A band sum for slot j starts at n (k_j + 1) for a band of n
+coefficients, k_j being the slot's order, and adds the four lanes' increments, at most 88 per cycle. A band sum can
+still reach 16 x 23 = 368 in bands 0 to 5 and 23 in bands 6 to 9, so the sums keep 9 and 5 bits. The selector takes
+the smallest sum and the lowest slot on a tie, which is the lower candidate, and b + j goes into the band's
+previous-candidate register.
+
+Each band's candidate is chosen at most 4 cycles after its last coefficient (bands 0 to 5 at c15, c19, c23, c24, c25
+and c26, bands 6 to 9 at c27), at least 9 cycles before the same band of the next tile enters the statistics.
+``band_stats`` converts each chosen candidate c into the order (c >> 1 for c < 24, c - 12 above) and the code bit
+(1 for an even c below 24), and hands both to the coder with the tile size and raw decision at c28.
+
+Coder
+~~~~~
+
+The coder copies the ten code bits with the orders and the header fields, at c29. Its first stage forms, for a
+Golomb-Rice lane, q = u >> k and the escape flag q >= 8, and registers the value 2^k + (u mod 2^k), or u for an
+escape, with q and the flag. Its second stage gives the length q + 1 + k, or 20 for an escape. An exponential-Golomb
+lane and a raw tile are coded as in the base. A Golomb-Rice value stays below 2^12 and a length below 24, so the
+value and length fields and the packer do not change. The header word carries the code bits in bits 81:72.
+
+``tile_buf`` starts the coder stream one cycle later, at c29, six cycles after the statistics stream's last row. It
+reads a slot until c44, and the slot is written again at c58 at the earliest, so three slots still suffice. The last
+code cycle (c44) is coded at c45, when the next tile's copy is taken, as in the base.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Every step after the first stage of the length units moves one cycle later. The front end, the reader rule and the
+admission are unchanged.
+
+=============  ==============================================================================
+Edges          Step
+=============  ==============================================================================
+c0 to c3       read addresses into the request registers of the four macros of one set
+c2 to c5       read data registered beside the macros, tile complete in c6
+c7 to c9       Haar levels 1, 2 and 3
+c8 to c23      statistics stream, four coefficients a cycle, level-1 bands first
+c9 to c24      length units, first stage
+c10 to c25     length units, second stage
+c11 to c26     band sums
+c15 to c27     each band's candidate, 4 cycles after its last coefficient at the latest
+c28            tile size and raw decision
+c29            the coder's copy of the orders, code bits and header fields
+c29 to c44     coder stream
+c30 to c48     codewords, lengths, running offset and placement in the packer's window
+c34            header word into the packer's output queue
+c35 to c49     payload words into the output queue
+c35            header into ``out_cdc`` through the bypass
+c36 to c42     pointer synchronization and fabric-side read, three to four ``clk_fabric`` cycles
+c43 at most    header beat taken on ``m_axis``
+=============  ==============================================================================
+
+That is 43 of the 48 cycles, which leaves 5 cycles of margin against the required 4. The base's sign-off bench
+measured at most 41.23 cycles in its ``workload`` run, so the final revision should measure about 42.2. A tile's last
+payload word enters the queue at c49, before the c0 of the tile admitted 64 cycles after it, so at most four tiles
+are in flight, as in the base.
+
+Sources and layout
+~~~~~~~~~~~~~~~~~~
+
+The base revision's files stay as they are, and make builds the final revision's sources from them. It copies
+``rtl/``, ``tb/``, ``tests/`` and ``models/`` to ``build/final-src/`` and applies each patch in ``eco/`` with
+``patch -p1``, in name order. There is one patch per changed file, named after it (``eco/band_stats.sv.patch``
+changes ``rtl/band_stats.sv``), with the paths ``a/rtl/band_stats.sv`` and ``b/rtl/band_stats.sv``. The changes are:
+
+* ``band_stats``: the candidate ladder, both codes in the length units with the new stage, 5-bit previous candidates
+  and the code bits
+* ``eg_coder``: Golomb-Rice codewords and the code bits in the header
+* ``tile_buf``: the coder stream one cycle later
+* ``fbc``: the code bits from ``band_stats`` to the coder
+* the reference model, its self-test and the testbench
+
+The final revision has its own design file, ``design_final.json`` at the root, which names the files in
+``build/final-src/``, and its own sign-off configuration, ``signoff/fbc_final.toml``. That configuration includes
+the same limits and adds a ``[frozen]`` table, which holds the pins, the pin order and the outline to the base's
+routed layout. A project script confirms that the macro names, places and orientations equal the base's.
+
+The layout starts from the base's floorplan script. The outline, the pins, their order and the macro placement are
+unchanged, and the standard cells are expected to land near 52% utilization, as derived in Floorplan.
