@@ -349,14 +349,23 @@ p          b   Candidates evaluated
 =========  ==  ===================================================
 0 to 5     0   Golomb-Rice 0 to 4, exponential-Golomb 0 to 4
 7 (start)  2   Golomb-Rice 1 to 5, exponential-Golomb 1 to 5
+22         17  Golomb-Rice 9 to 11, exponential-Golomb 8 to 14
 23 to 27   18  Golomb-Rice 9 to 11, exponential-Golomb 9 to 15
 =========  ==  ===================================================
 
+Candidates 21 and 23 to 27 (exponential-Golomb orders 10 to 15) are never chosen. For every u a Golomb-Rice
+candidate of order 10 or 11 in the same window is no longer and lower on the ladder, so it wins or ties. The
+previous candidate therefore never exceeds 22, and the base 18 is never used.
+
 The coded size S of a tile is the sum of the ten smallest sums. It is at least 64 bits, and since no codeword of
-either code is longer than 23 bits it can never pass 1,472 bits, as in the base revision. The raw fallback rule and
-the raw tile format are unchanged, so the tile is sent raw when ``fallback_en`` of its stripe is 1 and S > 640. The
-candidates are chosen and the previous candidates updated in both cases. The size field, the payload beat count and
-the staging reserve of the base revision therefore hold as they stand.
+either code is longer than 23 bits it can never pass 1,472 bits, as in the base revision. The size field, the
+payload beat count and the staging reserve of the base revision therefore hold as they stand. The largest size that
+a search over worst-case tiles found with the reference model, with fallback disabled, is 1,030 bits for the first
+tile of a stripe and 1,094 bits with each band's previous candidate free in 0 to 22. The search is a hill climb on
+the samples (and on the previous candidates in the second case), run by the model's self-test.
+
+The raw fallback rule and the raw tile format are unchanged, so the tile is sent raw when ``fallback_en`` of its
+stripe is 1 and S > 640. The candidates are chosen and the previous candidates updated in both cases.
 
 Header beat
 ~~~~~~~~~~~

@@ -538,6 +538,11 @@ Every zigzag value u lies in 0 to 4092, below 2^12. The limits of the Golomb-Ric
 * A codeword without escape is at most 8 + k bits. Escapes can occur only at k <= 8, because 4092 >> 9 = 7, and at
   k = 9 the longest codeword is 17 bits.
 * The ladder has 28 candidates, so the ten previous-candidate registers are 5 bits wide. They reset to 7.
+* Exponential-Golomb orders 10 and 11 are never shorter than Golomb-Rice of the same order, whose quotient is at
+  most 3 and costs q bits against the 2 floor(log2(q + 1)) of the exponential-Golomb prefix. Orders 12 to 15 are
+  never shorter than Golomb-Rice order 11. Candidates 21 and 23 to 27 thus never win, the previous candidates stay
+  at or below 22 and the window base 18 is never used. The length units still cover them, as the ladder requires,
+  and coverage of those candidates and of that base is unreachable.
 
 Every window holds at least three Golomb-Rice candidates, and no Golomb-Rice codeword is longer than 20 bits, so S
 is in fact at most 64 x 20 = 1,280 bits. We keep the base's bound and reserve all the same, so that the size field
