@@ -29,6 +29,12 @@ LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATF
 PLACED_DEF = $(FLOW_DIR)/5_stitched.def
 PLACED_NETLIST = $(FLOW_DIR)/5_stitched.v
 
+# FIRST STAGE
+# A revision that keeps a frozen floorplan starts from another script, which reads the files in
+# FLOORPLAN_INPUTS. Their content joins the first stage's stamp.
+FLOORPLAN_SCRIPT ?= floorplan
+FLOORPLAN_INPUTS ?=
+
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched.
 # Each stamp is rewritten only if its content differs, so its date marks the last real change.
@@ -38,7 +44,7 @@ $(FLOW_DIR)/$(1).inputs: FORCE $(3) | $(FLOW_DIR)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_stamp,1_floorplan,$(FLOW_SOURCES)/floorplan.tcl,$(NETLIST) $(MACRO_LIBS)))
+$(eval $(call stage_stamp,1_floorplan,$(FLOW_SOURCES)/$(FLOORPLAN_SCRIPT).tcl,$(strip $(NETLIST) $(MACRO_LIBS) $(FLOORPLAN_INPUTS))))
 $(eval $(call stage_stamp,2_pdn,$(FLOW_SOURCES)/pdn.tcl,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage_stamp,3_scan,$(FLOW_SOURCES)/scan_insert.tcl,$(FLOW_DIR)/2_pdn.odb))
 $(eval $(call stage_stamp,4_global_place,$(FLOW_SOURCES)/global_place.tcl $(SDC),$(FLOW_DIR)/3_scan.odb))
@@ -63,7 +69,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan))
+$(eval $(call layout_stage,1_floorplan,$(FLOORPLAN_SCRIPT)))
 $(eval $(call layout_stage,2_pdn,pdn))
 $(eval $(call layout_stage,3_scan,scan_insert))
 $(eval $(call layout_stage,4_global_place,global_place))
