@@ -690,8 +690,11 @@ module fbc_tb;
 
   // PORT CHANGES BETWEEN EDGES
   // A handshake output may change only on its own clock's rising edge, or when its own reset pin asserts.
+  longint deposit_ps = -1;                    // random register values written, with the pin falling
+
   always @(pix_ready)
-    if (checks_on && now_ps() != core_edge_ps && !(pix_ready === 1'b0 && now_ps() == core_pin_fall_ps))
+    if (checks_on && now_ps() != core_edge_ps && !(pix_ready === 1'b0 && now_ps() == core_pin_fall_ps) &&
+        now_ps() != deposit_ps)
       fail("pix_ready changed between clk_core edges");
 
   always @(m_axis_tvalid or m_axis_tlast or m_axis_tdata)
@@ -703,6 +706,50 @@ module fbc_tb;
   localparam int FABRIC_PIN = 2;
   localparam int BOTH_PINS = 3;
   longint reset_length_ps = 25000;
+
+`ifdef RANDOM_STATE
+  // RANDOM REGISTER STATE
+  // The include is written at build time from the RTL's register list and names registers inside the design, so
+  // it stays out of the default build, which also runs on gate netlists.
+  `include "domain_registers.svh"
+
+  bit deposit_on = 0;
+  int deposits = 0;
+  int deposits_mid_packet = 0;                // a packet open on m_axis as the pin fell
+  int deposits_mid_stripe = 0;                // a pixel beat on the pins as the pin fell
+  bit await_access = 0;
+  int first_cycle_accesses = 0;               // beat taken at the first edge with pix_ready high
+
+  // The pins fall in the same time step, so registers with an asynchronous reset keep a random value only if they
+  // have lost that reset. At a core reset alone the crossing FIFO's words, its write pointer's Gray copy and the
+  // read-side synchronizers keep their values, because the fabric side still reads from them until it sees the
+  // reset.
+  task automatic deposit_state(int pins);
+    if (!deposit_on)
+      return;
+    deposit_ps = now_ps();
+    deposits++;
+    if (open || held_valid)
+      deposits_mid_packet++;
+    if (offering)
+      deposits_mid_stripe++;
+    if (pins & CORE_PIN)
+      deposit_clk_core_own();
+    if (pins == BOTH_PINS)
+      deposit_clk_core_crossing();
+    if (pins & FABRIC_PIN) begin
+      deposit_clk_fabric_own();
+      deposit_clk_fabric_crossing();
+    end
+  endtask
+
+  always @(posedge clk_core)
+    if (await_access && rst_core_n && pix_ready === 1'b1) begin
+      if (pix_valid === 1'b1)
+        first_cycle_accesses++;
+      await_access = 0;
+    end
+`endif
 
   function automatic void on_core_pin_fall();
     core_pin_fall_ps = now_ps();
@@ -735,6 +782,9 @@ module fbc_tb;
     longint fall;
     fall = clear_of_edges(start);
     wait_until_ps(fall);
+`ifdef RANDOM_STATE
+    deposit_state(pins);
+`endif
     if (pins & CORE_PIN)
       rst_core_n = 1'b0;
     if (pins & FABRIC_PIN)
@@ -1174,6 +1224,99 @@ module fbc_tb;
     sweep_resets(BOTH_PINS, 44);
   endtask
 
+`ifdef RANDOM_STATE
+  // RANDOM-STATE RESETS
+  // Each step resets at the shortest length in mid-traffic, with the reset domain's registers drawn at random as
+  // the pin falls. The first beat after the reset waits on the pins as pix_ready rises.
+  int random_steps = 24;
+
+  task automatic run_random_core();
+    int headers_before;
+    random_start(BOTH_PINS);
+    deposit_on = 1;
+    timed = 0;
+    tready_mode = 1;
+    for (int step = 0; step < random_steps; step++) begin
+      push_config(32, 16, step % 4, step % 3 != 0);
+      push_stripe(32, 16, (step % 2) ? MIX_NOISE : MIX_NATURAL);
+      headers_before = headers_taken;
+      wait (headers_taken > headers_before + step % 3);
+
+      // even steps open a stripe with the reset configuration, odd ones send a configuration first
+      hold_for_reset = 1;
+      if (step % 2 == 0) begin
+        stripe_count++;
+        push_lines(512, 0, 8, MIX_NATURAL, 1'b1, 1'b1);
+      end else begin
+        push_config(16, 8, 3, 1'b0);
+        push_stripe(16, 8, MIX_NATURAL);
+      end
+      hold_for_reset = 0;
+      pulse_reset(CORE_PIN, now_ps() + random_below(4000), reset_length_ps);
+      await_access = 1;
+      wait_sent(20000);
+    end
+    if (packets_closed_by_reset == 0 || padding_beats == 0)
+      fail("no core reset met an open packet");
+  endtask
+
+  // The configuration is sent once and must survive every step. tready is held high from the fall until the
+  // fabric domain has been out of reset for a few cycles, so that a beat could be taken in its first cycle.
+  task automatic run_random_fabric();
+    random_start(BOTH_PINS);
+    deposit_on = 1;
+    timed = 0;
+    push_config(32, 64, 2, 1'b1);
+    for (int step = 0; step < random_steps; step++) begin
+      tready_mode = 1;
+      stripe_count++;
+      push_lines(32, 0, 64, (step % 3 == 0) ? MIX_NOISE : MIX_NATURAL, 1'b1, 1'b0);
+      repeat (100 + random_below(400))
+        @(posedge clk_core);
+
+      hold_for_reset = 1;
+      push_stripe(32, 16, MIX_NATURAL);
+      hold_for_reset = 0;
+      fork
+        begin
+          pulse_reset(FABRIC_PIN, now_ps() + random_below(4000), reset_length_ps);
+          await_access = 1;
+        end
+        begin
+          wait (!rst_fabric_n);
+          tready_forced = 1;
+          tready_mode = 3;
+        end
+      join
+      repeat (8)
+        @(posedge clk_fabric);
+      tready_mode = 1;
+      wait_sent(20000);
+    end
+  endtask
+
+  task automatic run_random_both();
+    int headers_before;
+    random_start(BOTH_PINS);
+    deposit_on = 1;
+    timed = 0;
+    tready_mode = 1;
+    for (int step = 0; step < random_steps; step++) begin
+      push_config(32, 16, step % 4, step % 2 == 0);
+      push_stripe(32, 16, (step % 3 == 0) ? MIX_NATURAL : MIX_NOISE);
+      headers_before = headers_taken;
+      wait (headers_taken > headers_before + step % 3);
+      hold_for_reset = 1;
+      stripe_count++;
+      push_lines(512, 0, 8, MIX_NATURAL, 1'b1, 1'b1);
+      hold_for_reset = 0;
+      pulse_reset(BOTH_PINS, now_ps() + random_below(4000), reset_length_ps);
+      await_access = 1;
+      wait_sent(20000);
+    end
+  endtask
+`endif
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1208,6 +1351,11 @@ module fbc_tb;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
+`ifdef RANDOM_STATE
+      "random_core": run_random_core();
+      "random_fabric": run_random_fabric();
+      "random_both": run_random_both();
+`endif
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -1227,6 +1375,21 @@ module fbc_tb;
       $display("BENCH worst latency %0.2f cycles over %0d tiles", worst_latency, timed_headers);
     if (packets_checked == 0)
       fail("no packet was checked");
+`ifdef RANDOM_STATE
+    if (deposit_on) begin
+      $display({"BENCH %0d resets from random register values, %0d variables drawn, %0d with a packet on m_axis, ",
+                "%0d with a beat offered, %0d with a beat taken in the first cycle of pix_ready"}, deposits,
+               deposit_count, deposits_mid_packet, deposits_mid_stripe, first_cycle_accesses);
+      if (deposits != random_steps)
+        fail($sformatf("%0d resets drew random values, %0d expected", deposits, random_steps));
+      if (first_cycle_accesses != random_steps)
+        fail("a reset was not followed by a beat offered as pix_ready rose");
+      if (deposits_mid_packet == 0)
+        fail("no reset met a packet on m_axis");
+      if (test_name == "random_fabric" && deposits_mid_stripe == 0)
+        fail("no fabric reset met a beat offered on the pixel port");
+    end
+`endif
     if (errors == 0)
       $display("BENCH PASS");
     else begin
