@@ -3,8 +3,8 @@ Krennerite-FBC verification
 
 The block is verified at its ports. A self-checking testbench drives the pixel stream and the fabric side of
 ``fbc``, predicts every packet with an untimed reference model and checks the handshakes, the reset behaviour, the
-throughput and the latency that the interface note (Krennerite-FBC interface) fixes. The bench sees nothing inside
-the design. Concurrent assertions in the RTL check the internal rules of the specification (Krennerite-FBC
+throughput and the latency that the interface note (Krennerite-FBC interface) fixes. In its default build the bench
+sees nothing inside the design. Concurrent assertions in the RTL check the internal rules of the specification (Krennerite-FBC
 specification, Back end) in the same runs, and a failed assertion fails the run.
 
 Reference model
@@ -181,6 +181,9 @@ Target               What it runs                                               
                      for each of three seeds before the power-up reset             (``bench-random-bad``)
 ``reset-check``      a short four-state simulation in which no output may be       ``m_axis_tlast`` without its
                      unknown after reset, on the RTL or a netlist                  reset (``reset-check-bad``)
+``reset-random``     the bench's random-state resets (below) in the four-state     ``out_stage`` without the reset
+                     simulator, three runs for each of four seeds                  of ``stored``
+                                                                                   (``reset-random-bad``)
 ``scan-shift``       a shift through every scan chain of the layout's netlist      a chain list with two
                                                                                    registers swapped and one lost
                                                                                    (``scan-shift-bad``)
@@ -193,6 +196,82 @@ Target               What it runs                                               
 random start 3 of ``reset_fabric`` made ``header_not_last`` fire while the clocks ran ahead of the first reset.
 For this note we also ran ``reset-check`` on the RTL, which passed with its four seeds. The layout checks were not
 run for it.
+
+Random-state resets
+~~~~~~~~~~~~~~~~~~~
+
+The bench has three more runs, built only with ``RANDOM_STATE`` defined, that reset one pin or both from random
+register contents while traffic is running. They write registers inside ``fbc`` by name, so they cannot run on a
+netlist. They stay out of the design file, and sign-off's bench, gate-level runs, coverage and mutants never run
+them. ``make reset-random`` runs them in the four-state simulator on the RTL, for seeds 1 to 4, and ``make
+signoff`` runs that target among the project's checks. ``RESET_RANDOM_RTL`` and ``RESET_RANDOM_BENCH`` point it at
+other sources, such as the final revision's.
+
+Before the build, ``scripts/domain_registers.py`` elaborates the RTL file list with the macro and clock-gate models
+and traces the clock of every register and memory, through the clock gates, to ``clk_core`` or ``clk_fabric``. It
+writes an include with a task for each domain that streams random values from the bench's own generator into every
+one of them. The registers that feed the other domain or are fed from it, with the later stages of their
+synchronizers, form a separate crossing group. For the base revision the list holds 258 variables on ``clk_core``
+(21 in the crossing group, the contents of the ten macros included) and 13 on ``clk_fabric`` (8 in the crossing
+group). The 62 latches of the clock gates and two temporaries of unnamed blocks are left out.
+
+Each run powers up from random register values, like ``bench-random``, and then makes 24 resets of 25 ns, the
+shortest, at a random phase while tiles stream out with random ``m_axis_tready``. In the time step in which the pin
+falls, the registers of the domain that the pin resets are drawn:
+
+=================  ==============================================================================================
+Run (``+test``)    Reset and registers drawn
+=================  ==============================================================================================
+``random_core``    ``rst_core_n`` alone, after one to three headers of a stripe of eight tiles have been taken,
+                   with every ``clk_core`` register and macro drawn except the crossing group. After the reset
+                   even steps send a stripe 512 wide under the reset configuration, odd steps a configuration
+                   beat and then a stripe.
+``random_fabric``  ``rst_fabric_n`` alone, 100 to 500 ``clk_core`` cycles into a stripe of 64 lines, with every
+                   ``clk_fabric`` register drawn. The configuration is sent once, at the start, and must hold
+                   through every reset. ``m_axis_tready`` is 1 from the fall until eight ``clk_fabric`` edges
+                   after the release.
+``random_both``    both pins in mid-traffic, with every register of both domains drawn, then a stripe 512
+                   wide under the reset configuration
+=================  ==============================================================================================
+
+Every check of the other runs applies, so each packet must equal the model's and decode back, ``pix_ready`` and
+``m_axis_tvalid`` must follow the interface note's reset table, an open packet must be padded after a core reset
+alone, and no beat may leave without a tile to send. The first beat after each reset, with ``pix_first``, waits on
+the pins as ``pix_ready`` rises. A run also fails unless every reset drew random values and was followed by a beat
+taken at the first ``clk_core`` edge with ``pix_ready`` high, unless some reset met a packet on ``m_axis``, and, in
+``random_fabric``, unless some reset met a beat offered on the pixel port.
+
+On commit 0c929d9 ``make reset-random`` passed all 12 runs, in about 9 s of simulation and 15 s with the register
+list. Each seed showed:
+
+=================  ===========  =================  ===============  ===========  ================
+Run                Packets      Resets with a      Resets with a    Beat taken   Packets closed
+                   checked      packet open        beat offered     at once      by the reset
+=================  ===========  =================  ===============  ===========  ================
+``random_core``    816          24 of 24           7 to 10          24 of 24     24
+``random_fabric``  412 to 501   19 to 24           17 to 22         24 of 24     0
+``random_both``    1,560        24 of 24           7 to 10          24 of 24     0
+=================  ===========  =================  ===============  ===========  ================
+
+``reset-random-bad`` failed all 12 runs on the same commit, with beats that had no tile to send and the
+``staging_bounded`` assertion of ``out_stage``.
+
+These runs leave the following unchecked:
+
+- The crossing group at a core reset alone. The fabric side reads the crossing FIFO until it sees the reset, and the
+  interface note lets it send the words that had crossed by then. Drawn at random, those words go out corrupt. In a
+  trial with the group drawn, ``random_core`` failed for seeds 1 to 3 on beats that were neither data nor padding
+  and on the ``last_on_count`` assertion of ``axis_out``. A random value there stands for a corrupted word, which
+  no reset can mend, so the group keeps its values.
+- The ``clk_core`` registers at a fabric reset alone, because the core domain carries traffic until it sees the
+  reset and must keep its configuration.
+- The latches of the clock gates, and any register that the elaboration misses. The width of each listed variable
+  is checked against the simulator's, but nothing checks the list for completeness.
+- Random contents before the fall. The draw and the fall share one time step, so a register with an asynchronous
+  reset keeps a random value only where that reset is missing, and a random state never acts on the running
+  domain.
+- The bad copy fails already after the power-up, which starts from random values as in ``bench-random``. It shows
+  that the runs can fail, not that a draw at one pin finds a fault that the power-up start misses.
 
 Continuous integration
 ----------------------
@@ -214,9 +293,10 @@ Known weaknesses
   is not checked at all, because no stimulus can place a word on ``m_axis`` that early.
 - The third word of the packer's queue is never used (see mutant 100). This is a finding against the RTL, which
   this note does not change.
-- The resets of one pin do not start from arbitrary register contents. The power-up reset of both pins does, and
-  the fabric pin alone starts from a state that random beats have made. The core pin alone and both pins later in a
-  run start from states of mid-traffic.
+- In the runs of the design file the resets of one pin do not start from arbitrary register contents. The power-up
+  reset of both pins does, and the fabric pin alone starts from a state that random beats have made. The core pin
+  alone and both pins later in a run start from states of mid-traffic. The random-state runs cover the rest, on the
+  RTL alone and without the crossing group at a core reset alone, and CI does not run them.
 - The bench derives c0 from the reader rule and cannot see it, so a reader that starts late and a back end that is
   correspondingly faster would give the same latency figure.
 - ``tile_cycles`` is judged only through ``pix_ready`` staying high and the latency bound. The per-width rates of
