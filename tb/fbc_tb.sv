@@ -1377,9 +1377,10 @@ module fbc_tb;
       fail("no packet was checked");
 `ifdef RANDOM_STATE
     if (deposit_on) begin
-      $display({"BENCH %0d resets from random register values, %0d variables drawn, %0d with a packet on m_axis, ",
-                "%0d with a beat offered, %0d with a beat taken in the first cycle of pix_ready"}, deposits,
-               deposit_count, deposits_mid_packet, deposits_mid_stripe, first_cycle_accesses);
+      $display("BENCH %0d resets from random register values, %0d variables drawn, %0d with a packet on m_axis",
+               deposits, deposit_count, deposits_mid_packet);
+      $display("BENCH %0d resets with a beat offered, %0d with a beat taken in the first cycle of pix_ready",
+               deposits_mid_stripe, first_cycle_accesses);
       if (deposits != random_steps)
         fail($sformatf("%0d resets drew random values, %0d expected", deposits, random_steps));
       if (first_cycle_accesses != random_steps)
