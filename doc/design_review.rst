@@ -65,3 +65,41 @@ S4    After a fabric-only reset the codec goes on mid-stripe with  medium    Sam
       no agreed restart point.                                               ``pix_first``; the configuration survives a
                                                                              fabric-only reset.
 ====  ===========================================================  ========  ===============================================  ===========================
+
+Review of the final revision
+----------------------------
+
+The final revision's sections of the interface note and the specification were reviewed against the requirements.
+The codes, the ladder, the windows and the costs were recomputed for every u from 0 to 4092, and the candidates that
+can win were found by an exact search over the counts of coefficient values in each band. The size bounds, the
+pipeline and the start and reset cases were worked through step by step. The six cases below held, and the other
+cases showed no fault.
+
+====  ===========================================================  ========  ===============================================  ===========================
+Case  Failing case                                                 Severity  Fix, or reason for none                          Covered by
+====  ===========================================================  ========  ===============================================  ===========================
+F1    The previous candidates only reached 0 to 22, so window      medium    The ladder ends at Golomb-Rice order 11: 22      model self-test (ladder,
+      base 18 and candidate 27 were never evaluated, base 16 and             candidates, b = min(max(p - 5, 0), 12), and no   windows, dropped orders);
+      exponential-Golomb orders 10 to 15 never won, and 8 of the             exponential-Golomb order above 9. A window       coverage and mutants of the
+      28 exponent units never changed an output.                             spans six orders.                                final sign-off
+F2    The sections gave base 18 as the only unused one. In bands   low       The interface note lists candidates 19 and 21    model self-test (round
+      with u at most 2046, exponential-Golomb order 9 and                    as never chosen in every band but the HH bands   trips counted by band);
+      Golomb-Rice order 11 never win either.                                 2, 5 and 8, which use them.                      coverage of the final
+                                                                                                                              sign-off
+F3    Band 9 of the last code cycle at Golomb-Rice k = 5 and       medium    The coder's first stage registers each lane's k  final bench runs
+      u = 40 (7 bits): its second stage at c46 read the next                 and code bit with the value.                     ``orders``, ``mixed``,
+      tile's order from the copy taken at c45 and gave 6 bits.                                                                ``workload``; mutants of
+                                                                                                                              the final sign-off
+F4    The interface note gave S <= 1,472 bits and the              low       S <= 1,280 bits (10 payload beats, 11-beat       model worst-case search
+      specification 1,280, so a bench could accept a coded packet            packets) is given once, as the bound that        (1,094 bits); final bench
+      of 11 or 12 payload beats.                                             verification checks. The 11-bit size field and   runs ``fallback``,
+                                                                             the 13-word reserve stay as margin.              ``fallback_final``
+F5    The start window began at order 1, so a flat first tile      low       Start and reset candidate 5 (exponential-Golomb  model self-test (flat
+      (all samples 512) coded to 142 bits in 2 payload beats,                order 2), whose window is 0 to 9. The tile       tiles, window ends, start);
+      against 75 bits in the base revision.                                  codes to 80 bits.                                final bench runs
+                                                                                                                              ``config``, ``reset_core``,
+                                                                                                                              ``reset_both``
+F6    The sections fixed N = 10 (clamp 18, seven orders) without   low       The final revision fixes N = 10. ``N_ORDERS``    model self-test (windows);
+      saying whether ``N_ORDERS`` stays a parameter.                         stays a parameter of the base revision, and the  elaboration of the final
+                                                                             final sources refuse any other value.            sources in synthesis
+====  ===========================================================  ========  ===============================================  ===========================

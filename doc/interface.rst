@@ -292,8 +292,8 @@ Final revision
 --------------
 
 The final revision adds Golomb-Rice orders to the order choice, with an escape on long prefixes, and marks each
-band's code with one header bit. Everything above holds for it, except for the order choice, the header's bits 81:72
-and the decoding, which this section replaces.
+band's code with one header bit. Everything above holds for it, except for the order choice, the size bound, the
+header's bits 81:72 and the decoding, which this section replaces.
 
 Golomb-Rice code
 ~~~~~~~~~~~~~~~~
@@ -322,47 +322,55 @@ u      k   Codeword                   Length
 Candidates
 ~~~~~~~~~~
 
-The two codes form one ladder of 28 candidates, ordered by the magnitude that they suit. A candidate c (0 to 27)
+The two codes form one ladder of 22 candidates, ordered by the magnitude that they suit. A candidate c (0 to 21)
 stands for a code and an order:
 
 ===============  ====================  ===========
 Candidate c      Code                  Order k
 ===============  ====================  ===========
-0 to 22, even    Golomb-Rice           c / 2
-1 to 23, odd     exponential-Golomb    (c - 1) / 2
-24 to 27         exponential-Golomb    c - 12
+0 to 18, even    Golomb-Rice           c / 2
+1 to 19, odd     exponential-Golomb    (c - 1) / 2
+20 and 21        Golomb-Rice           c - 10
 ===============  ====================  ===========
 
+The final revision uses exponential-Golomb orders 0 to 9 only. Orders 10 and 11 never code a value in fewer bits
+than Golomb-Rice of the same order, and orders 12 to 15 never in fewer than Golomb-Rice order 11.
+
 Each band has a previous candidate p, the candidate chosen for it in the tile before, in coding order. For the first
-tile of a stripe p is the start candidate 7 (exponential-Golomb order 3) for every band, whatever the registers hold,
-and the previous candidates are 7 after reset. The block evaluates the N = 10 consecutive candidates c = b to b + 9
+tile of a stripe p is the start candidate 5 (exponential-Golomb order 2) for every band, whatever the registers hold,
+and the previous candidates are 5 after reset. The block evaluates the N = 10 consecutive candidates c = b to b + 9
 with::
 
-    b = min(max(p - 5, 0), 18)
+    b = min(max(p - 5, 0), 12)
 
-It sums the codeword lengths over the band's coefficients for each candidate and takes the candidate with the
-smallest sum, the lower c on a tie. That candidate gives the band's code and order in this tile and is its previous
-candidate for the next tile. The window at both ends of the ladder and at the start candidate:
+N is fixed at 10 in the final revision, and the upper limit 12 is the ladder's 22 candidates less N. The block sums
+the codeword lengths over the band's coefficients for each candidate and takes the candidate with the smallest sum,
+the lower c on a tie. That candidate gives the band's code and order in this tile and is its previous candidate for
+the next tile. The window at both ends of the ladder, where the start candidate also falls:
 
 =========  ==  ===================================================
 p          b   Candidates evaluated
 =========  ==  ===================================================
 0 to 5     0   Golomb-Rice 0 to 4, exponential-Golomb 0 to 4
-7 (start)  2   Golomb-Rice 1 to 5, exponential-Golomb 1 to 5
-22         17  Golomb-Rice 9 to 11, exponential-Golomb 8 to 14
-23 to 27   18  Golomb-Rice 9 to 11, exponential-Golomb 9 to 15
+6          1   Golomb-Rice 1 to 5, exponential-Golomb 0 to 4
+16         11  Golomb-Rice 6 to 10, exponential-Golomb 5 to 9
+17 to 21   12  Golomb-Rice 6 to 11, exponential-Golomb 6 to 9
 =========  ==  ===================================================
 
-Candidates 21 and 23 to 27 (exponential-Golomb orders 10 to 15) are never chosen. For every u a Golomb-Rice
-candidate of order 10 or 11 in the same window is no longer and lower on the ladder, so it wins or ties. The
-previous candidate therefore never exceeds 22, and the base 18 is never used.
+Every candidate can be chosen in the HH bands (2, 5 and 8). In the other bands u is at most 2046, and candidates 19
+(exponential-Golomb order 9) and 21 (Golomb-Rice order 11) are never chosen there. Below u = 2048 Golomb-Rice order 9
+is never longer than exponential-Golomb order 9 and Golomb-Rice order 10 never longer than order 11. The lower
+candidate of each pair is in every window that holds the higher one, so it wins or ties.
 
-The coded size S of a tile is the sum of the ten smallest sums. It is at least 64 bits, and since no codeword of
-either code is longer than 23 bits it can never pass 1,472 bits, as in the base revision. The size field, the
-payload beat count and the staging reserve of the base revision therefore hold as they stand. The largest size that
-a search over worst-case tiles found with the reference model, with fallback disabled, is 1,030 bits for the first
-tile of a stripe and 1,094 bits with each band's previous candidate free in 0 to 22. The search is a hill climb on
-the samples (and on the previous candidates in the second case), run by the model's self-test.
+The coded size S of a tile is the sum of the ten smallest sums. It lies between 64 and 1,280 bits, and the
+testbench checks that bound. A coded tile thus takes at most 10 payload beats and its packet at most 11 beats. The
+11-bit size field and the staging reserve of 13 words are kept from the base revision and are margin.
+
+The largest size that a search over worst-case tiles found with the reference model, with fallback disabled, is
+1,094 bits (9 payload beats), both for the first tile of a stripe and with each band's previous candidate free in 0
+to 21. The search is a hill climb on the samples (and on the previous candidates in the second case) in the model's
+self-test, 24 restarts of 12,000 steps for each case. Three longer runs with other seeds, 30 restarts of 20,000
+steps each, found the same 1,094 bits in both cases.
 
 The raw fallback rule and the raw tile format are unchanged, so the tile is sent raw when ``fallback_en`` of its
 stripe is 1 and S > 640. The candidates are chosen and the previous candidates updated in both cases.
@@ -372,7 +380,8 @@ Header beat
 
 Bits 71:32 still carry the order k of band b in bits 32 + 4b + 3 to 32 + 4b. Bit 72 + b carries the code of band b,
 1 for Golomb-Rice and 0 for exponential-Golomb. Bits 127:82 and 31:30 stay 0, and every other field is as in the
-base revision. A raw tile carries the orders and code bits of its chosen candidates.
+base revision. A raw tile carries the orders and code bits of its chosen candidates. The order of an
+exponential-Golomb band is at most 9 and that of a Golomb-Rice band at most 11.
 
 Decoding
 ~~~~~~~~

@@ -519,7 +519,7 @@ Final revision
 
 The final revision adds twelve Golomb-Rice orders, with an escape on long prefixes, to the same order choice, and one
 header bit per band that names the band's code. The interface note's section Final revision fixes the code, the
-ladder of 28 candidates, the window and the header bits. Here we derive the code's limits and describe how
+ladder of 22 candidates, the window and the header bits. Here we derive the code's limits and describe how
 ``band_stats`` and the coder compute it, the pipeline that results and how the revision is built beside the base.
 
 Code limits
@@ -531,22 +531,31 @@ Every zigzag value u lies in 0 to 4092, below 2^12. The limits of the Golomb-Ric
   quotient is always 0 and every codeword is 13 bits, never shorter than at k = 11, and each higher order adds a
   bit. Orders 0 to 11 are therefore the only ones that can win, and they fit the header's 4-bit order field.
 * Prefix limit. An escape after P zeros is P + 12 bits long. It must not pass the longest exponential-Golomb
-  codeword, 23 bits (u = 4092 at order 0), for which the packer and the size bound are built, so P is at most 11.
-  We take P = 8, which gives a 20-bit escape. The coder's value (16 bits) and length (5 bits), the packer's window of
-  91 bits past the current word, the bound S <= 1,472 bits, the 11-bit size field and the staging reserve of 13 words
-  then stay as they are.
+  codeword, 23 bits (u = 4092 at order 0), for which the coder and the packer are built, so P is at most 11.
+  We take P = 8, which gives a 20-bit escape. The coder's value (16 bits) and length (5 bits) and the packer's window
+  of 91 bits past the current word then stay as they are.
 * A codeword without escape is at most 8 + k bits. Escapes can occur only at k <= 8, because 4092 >> 9 = 7, and at
   k = 9 the longest codeword is 17 bits.
-* The ladder has 28 candidates, so the ten previous-candidate registers are 5 bits wide. They reset to 7.
-* Exponential-Golomb orders 10 and 11 are never shorter than Golomb-Rice of the same order, whose quotient is at
-  most 3 and costs q bits against the 2 floor(log2(q + 1)) of the exponential-Golomb prefix. Orders 12 to 15 are
-  never shorter than Golomb-Rice order 11. Candidates 21 and 23 to 27 thus never win, the previous candidates stay
-  at or below 22 and the window base 18 is never used. The length units still cover them, as the ladder requires,
-  and coverage of those candidates and of that base is unreachable.
+* The ladder ends at the last candidate that can win. Exponential-Golomb orders 10 and 11 are never shorter than
+  Golomb-Rice of the same order, whose quotient is at most 3 and costs q bits against the 2 floor(log2(q + 1)) of the
+  exponential-Golomb prefix. Orders 12 to 15 are never shorter than Golomb-Rice order 11. We therefore drop
+  exponential-Golomb orders 10 to 15 and end the ladder with Golomb-Rice orders 10 and 11 as candidates 20 and 21.
+  With the 28 candidates that included them, the previous candidates never passed 22, so the top window base and
+  two of the seven exponent offsets of each length unit never changed an output.
+* The 22 candidates keep the ten previous-candidate registers 5 bits wide. They reset to the start candidate 5
+  (exponential-Golomb order 2), whose window has b = 0 and reaches order 0, as the base's start window does. A start
+  window from order 1 would code a flat first tile (all samples 512) in 142 bits against the base's 75. With b = 0 it
+  takes 80 bits.
+* In bands 0, 1, 3, 4, 6, 7 and 9 u is at most 2046, so candidates 19 and 21 are never chosen there, as the
+  interface note gives. They are kept, because the HH bands choose them through the same length units, and coverage
+  of candidates 19 and 21 is collected in the HH bands only.
+* The final revision fixes N = 10. The clamp 12 (22 - N), the span of six orders and the offsets in Length units
+  hold for that value only. ``N_ORDERS`` stays a parameter of the base revision, and the final sources must stop
+  elaboration when it is not 10.
 
-Every window holds at least three Golomb-Rice candidates, and no Golomb-Rice codeword is longer than 20 bits, so S
-is in fact at most 64 x 20 = 1,280 bits. We keep the base's bound and reserve all the same, so that the size field
-and the staging logic do not change.
+Every window holds at least five Golomb-Rice candidates, and no Golomb-Rice codeword is longer than 20 bits, so S is
+at most 64 x 20 = 1,280 bits. That is 10 payload beats and a packet of 11 words. The base's 11-bit size field and
+staging reserve of 13 words stay as they are, and are margin for the final revision.
 
 Length units
 ~~~~~~~~~~~~
@@ -559,23 +568,23 @@ Both codes have a length of the base's form, a start term k + 1 and an increment
 The increment is at most 22 for exponential-Golomb (u = 4092 at k = 0) and 19 for Golomb-Rice (an escape at
 k = 0), so it takes 5 bits.
 
-A window of ten candidates spans at most seven orders. Its lowest order is k_lo = floor(b / 2), at most 9, and slot j
-(0 to 9) stands for candidate b + j with order k_lo + d. Over all 19 bases the offset d runs from 0 to 6 for
+A window of ten candidates spans at most six orders. Its lowest order is k_lo = floor(b / 2), at most 6, and slot j
+(0 to 9) stands for candidate b + j with order k_lo + d. Over all 13 bases the offset d runs from 0 to 4 for
 exponential-Golomb slots and from 0 to 5 for Golomb-Rice slots, and each slot's code and offset depend on b alone.
 Each lane's length unit therefore has two register stages:
 
 ==============  ============  =======================================================================================
 Stage           Edges         Registers
 ==============  ============  =======================================================================================
-first           c9 to c24     b, and from u >> k_lo the exponent floor(log2((u >> (k_lo + d)) + 1)) for d = 0 to 6
+first           c9 to c24     b, and from u >> k_lo the exponent floor(log2((u >> (k_lo + d)) + 1)) for d = 0 to 4
                               and the quotient min(u >> (k_lo + d), 8) for d = 0 to 5, 4 bits each
 second (new)    c10 to c25    the ten slots' increments, each picked by the code multiplexer from twice the
                               exponent or the Golomb-Rice term (q, or 19 - k for a quotient of 8) of its offset
 ==============  ============  =======================================================================================
 
 The window bases are looked up one cycle ahead, as in the base, now from 5-bit candidates with
-b = min(max(p - 5, 0), 18). For the first tile of a stripe the flag picks the value shifted for the start window
-(b = 2, k_lo = 1) instead of the planned one. The Golomb-Rice term and the code multiplexer sit in the new stage to
+b = min(max(p - 5, 0), 12). For the first tile of a stripe the flag picks the value shifted for the start window
+(b = 0, k_lo = 0) instead of the planned one. The Golomb-Rice term and the code multiplexer sit in the new stage to
 keep the first stage's depth that of the base.
 
 Sums, choice and results
@@ -589,21 +598,24 @@ previous-candidate register.
 
 Each band's candidate is chosen at most 4 cycles after its last coefficient (bands 0 to 5 at c15, c19, c23, c24, c25
 and c26, bands 6 to 9 at c27), at least 9 cycles before the same band of the next tile enters the statistics.
-``band_stats`` converts each chosen candidate c into the order (c >> 1 for c < 24, c - 12 above) and the code bit
-(1 for an even c below 24), and hands both to the coder with the tile size and raw decision at c28.
+``band_stats`` converts each chosen candidate c into the order (c >> 1 below 20, c - 10 for 20 and 21) and the code
+bit (1 for an even c and for 21), and hands both to the coder with the tile size and raw decision at c28.
 
 Coder
 ~~~~~
 
 The coder copies the ten code bits with the orders and the header fields, at c29. Its first stage forms, for a
 Golomb-Rice lane, q = u >> k and the escape flag q >= 8, and registers the value 2^k + (u mod 2^k), or u for an
-escape, with q and the flag. Its second stage gives the length q + 1 + k, or 20 for an escape. An exponential-Golomb
-lane and a raw tile are coded as in the base. A Golomb-Rice value stays below 2^12 and a length below 24, so the
-value and length fields and the packer do not change. The header word carries the code bits in bits 81:72.
+escape, with q, the flag, the lane's order k and its code bit. Its second stage gives the length q + 1 + k, or 20 for
+an escape. An exponential-Golomb lane and a raw tile are coded as in the base. A Golomb-Rice value stays below 2^12
+and a length below 24, so the value and length fields and the packer do not change. The header word carries the
+code bits in bits 81:72.
 
 ``tile_buf`` starts the coder stream one cycle later, at c29, six cycles after the statistics stream's last row. It
 reads a slot until c44, and the slot is written again at c58 at the earliest, so three slots still suffice. The last
-code cycle (c44) is coded at c45, when the next tile's copy is taken, as in the base.
+code cycle (c44) has its first stage at c45, when the next tile's copy is taken, and its second stage at c46. The
+second stage must therefore take k and the code bit from the first stage's registers, not from the copy, or the last
+lanes of a tile get the next tile's lengths.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
