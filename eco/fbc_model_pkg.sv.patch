@@ -1,21 +1,26 @@
 --- a/tb/fbc_model_pkg.sv
 +++ b/tb/fbc_model_pkg.sv
-@@ -5,8 +5,12 @@
+@@ -5,10 +5,16 @@
    // CONSTANTS
    localparam int TILE_SAMPLES = 64;
    localparam int BANDS = 10;
 -  localparam int ORDERS = 10;                  // orders evaluated per band
 -  localparam int START_ORDER = 3;
 +  localparam int ORDERS = 10;                  // candidates evaluated per band
-+  localparam int CANDIDATES = 28;
-+  localparam int START_CANDIDATE = 7;          // exponential-Golomb order 3
++  localparam int CANDIDATES = 22;
++  localparam int START_CANDIDATE = 5;          // exponential-Golomb order 2
 +  localparam int RICE_ORDERS = 12;
++  localparam int EXP_GOLOMB_ORDERS = 10;
 +  localparam int PREFIX_LIMIT = 8;
 +  localparam int ESCAPE_BITS = 12;
    localparam int RAW_BITS = 640;
-   localparam int MAX_BEATS = 13;              // header and up to 12 payload beats
+-  localparam int MAX_BEATS = 13;              // header and up to 12 payload beats
++  localparam int MAX_BEATS = 13;              // staging reserve, header and up to 12 payload beats
++  localparam int MAX_CODED_BITS = 1280;       // 64 codewords of at most 20 bits
  
-@@ -90,17 +94,52 @@
+   // CONFIGURATION BEAT
+   typedef struct packed {
+@@ -90,17 +96,53 @@
      return (u % 2 == 0) ? u / 2 : -(u + 1) / 2;
    endfunction
  
@@ -38,12 +43,13 @@
 +  endfunction
 +
 +  // CANDIDATE LADDER
++  // Candidates 20 and 21 are Golomb-Rice orders 10 and 11, with no exponential-Golomb order between them.
 +  function automatic bit candidate_rice(int candidate);
-+    return candidate < 24 && candidate % 2 == 0;
++    return candidate >= 2 * EXP_GOLOMB_ORDERS || candidate % 2 == 0;
 +  endfunction
 +
 +  function automatic int candidate_order(int candidate);
-+    return (candidate < 24) ? candidate / 2 : candidate - 12;
++    return (candidate < 2 * EXP_GOLOMB_ORDERS) ? candidate / 2 : candidate - EXP_GOLOMB_ORDERS;
 +  endfunction
 +
 +  function automatic int candidate_length(int u, int candidate);
@@ -70,7 +76,7 @@
      return base;
    endfunction
  
-@@ -231,6 +270,8 @@
+@@ -231,6 +273,8 @@
      int size;
      bit raw;
      int order[BANDS];
@@ -79,7 +85,7 @@
      int fill;                                 // payload bits written so far
      fbc_tile tile;
  
-@@ -251,7 +292,7 @@
+@@ -251,7 +295,7 @@
    endclass
  
    // CODER
@@ -88,7 +94,7 @@
    class fbc_coder;
      int previous[BANDS];
  
-@@ -261,7 +302,7 @@
+@@ -261,7 +305,7 @@
  
      function void reset();
        for (int b = 0; b < BANDS; b++)
@@ -97,7 +103,7 @@
      endfunction
  
      function fbc_packet encode(fbc_tile tile);
-@@ -272,27 +313,29 @@
+@@ -272,27 +316,29 @@
        int best;
        int best_sum;
        int u;
@@ -135,7 +141,7 @@
          previous[band] = best;
          total += best_sum;
        end
-@@ -307,8 +350,10 @@
+@@ -307,8 +353,10 @@
        packet.beat[0][13:12] = 2'(tile.plane);
        packet.beat[0][19:14] = 6'(tile.tile_col);
        packet.beat[0][29:20] = 10'(tile.band_row);
@@ -147,7 +153,7 @@
  
        // payload
        if (packet.raw) begin
-@@ -316,10 +361,10 @@
+@@ -316,10 +364,10 @@
            packet.put_bits(tile.sample[i], 10);
        end else begin
          for (int band = 0; band < BANDS; band++) begin
@@ -160,7 +166,7 @@
            end
          end
        end
-@@ -361,8 +406,10 @@
+@@ -361,8 +409,10 @@
        int size;
        int raw;
        int order;
@@ -171,7 +177,7 @@
        tile = new();
        error = "";
        position = 0;
-@@ -372,7 +419,7 @@
+@@ -372,7 +422,7 @@
          error = $sformatf("packet has %0d beats, size %0d needs %0d", beats, size, 1 + (size + 127) / 128);
          return 0;
        end
@@ -180,13 +186,17 @@
          error = "header has nonzero spare bits";
          return 0;
        end
-@@ -386,18 +433,33 @@
+@@ -386,18 +436,37 @@
        end else begin
          for (int band = 0; band < BANDS; band++) begin
            order = int'(beat[0][32 + 4 * band +: 4]);
 +          rice = beat[0][72 + band];
 +          if (rice && order >= RICE_ORDERS) begin
 +            error = $sformatf("band %0d has Golomb-Rice order %0d", band, order);
++            return 0;
++          end
++          if (!rice && order >= EXP_GOLOMB_ORDERS) begin
++            error = $sformatf("band %0d has exponential-Golomb order %0d", band, order);
 +            return 0;
 +          end
            for (int i = 0; i < band_size(band); i++) begin
