@@ -1,11 +1,14 @@
 --- a/rtl/band_stats.sv
 +++ b/rtl/band_stats.sv
-@@ -1,4 +1,4 @@
+@@ -1,6 +1,6 @@
 -// Band code lengths over a window of orders, order choice, tile size and raw decision.
 +// Band code lengths over a window of code candidates, candidate choice, tile size and raw decision.
  module band_stats #(
-   parameter int N_ORDERS = 8
+-  parameter int N_ORDERS = 8
++  parameter int N_ORDERS = 10
  ) (
+   input  logic        clk,
+   input  logic        rst_n,
 @@ -11,6 +11,7 @@
    input  logic [19:0] stats_attr,
    output logic        result_valid,
@@ -14,7 +17,7 @@
    output logic [10:0] result_size,
    output logic        result_raw,
    output logic [1:0]  result_plane,
-@@ -18,23 +19,43 @@
+@@ -18,23 +19,47 @@
    output logic [5:0]  result_tile_col
  );
  
@@ -22,15 +25,21 @@
 -  localparam logic [3:0]  LAST_BASE   = 4'(16 - N_ORDERS);
 -  localparam logic [3:0]  START_ORDER = 4'd3;
 -  localparam logic [10:0] RAW_SIZE    = 11'd640;
++  localparam int          CANDIDATES      = 22;
 +  localparam logic [4:0]  HALF_WINDOW     = 5'(N_ORDERS / 2);
-+  localparam logic [4:0]  LAST_BASE       = 5'(28 - N_ORDERS);
-+  localparam logic [4:0]  START_CANDIDATE = 5'd7;
-+  localparam logic [4:0]  HIGH_CANDIDATE  = 5'd24;   // exp-Golomb orders 12 to 15 from here up
++  localparam logic [4:0]  LAST_BASE       = 5'(CANDIDATES - N_ORDERS);
++  localparam logic [4:0]  START_CANDIDATE = 5'd5;
++  localparam logic [4:0]  LAST_CANDIDATE  = 5'(CANDIDATES - 1);   // Golomb-Rice order 11
 +  localparam logic [4:0]  ESCAPE_LENGTH   = 5'd20;
 +  localparam logic [3:0]  ESCAPE_QUOTIENT = 4'd8;
 +  localparam int          EG_TERMS        = (N_ORDERS + 1) / 2;
 +  localparam int          RICE_TERMS      = N_ORDERS / 2 + 1;
 +  localparam logic [10:0] RAW_SIZE        = 11'd640;
++
++  // The offsets of the length terms and the window clamp hold for ten slots only.
++  if (N_ORDERS != 10) begin : g_orders_check
++    $error("band_stats: the final revision needs N_ORDERS = 10, got %0d", N_ORDERS);
++  end
  
    // FUNCTIONS
  
@@ -46,29 +55,27 @@
      else
 -      return order - HALF_WINDOW;
 +      return candidate - HALF_WINDOW;
++  endfunction
++
++  localparam logic [4:0] START_BASE = window_base(START_CANDIDATE);
++
++  // Candidates 0 to 20 have the order c >> 1. The last one is Rice order 11 rather than exp-Golomb order 10.
++  function automatic logic [3:0] candidate_order(input logic [4:0] candidate);
++    return candidate[4:1] | 4'(candidate == LAST_CANDIDATE);
    endfunction
  
 -  localparam logic [3:0] START_BASE = window_base(START_ORDER);
-+  localparam logic [4:0] START_BASE = window_base(START_CANDIDATE);
-+
-+  function automatic logic [3:0] candidate_order(input logic [4:0] candidate);
-+    if (candidate >= HIGH_CANDIDATE)
-+      return 4'(candidate - 5'd12);
-+    else
-+      return candidate[4:1];
-+  endfunction
-+
 +  function automatic logic [4:0] order_plus_one(input logic [4:0] candidate);
 +    return 5'(candidate_order(candidate)) + 5'd1;
 +  endfunction
 +
 +  function automatic logic candidate_rice(input logic [4:0] candidate);
-+    return candidate < HIGH_CANDIDATE && !candidate[0];
++    return !candidate[0] || candidate == LAST_CANDIDATE;
 +  endfunction
  
    function automatic logic [11:0] zigzag(input logic [11:0] coef);
      return {coef[10:0], 1'b0} ^ {12{coef[11]}};
-@@ -59,7 +80,7 @@
+@@ -59,7 +84,7 @@
      return exponent;
    endfunction
  
@@ -77,7 +84,7 @@
    function automatic logic [N_ORDERS-1:0] smallest(input logic [8:0] sums [N_ORDERS]);
      logic                lower_wins [N_ORDERS][N_ORDERS];
      logic [N_ORDERS-1:0] wins;
-@@ -113,17 +134,18 @@
+@@ -113,17 +138,18 @@
  
    assign first_of_stripe = stats_attr[19];
  
@@ -103,7 +110,7 @@
    logic        s1_valid;
    logic [3:0]  s1_cycle;
    logic        lane_clk;
-@@ -132,26 +154,28 @@
+@@ -132,26 +158,29 @@
  
    always_ff @(posedge clk) begin
      for (int lane = 0; lane < 4; lane++) begin
@@ -131,8 +138,9 @@
    end
  
    // The first-of-stripe flag arrives late, so it picks between two shifted values rather than steer the shifter.
-+  // A lane is shifted by half its base b, so below candidate 24 the order of candidate b + j is that shift plus
-+  // (j + b[0]) / 2. Unit j then finds its exp-Golomb term at floor(j / 2) and its Rice terms at ceil(j / 2).
++  // A lane is shifted by half its base b, so below candidate 21 the order of candidate b + j is that shift plus
++  // (j + b[0]) / 2. Unit j then finds its exp-Golomb term at floor(j / 2) and its Rice term at ceil(j / 2), which
++  // also holds for candidate 21.
    always_comb begin
      for (int lane = 0; lane < 4; lane++) begin
        in_base[lane]    = first_of_stripe ? START_BASE : planned_base[lane];
@@ -143,7 +151,7 @@
      end
    end
  
-@@ -165,8 +189,13 @@
+@@ -165,8 +194,13 @@
    always_ff @(posedge lane_clk) begin
      for (int lane = 0; lane < 4; lane++) begin
        lane_base[lane] <= in_base[lane];
@@ -159,7 +167,7 @@
      end
    end
  
-@@ -180,42 +209,91 @@
+@@ -180,42 +214,88 @@
      end
    end
  
@@ -168,8 +176,7 @@
 -  // added per coefficient. Bands 0 to 5 end in different cycles and take turns in one set of sums, each read by
 -  // the selector in the cycle after its last coefficient. Bands 6 to 9 arrive together and have a set each.
 +  // STAGE 2: CODE MULTIPLEXER
-+  // Each unit gives the increment of its candidate over k + 1. Exp-Golomb orders 12 to 15 shift every coefficient
-+  // to 0, so their increment is 0.
++  // Each unit gives the increment of its candidate over k + 1.
 +
 +  logic [4:0] unit_increment [4][N_ORDERS];
 +  logic [4:0] s2_base [4];
@@ -192,11 +199,9 @@
 +        logic [3:0] quotient;
 +        candidate = lane_base[lane] + 5'(j);
 +        quotient  = lane_quotient[lane][(j + 1) / 2];
-+        if (candidate >= HIGH_CANDIDATE)
-+          unit_increment[lane][j] <= 5'd0;
-+        else if (!candidate[0] && quotient == ESCAPE_QUOTIENT)
++        if (candidate_rice(candidate) && quotient == ESCAPE_QUOTIENT)
 +          unit_increment[lane][j] <= ESCAPE_LENGTH - order_plus_one(candidate);
-+        else if (!candidate[0])
++        else if (candidate_rice(candidate))
 +          unit_increment[lane][j] <= 5'(quotient);
 +        else
 +          unit_increment[lane][j] <= {lane_exponent[lane][j / 2], 1'b0};
@@ -268,7 +273,7 @@
      .test_enable (scan_en),
      .gated_clk   (band_clk)
    );
-@@ -226,7 +304,7 @@
+@@ -226,7 +306,7 @@
  
    clock_gate u_single_gate (
      .clk         (clk),
@@ -277,7 +282,7 @@
      .test_enable (scan_en),
      .gated_clk   (single_clk)
    );
-@@ -236,19 +314,19 @@
+@@ -236,19 +316,19 @@
    end
  
    always_ff @(posedge clk) begin
@@ -302,7 +307,7 @@
    logic                tile_done;
    logic [8:0]          band_min;
    logic                band_min_valid;
-@@ -260,44 +338,44 @@
+@@ -260,44 +340,44 @@
        band_done    <= 6'd0;
        singles_done <= 1'b0;
      end else begin
@@ -363,7 +368,7 @@
      end
    end
  
-@@ -321,7 +399,7 @@
+@@ -321,7 +401,7 @@
      end
    end
  
@@ -372,7 +377,7 @@
  
    logic [10:0] partial_size;
    logic [10:0] coded_size;
-@@ -353,8 +431,10 @@
+@@ -353,8 +433,10 @@
    // OUTPUTS
  
    always_comb begin

@@ -46,7 +46,7 @@
      tile_raw      <= result_raw;
      tile_size     <= result_size;
      tile_plane    <= result_plane;
-@@ -65,15 +69,25 @@
+@@ -65,15 +69,27 @@
      tile_col      <= result_tile_col;
    end
  
@@ -58,6 +58,8 @@
 +  // The order and code of the next code cycle are looked up one cycle ahead, so that the shifter and the adder
 +  // start from registers. Cycle 0 is looked up at c28, before the copy is taken, so it reads band 0 of the result.
 +  // A Rice codeword is 2^k + (u mod 2^k) in q + 1 + k bits, or u in 20 bits once q = u >> k reaches 8.
++  // Each lane's k and code bit are registered with its value. The copy takes the next tile's at c45, and the
++  // lengths of the last code cycle are formed at c46.
  
    logic [3:0]  next_cycle;
    logic [3:0]  cycle;
@@ -73,7 +75,7 @@
    logic        s1_raw;
    logic        s1_valid;
    logic        s1_first;
-@@ -86,7 +100,27 @@
+@@ -86,7 +102,27 @@
        next_cycle <= cycle + 4'd1;
    end
  
@@ -102,7 +104,7 @@
  
    clock_gate u_value_gate (
      .clk         (clk),
-@@ -97,21 +131,30 @@
+@@ -97,21 +133,30 @@
  
    always_ff @(posedge value_clk) begin
      for (int lane = 0; lane < 4; lane++) begin
@@ -145,7 +147,7 @@
      end
      s1_raw <= tile_raw;
    end
-@@ -129,7 +172,7 @@
+@@ -129,7 +174,7 @@
    end
  
    // STAGE 2: CODEWORD LENGTHS
@@ -154,7 +156,7 @@
  
    logic length_clk;
  
-@@ -145,6 +188,10 @@
+@@ -145,6 +190,10 @@
        word_value[16*lane +: 16] <= s1_value[lane];
        if (s1_raw)
          word_length[5*lane +: 5] <= RAW_LENGTH;
