@@ -86,10 +86,11 @@ F2    The sections gave base 18 as the only unused one. In bands   low       The
       with u at most 2046, exponential-Golomb order 9 and                    as never chosen in every band but the HH bands   trips counted by band);
       Golomb-Rice order 11 never win either.                                 2, 5 and 8, which use them.                      coverage of the final
                                                                                                                               sign-off
-F3    Band 9 of the last code cycle at Golomb-Rice k = 5 and       medium    The coder's first stage registers each lane's k  final bench runs
-      u = 40 (7 bits): its second stage at c46 read the next                 and code bit with the value.                     ``orders``, ``mixed``,
-      tile's order from the copy taken at c45 and gave 6 bits.                                                                ``workload``; mutants of
-                                                                                                                              the final sign-off
+F3    Band 9 of the last code cycle at Golomb-Rice k = 5 and       medium    The specification now says that the coder's      final bench runs
+      u = 40 (7 bits): its second stage at c46 read the next                 first stage registers each lane's k and code     ``orders``, ``mixed``,
+      tile's order from the copy taken at c45 and gave 6 bits.               bit with the value. The RTL already did, and a   ``workload``; mutants of
+                                                                             copy that reads the copy register fails every    the final sign-off
+                                                                             bench run.
 F4    The interface note gave S <= 1,472 bits and the              low       S <= 1,280 bits (10 payload beats, 11-beat       model worst-case search
       specification 1,280, so a bench could accept a coded packet            packets) is given once, as the bound that        (1,094 bits); final bench
       of 11 or 12 payload beats.                                             verification checks. The 11-bit size field and   runs ``fallback``,
