@@ -142,3 +142,34 @@ slvt-share-bad:
 	@if $(MAKE) --no-print-directory slvt-share SLVT_LIMIT=1; then \
 		echo "slvt-share-bad: the check passed a 1% limit"; exit 1; fi
 	@echo "slvt-share-bad: the share was refused against a 1% limit"
+
+# FINAL REVISION
+# The final revision's layout and sources go through the same recipes, with their results in a folder of their own.
+# Its RTL files come from its design file where that exists, and otherwise from the base's list under FINAL_SRC.
+FINAL_REV_DIR ?= build/final-rev
+FINAL_FLOW_DIR ?= build/flow-final
+FINAL_SRC ?= build/final-src
+FINAL_DESIGN ?= design_final.json
+FINAL_CHECKS_DIR ?= build/checks-final
+FINAL_REV_DEF ?= $(FINAL_REV_DIR)/fbc.def
+FINAL_REV_NETLIST ?= $(FINAL_REV_DIR)/fbc.v
+FINAL_REV_CHAINS ?= $(FINAL_FLOW_DIR)/7_scan_chains.txt
+FINAL_RTL_FILES ?= $(if $(wildcard $(FINAL_DESIGN)),$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FINAL_DESIGN)),$(addprefix $(FINAL_SRC)/,$(RTL_FILES)))
+FINAL_INPUTS = --no-print-directory CHECKS_DIR=$(FINAL_CHECKS_DIR)
+
+OWN_CHECKS_FINAL += scan-shift-final reset-check-final reset-check-routed-final slvt-share-final
+
+.PHONY: scan-shift-final reset-check-final reset-check-routed-final slvt-share-final
+
+scan-shift-final:
+	$(MAKE) $(FINAL_INPUTS) scan-shift CHECK_DEF=$(FINAL_REV_DEF) CHECK_NETLIST= SCAN_CHAINS=$(FINAL_REV_CHAINS)
+
+reset-check-final:
+	$(MAKE) $(FINAL_INPUTS) reset-check RESET_RTL_FILES="$(FINAL_RTL_FILES)" RESET_NETLIST=
+
+reset-check-routed-final:
+	$(MAKE) $(FINAL_INPUTS) reset-check-routed RESET_ROUTED_NETLIST=$(FINAL_REV_NETLIST)
+
+slvt-share-final:
+	$(MAKE) $(FINAL_INPUTS) slvt-share CHECK_DEF=$(FINAL_REV_DEF)
