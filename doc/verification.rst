@@ -173,29 +173,53 @@ Project checks
 Besides sign-off, the Makefile has these checks of its own. Each has a second target that feeds it a bad input and
 must see it fail.
 
-===================  ===========================================================  ==============================
-Target               What it runs                                                  Bad input (target)
-===================  ===========================================================  ==============================
-``bench-random``     every bench run of the design file in the four-state          ``axis_out`` without the reset
-                     simulator, with the registers of ``fbc`` drawn at random      of ``packet_open``
-                     for each of three seeds before the power-up reset             (``bench-random-bad``)
-``reset-check``      a short four-state simulation in which no output may be       ``m_axis_tlast`` without its
-                     unknown after reset, on the RTL or a netlist                  reset (``reset-check-bad``)
-``reset-random``     the bench's random-state resets (below) in the four-state     ``out_stage`` without the reset
-                     simulator, three runs for each of four seeds                  of ``stored``
-                                                                                   (``reset-random-bad``)
-``scan-shift``       a shift through every scan chain of the layout's netlist      a chain list with two
-                                                                                   registers swapped and one lost
-                                                                                   (``scan-shift-bad``)
-``slvt-share``       the share of SLVT cells in the layout against 25%             a limit of 1%
-                                                                                   (``slvt-share-bad``)
-===================  ===========================================================  ==============================
+======================  ======================================================  ==============================
+Target                  What it runs                                            Bad input (target)
+======================  ======================================================  ==============================
+``bench-random``        every bench run of the design file in the four-state    ``axis_out`` without the reset
+                        simulator, with the registers of ``fbc`` drawn at       of ``packet_open``
+                        random for each of three seeds before the power-up      (``bench-random-bad``)
+                        reset
+``reset-check``         a short four-state simulation of the RTL in which no    ``m_axis_tlast`` without its
+                        control output may be unknown after reset               reset (``reset-check-bad``)
+``reset-check-routed``  the same simulation on the routed netlist, with the     the routed netlist with the
+                        kit's cell models                                       reset pin of the
+                                                                                ``m_axis_tlast`` register tied
+                                                                                high
+                                                                                (``reset-check-routed-bad``)
+``reset-random``        the bench's random-state resets (below) in the          ``out_stage`` without the reset
+                        four-state simulator, three runs for each of four       of ``stored``
+                        seeds                                                   (``reset-random-bad``)
+``scan-shift``          a shift through every scan chain of the layout's        a chain list with two
+                        netlist                                                 registers swapped and one lost
+                                                                                (``scan-shift-bad``)
+``slvt-share``          the share of SLVT cells in the layout against 25%       a limit of 1%
+                                                                                (``slvt-share-bad``)
+======================  ======================================================  ==============================
 
 ``bench-random`` passed its 33 runs. ``bench-random-bad`` failed 24 of them on the ``last_on_count`` assertion of
 ``axis_out``, two of them also with bench errors on a padded packet. Before the bench powered up in reset, the
 random start 3 of ``reset_fabric`` made ``header_not_last`` fire while the clocks ran ahead of the first reset.
-For this note we also ran ``reset-check`` on the RTL, which passed with its four seeds. The layout checks were not
-run for it.
+
+The reset check starts from unknown in every register, pulls both pins low for 25 ns and then sends one band so
+that a packet leaves the block. From the fall of the pins on, ``pix_ready``, ``m_axis_tvalid`` and ``m_axis_tlast``
+must be known at every mid-cycle sample, ``pix_ready`` must be low while the core domain is in reset and
+``m_axis_tvalid`` while the fabric domain is. ``m_axis_tdata`` is data, not control, so it is judged only on a
+presented beat. ``scan_out`` is a test output and is counted but not judged, because in functional mode it shows
+the last register of each chain, which in the layout is an unreset datapath register. Each of the four seeds
+starts ``clk_fabric`` at another phase.
+
+On commit 2ac1bd7 ``reset-check`` passed its four seeds on the RTL in under a second, and ``reset-check-routed``
+passed them on the base's routed netlist in 7 s, the cell models included. On the netlist ``scan_out`` was unknown
+in all 307 or 308 samples of each seed, and no control output in any. ``reset-check-routed-bad`` failed all four
+seeds, with ``m_axis_tlast`` unknown in 185 or 186 samples. The netlist runs with zero-delay cell models, so
+these runs do not check the timing of the reset release.
+
+The final revision's own checks (``OWN_CHECKS_FINAL``) run the same recipes on its layout and sources:
+``scan-shift-final``, ``reset-check-final`` on its RTL, ``reset-check-routed-final`` and ``slvt-share-final``. They
+had not been run on the final layout for this note. Pointed at the base's files, the reset checks and the SLVT
+share passed (3.9% SLVT). The scan shift refused the base's chain list, which a later clock tree run rewrote after
+the routed DEF, and passed all eight chains on a copy of it dated before that DEF.
 
 Random-state resets
 ~~~~~~~~~~~~~~~~~~~
