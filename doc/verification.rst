@@ -217,9 +217,11 @@ these runs do not check the timing of the reset release.
 
 The final revision's own checks (``OWN_CHECKS_FINAL``) run the same recipes on its layout and sources:
 ``scan-shift-final``, ``reset-check-final`` on its RTL, ``reset-check-routed-final`` and ``slvt-share-final``. They
-had not been run on the final layout for this note. Pointed at the base's files, the reset checks and the SLVT
-share passed (3.9% SLVT). The scan shift refused the base's chain list, which a later clock tree run rewrote after
-the routed DEF, and passed all eight chains on a copy of it dated before that DEF.
+had not been run on the final layout for this note, which did not exist yet. ``reset-check-final`` passed its four
+seeds on the final revision's RTL, the base's files with the four RTL patches of ``eco/`` on commit 8042eba.
+Pointed at the base's files, the reset checks and the SLVT share passed (3.9% SLVT). The scan shift refused the
+base's chain list, which a later clock tree run rewrote after the routed DEF, and passed all eight chains on a copy
+of it dated before that DEF.
 
 Random-state resets
 ~~~~~~~~~~~~~~~~~~~
@@ -328,3 +330,8 @@ Known weaknesses
 - The sign-off run of ``verify`` alone takes about 21 minutes, so CI as a whole is over its 20-minute aim.
 - The unit bench of the back end (``tests/unit/back_end_tb.sv``) and the model's self-test pass in the four-state
   simulator but have no make target, and CI does not run them.
+- After reset in functional mode ``scan_out`` is unknown on the layout netlist, since each chain ends on an unreset
+  datapath register. The reset check counts it without judging it, so a receiver that samples ``scan_out`` outside
+  test mode sees X in simulation.
+- ``reset-check-routed-bad`` finds the ``m_axis_tlast`` register by the name that synthesis gives it. A renamed
+  register makes the bad target fail, not pass, but it then has to be mended.
