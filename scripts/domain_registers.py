@@ -206,8 +206,9 @@ def collect_variables(netlist, registers, memories, reach):
                     sys.exit(f"domain_registers: register {name} has no name in a named scope")
                 unnamed.update(names)
                 continue
+            bits = len(netlist.module["netnames"][variable]["bits"])
             entry = variables.setdefault(variable, {"kind": "register", "clocks": set(), "reset": set(),
-                                                    "cells": set(), "bits": len(netlist.module["netnames"][variable]["bits"])})
+                                                    "cells": set(), "bits": bits})
             entry["clocks"].add(cell["clock"])
             entry["reset"].add(cell["type"] in ASYNC_FLOPS)
             entry["cells"].add(name)
