@@ -82,6 +82,12 @@ dict for {name pins} $macro_clocks {
 detailed_placement
 global_connect
 
+# PORT CLOCK BRANCH
+# Only where the flow names a script for it, as the final revision's flow does.
+if {[info exists ::env(PORT_CLOCK_TCL)] && $::env(PORT_CLOCK_TCL) ne ""} {
+  source $::env(PORT_CLOCK_TCL)
+}
+
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_order.tcl]
 

@@ -1,0 +1,203 @@
+proc iterm_named {inst pin} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne {} && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# PIXEL PORT REGISTERS
+# Registers that capture a pix_ input or drive pix_ready, through buffers, inverters and the scan
+# multiplexers in front of registers with an asynchronous reset.
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[iterm_named $inst CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+        dict set port_registers [$inst getName] $inst
+      } elseif {[is_buffer $inst] || ($input && [string match *_scan_mux [$inst getName]])} {
+        foreach other [$inst getITerms] {
+          set toward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
+          if {$toward && [$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+if {[dict size $port_registers] == 0} {
+  error "port clock: no register is reached from the pix_ ports"
+}
+
+# NETS ABOVE THEIR LEAVES
+# Each register's clock is traced back through buffers to the clk_core pin. Only the nets that
+# every register shares can feed the new branch, and a register behind a clock gate would change
+# its function on an ungated branch.
+set clock_port_net [[$block findBTerm clk_core] getNet]
+set shared {}
+set old_nets {}
+dict for {name inst} $port_registers {
+  set net [[iterm_named $inst CLK] getNet]
+  dict set old_nets $name $net
+  set above {}
+  while {$net ne $clock_port_net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      error "port clock: $name is not clocked through buffers alone from clk_core"
+    }
+    set net [[iterm_named $driver A] getNet]
+    lappend above [$net getName]
+  }
+  if {$shared eq {}} {
+    set shared $above
+  } else {
+    set shared [lmap name $shared {if {$name ni $above} continue; set name}]
+  }
+}
+
+# Every shared net but the clock pin's own, from the leaves up. A buffer on the pin's net would
+# clock the registers about a whole insertion early.
+set taps [lmap name [lrange $shared 0 end-1] {$block findNet $name}]
+if {[llength $taps] == 0} {
+  error "port clock: the registers share no net below the root buffer"
+}
+
+# BRANCH
+# The registers move to a clock buffer of their own at their centroid. With a minimum input delay
+# of 0, each picosecond of their insertion at FF costs about a picosecond of hold buffers on every
+# pixel input, and those buffers take about twice as long at SS.
+set sum_x 0
+set sum_y 0
+dict for {name inst} $port_registers {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set count [dict size $port_registers]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] port_clock_buffer]
+set branch_net [odb::dbNet_create $block port_clock]
+$branch_net setSigType CLOCK
+[iterm_named $branch_buffer Y] connect $branch_net
+$branch_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+$branch_buffer setPlacementStatus PLACED
+dict for {name inst} $port_registers {
+  set clock_pin [iterm_named $inst CLK]
+  $clock_pin disconnect
+  $clock_pin connect $branch_net
+}
+
+# CANDIDATES
+# Each tap net is tried with each size of buffer. Arrivals are read with propagated clocks and
+# without derates: the late one is that of SS and the early one that of FF, each against the mean
+# of every register of clk_core. The constraints are read again afterwards, derates included.
+set ::clock_tree_built 1
+read_mode_constraints
+unset_timing_derate
+
+set tree_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend tree_pins $pin
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc offsets {} {
+  estimate_parasitics -placement
+  set late {}
+  set early {}
+  foreach pin $::tree_pins {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set port_late {}
+  set port_early {}
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets port_clock] -filter "direction == input"] {
+    lappend port_late [get_property $pin arrival_max_rise]
+    lappend port_early [get_property $pin arrival_min_rise]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return [list [expr {[mean $port_late] - [mean $late]}] [expr {[mean $port_early] - [mean $early]}] $slew]
+}
+
+# Port registers may lie 5% of the period from the tree's mean at every corner. The branch keeps
+# 5 ps of that for what routing adds, and the tree's own slew aim at the registers.
+set bound [expr {0.05 * [get_property [get_clocks clk_core] period] - 5.0}]
+set slew_limit 70.0
+puts [format "port clock: %d registers, within %.1f ps of the mean" [dict size $port_registers] $bound]
+set masters {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set best {}
+foreach tap $taps {
+  set input [iterm_named $branch_buffer A]
+  $input disconnect
+  $input connect $tap
+  foreach master $masters {
+    $branch_buffer swapMaster [[ord::get_db] findMaster $master]
+    lassign [offsets] slow fast slew
+    set fits [expr {abs($slow) <= $bound && abs($fast) <= $bound && $slew <= $slew_limit}]
+    puts [format "port clock: %s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean, slew %.1f ps%s" \
+      $master [$tap getName] $slow $fast $slew [expr {$fits ? "" : ", out of bounds"}]]
+    if {$fits && ($best eq {} || $fast < [lindex $best 2])} {
+      set best [list $tap $master $fast $slow]
+    }
+  }
+}
+
+# CHOICE
+# The earliest branch at FF within the bound at both corners. A tap at the leaves' own level always
+# fits a sound tree, so a choice that finds none stops the stage.
+if {$best eq {}} {
+  error "port clock: no branch within $bound ps of the mean"
+}
+lassign $best tap master fast slow
+set input [iterm_named $branch_buffer A]
+$input disconnect
+$input connect $tap
+$branch_buffer swapMaster [[ord::get_db] findMaster $master]
+puts [format "port clock: %d registers on %s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean" \
+  $count $master [$tap getName] $slow $fast]
+
+# Leaf buffers that clocked only these registers are left without loads.
+foreach net [lsort -unique [dict values $old_nets]] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    puts "port clock: [$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+detailed_placement
+global_connect
+read_mode_constraints
