@@ -514,6 +514,48 @@ buffer of its own from the nearest leaf of the ungated tree, so that a macro is 
 the tree the scan chains are regrouped leaf by leaf, which more than halved the hold buffers on the scan links
 (run records cts-trees and route-2).
 
+Pixel port registers
+~~~~~~~~~~~~~~~~~~~~
+
+A pixel capture register with a clock insertion L sees its data at the pin edge at the earliest, so with the 5%
+derates hold at FF needs a delay D inside the block of
+
+::
+
+    0.95 D(FF) >= 1.05 L(FF) + 8 ps + t_hold
+
+and setup at SS keeps a slack of
+
+::
+
+    291 ps + 0.95 L(SS) - 1.05 D(SS) - t_setup
+
+Hold repair builds D from LVT buffers, which are about 2.1 times slower at SS than at FF, while the SLVT tree and
+its M5 wires are about 1.6 times slower. On the route-2 layout, without derates, the pixel inputs take 194 ps at FF
+and 399 ps at SS, and the mean insertion is 114 ps and 178 ps. With D at its hold minimum, one picosecond less of
+insertion at FF therefore saves 1.1 ps of buffer delay at FF, about one buffer on every input per 13 ps, and gains
+1.05 x 2.1 x 1.1 - 0.95 x 1.6 = 0.9 ps of setup at SS. The pixel port registers should thus be clocked as early as
+the port skew rule allows, and hold repair must aim at that minimum, because every picosecond that it keeps beyond
+it costs about 2.4 ps of setup at SS.
+
+Sign-off holds every port register within 5% of the period of the tree's mean at every corner, 45.5 ps at 909 ps,
+as its report of run route-2 states. The 30 ps aim above guards the late side, where ``pix_ready`` needs it, and on
+the early side the sign-off bar applies. The bar binds at SS, where the skipped tree delay is largest. With 5 ps kept
+for routing, the registers should arrive 40 ps before the mean at SS, about 138 ps on this tree, which is about
+16 ps before the mean at FF. Hold then needs D(FF) of about (1.05 x 98 + 8 + 5.5) / 0.95 = 123 ps, against 150 ps
+at the route-2 insertion of 123 ps at FF.
+
+In the final revision the clock tree stage therefore hangs the 46 pixel port registers on one buffer of their own
+(``flow/port_clock.tcl``). They are the 44 capture registers that a ``pix_`` input reaches through buffers,
+``capture_valid`` behind its scan multiplexer and ``pix_ready``. The buffer is fed from the net above their leaves,
+and is sized, so that they come earliest at FF while both corners stay within 40 ps of the mean. The clock report
+and sign-off count 45 of them as port registers, since ``capture_valid`` lies behind a multiplexer. On the base
+revision's placement the branch clocked them 35 ps before the mean at SS and 16 ps before it at FF after routing,
+with 34.6 ps of port-register skew at sign-off. Setup at the capture registers rose from +3.2 to +33.1 ps and at the
+``pix_ready`` output from +4.5 to +42.7 ps, and the pixel inputs lost 133 of their 638 hold buffers. The registers
+behind the capture registers lose the same 16 ps of hold margin at FF, which took about 115 hold buffers on those
+paths (run record hold-buffers).
+
 Final revision
 --------------
 
