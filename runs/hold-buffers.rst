@@ -1,0 +1,155 @@
+Hold buffers by the pins they feed, and the pixel port clock
+=============================================================
+
+Hold repair added 3,199 buffers to the route-2 layout, about 9% of its 34,839 standard cells. We walked each of
+them to the pin that it finally feeds and looked closely at the pixel inputs, whose buffers follow from the clocking
+of the pixel ports. The final revision now gives the pixel port registers a clock branch of their own.
+
+Breakdown of route-2
+--------------------
+
+``make hold-buffers`` (commit a1ac8cc) read the routed layout of run route-2 in ``build/flow``. Hold repair names
+every buffer that it inserts ``hold`` and a serial number. A buffer belongs to the first of the clock tree and
+global route DEFs that holds its name, and to the ECO otherwise. The counts per stage equal the repair lines of
+the stage logs (23 and 2,553 buffers in the clock tree stage, 2 and 583 at global route, 38 in the ECO). The
+``7_cts`` DEF in the flow folder had been written again by a later make of the same stage, and a run of that
+stage from the same placement reproduces it byte for byte. From each buffer the walk goes forward through buffers and inverters to
+the pins that it feeds. A buffer whose path starts at an input port, through buffers, inverters or a scan
+multiplexer, counts for that port, unless it feeds a macro or a scan input.
+
+====================  =====  ============  =====  =====
+Class                 Tree   Global route  ECO    Total
+====================  =====  ============  =====  =====
+pixel inputs          495    143           0      638
+other input ports     20     8             0      28
+macro inputs          1,750  42            30     1,822
+scan links            303    228           8      539
+other                 8      164           0      172
+total                 2,576  585           38     3,199
+====================  =====  ============  =====  =====
+
+The pixel inputs split into 566 buffers on ``pix_data``, 29 on ``pix_type``, 15 each on ``pix_first`` and
+``pix_last`` and 13 on ``pix_valid``. The other ports are ``scan_in`` (22) and ``m_axis_tready`` (6). Of the
+macro inputs 1,172 feed the two staging macros and 650 the line buffers. The other class ends on the D pins of
+scan flip-flops (154) and of reset flip-flops (11), and on seven logic inputs.
+
+Cause of the pixel class
+------------------------
+
+``make pixel-ports`` extracted the same layout and timed it at each corner alone::
+
+    slow pixel registers 46, arrival min 182.7 mean 183.4 max 184.1 ps, from the tree mean min 4.5 mean 5.1 max 5.8 ps
+    slow pixel inputs setup slack min 3.2 mean 15.3 max 89.8 ps, hold slack min 71.1 mean 129.4 max 139.7 ps
+    fast pixel registers 46, arrival min 122.6 mean 123.1 max 123.6 ps, from the tree mean min 8.5 mean 9.0 max 9.6 ps
+    fast pixel inputs 45, data delay early min 150.9 mean 184.0 max 189.7 ps, late min 175.1 mean 213.7 max 222.1 ps
+    fast pixel inputs setup slack min 171.2 mean 177.4 max 215.4 ps, hold slack min 14.1 mean 47.6 max 53.3 ps
+    fast pixel inputs hold buffers 638, min 11.0 mean 14.2 max 15.0 a register
+
+The 46 registers are the 44 capture registers that a ``pix_`` input reaches through buffers, ``capture_valid``
+behind its scan multiplexer, and ``pix_ready``. Two causes add up:
+
+- The registers are clocked 123 ps after the pin edge at FF, 9 ps after the tree's mean. With a minimum input
+  delay of 0, each input needs (1.05 x 123 + 8 + 5.5) / 0.95 = 150 ps of delay at FF, about eleven BUFx4 cells.
+  The clock tree stage put eleven on most inputs and left them 11 ps of hold slack.
+- Hold repair at global route then added two to four more buffers to 43 of the 45 inputs, 143 in all, although
+  those ends met its 5 ps margin. The repair keeps slack in hand at ends that meet the margin narrowly. The routed
+  layout keeps 43 to 53 ps of hold slack at FF there, and the added buffers cost about 70 ps at SS, which left the
+  pixel capture registers with the block's worst setup slack at sign-off (+3.2 ps at ``capture_first``).
+  ``capture_data[2]`` and ``capture_data[18]`` kept eleven buffers and 14 ps.
+
+The specification (Timing budgets, Pixel port registers) derives the insertion from the first cause. Hold buffers
+slow down about 2.1 times from FF to SS and the tree about 1.6 times, so each picosecond of insertion taken off at
+FF gains about 0.9 ps of setup at SS, and the registers should be clocked as early as the port skew rule allows.
+Sign-off's bar is 5% of the period, 45.5 ps at every corner, and it binds at SS.
+
+Fix
+---
+
+In the final revision the clock tree stage sources ``flow/port_clock.tcl`` once the trees and the macro clock
+buffers stand, where the flow sets ``PORT_CLOCK_TCL``. The script finds the 46 registers from the ports, moves
+their clock pins to a new buffer at their centroid, and tries every net that all their leaves share below the
+clock pin with six buffer sizes. It keeps the branch that is earliest at FF while both corners stay within 5% of
+the period less 5 ps (40.5 ps) of the mean, estimated on the placement without derates. On the base revision's
+placement::
+
+    port clock: BUFx12f_ASAP7_75t_SL from clknet_leaf_4_clk_core, -10.3 ps at SS and -1.7 ps at FF from the mean, slew 29.6 ps
+    port clock: BUFx12f_ASAP7_75t_SL from clknet_leaf_0_clk_core, -39.0 ps at SS and -15.2 ps at FF from the mean, slew 30.4 ps
+    port clock: BUFx12f_ASAP7_75t_SL from clknet_0_clk_core, -77.4 ps at SS and -36.8 ps at FF from the mean, slew 31.5 ps, out of bounds
+    port clock: 46 registers on BUFx12f_ASAP7_75t_SL from clknet_leaf_0_clk_core, -39.0 ps at SS and -15.2 ps at FF from the mean
+
+The scan chains are regrouped after the branch, so the 46 registers form one group on their chain. Without
+``PORT_CLOCK_TCL`` the stage wrote the base's ``7_cts`` DEF and chain order again byte for byte.
+
+A first trial on 4 threads kept the specification's 30 ps less 5 ps as the bound. It took the branch from
+``clknet_leaf_4_clk_core``, which global route placed 1 ps before the mean at SS and 6 ps after it at FF. The pixel
+inputs lost 26 buffers, the rest of the block gained 70, and setup at the capture registers stayed as it was, so we
+moved to sign-off's bar.
+
+Results
+-------
+
+All runs started from the base revision's placement (``6_detail_place`` of run route-2) and went through the clock
+tree, global route, detailed route and ECO stages on 8 threads with the scripts of commit 32d0994. Trial 1 is the
+fix. Trial 2 limits hold repair at global route to the ends that miss its margin, by a setting of the router's own
+repair, in a scratch copy of the global route script. Trial 3 combines both. Trial 1 run from the committed scripts
+gave the same DEF byte for byte as its scratch run. Sign-off ran ``--only slack,clocks,electrical`` on trials 1
+and 3 with a copy of the configuration that names their DEF. The pixel figures come from ``make pixel-ports``, the
+buffer counts from ``make hold-buffers``.
+
+=======================================  ==============  ==============  ==============  ==============
+Figure                                   route-2         Trial 1         Trial 2         Trial 3
+=======================================  ==============  ==============  ==============  ==============
+Pixel registers from the mean, SS / FF   +5.1 / +9.0 ps  -35.3 / -15.7   +6.0 / +9.8     -35.7 / -15.9
+Port-register skew at sign-off, SS       11.5 ps         34.6 ps         not run         34.9 ps
+Clock skew at sign-off                   22.8 ps         48.6 ps         not run         48.9 ps
+Hold buffers, pixel inputs               638             505             507             380
+Hold buffers, other input ports          28              23              23              18
+Hold buffers, macro inputs               1,822           1,777           1,750           1,732
+Hold buffers, scan links                 539             541             305             305
+Hold buffers, other                      172             288             8               92
+Hold buffers, total                      3,199           3,134           2,593           2,527
+Standard cells                           34,839          34,855          34,233          34,248
+Standard-cell area                       6,526 um2       6,530 um2       6,477 um2       6,480 um2
+Setup at the capture registers, SS       +3.2 ps         +33.1 ps        +50.3 ps        +80.7 ps
+Setup at the ``pix_ready`` output, SS    +4.5 ps         +42.7 ps        +2.4 ps         +42.5 ps
+Setup WNS, SS (sign-off)                 +3.2 ps         +33.1 ps        +1.0 ps (flow)  +42.5 ps
+Hold WNS, FF (sign-off)                  +9.4 ps         +9.4 ps         +6.2 ps (flow)  +6.4 ps
+Setup misses before the ECO              29              0               0               0
+Router violations                        0               0               0               0
+=======================================  ==============  ==============  ==============  ==============
+
+Sign-off lines of trial 1::
+
+    PASS  electrical   13 of 13 items passed, 224 s
+    PASS  slack        48 of 48 items passed, 224 s
+    PASS  clocks       16 of 16 items passed, 425 s
+    figures: period_ns=0.909 setup_slack_ns=0.033102 hold_slack_ns=0.009416
+    port_skew/func/SS/clk_core 0.034624 ns (at most 0.04545), u_tile_asm.capture_type[0]$_DFF_P_/CLK at 0.1382, mean 0.1728
+
+The branch takes three buffers off each pixel input on average and moves the block's worst setup from the pixel
+interface, +3.2 ps at the capture registers and +4.5 ps at ``pix_ready``, to +33.1 ps. It leaves the total count
+about where it was, because the paths out of ``capture_data`` start 16 ps earlier at FF and took 120 hold buffers
+that route-2 did not need. Trial 2 shows the second cause on its own. Without the slack kept in
+hand at global route the pixel inputs keep eleven buffers, the scan links lose 234 and the other class 164, but the
+``pix_ready`` output stays the worst path of the block at +2.4 ps. Trial 3 has the fewest buffers, 672 under
+route-2, and its worst hold at FF falls from +9.4 to +6.4 ps, still on a scan link.
+
+What is open
+------------
+
+- Trials 1 and 3 passed only the slack, clocks and electrical checks of sign-off. DRC, LVS, antennas, power, IR
+  drop, the scan shift simulation and equivalence were not run on them, and trial 2 was not given to sign-off.
+- The trials ran on the base revision's netlist and placement. The final revision's tree will differ, and its
+  clock tree stage chooses its own tap and buffer size.
+- The branch is chosen on placement estimates. Routing moved it 4 ps later at SS here, inside the 5 ps kept for it.
+- Limiting hold repair at global route, as in trials 2 and 3, changes a base flow script and is not part of the
+  fix.
+- The macro inputs remain the largest class (1,822 buffers). The fakeram views are typical only, with 50 ps of hold
+  and the 10% derate, and the clock report of route-2 puts the line-buffer macros up to 69 ps before the tree's
+  mean.
+
+Final revision
+--------------
+
+The breakdown of the final revision's routed layout will be added here once that layout exists, from
+``make hold-buffers pixel-ports`` with ``HOLD_FLOW_DIR`` set to its flow folder.
