@@ -536,7 +536,7 @@ and 399 ps at SS, and the mean insertion is 114 ps and 178 ps. With D at its hol
 insertion at FF therefore saves 1.1 ps of buffer delay at FF, about one buffer on every input per 13 ps, and gains
 1.05 x 2.1 x 1.1 - 0.95 x 1.6 = 0.9 ps of setup at SS. The pixel port registers should thus be clocked as early as
 the port skew rule allows, and hold repair must aim at that minimum, because every picosecond that it keeps beyond
-it costs about 2.4 ps of setup at SS.
+it costs about 2.3 ps of setup at SS.
 
 Sign-off holds every port register within 5% of the period of the tree's mean at every corner, 45.5 ps at 909 ps,
 as its report of run route-2 states. The 30 ps aim above guards the late side, where ``pix_ready`` needs it, and on
