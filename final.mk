@@ -47,7 +47,8 @@ $(FINAL_SYNTH_DIR)/fbc.v: $(FINAL_SYNTH_DIR)/inputs.stamp
 # FINAL REVISION LAYOUT
 # The layout stages of the base run again in a folder of their own, but the first stage takes the die, rows,
 # tracks, pins, blockages, macros and taps from the base's floorplan DEF instead of deriving them. The power grid
-# and everything after it are rebuilt by the base's own scripts and settings.
+# and everything after it are rebuilt by the base's own scripts and settings, except that the clock tree stage
+# also gives the pixel port registers a branch of their own.
 FINAL_FLOW_DIR ?= build/flow-final
 FINAL_REV_DIR ?= build/final-rev
 FINAL_LAYOUT_NETLIST ?= $(FINAL_SYNTH_DIR)/fbc.v
@@ -56,7 +57,7 @@ FROZEN_FLOORPLAN := $(FLOW_DIR)/1_floorplan.def
 final_layout = $(MAKE) --no-print-directory --eval=.DELETE_ON_ERROR: -f tools/tools.mk -f flow/layout.mk \
 	FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) NETLIST=$(FINAL_LAYOUT_NETLIST) \
 	SDC=$(SDC) SDC_FILES="$(SDC_FILES)" KIT_LIBS="$(KIT_LIBS)" \
-	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) $(1)
+	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) PORT_CLOCK_TCL=flow/port_clock.tcl $(1)
 
 layout-final: $(FINAL_LAYOUT_NETLIST) $(KIT_LIBS) $(FLOW_DIR)/1_floorplan.odb
 	$(call final_layout,gds)
@@ -132,14 +133,16 @@ check-macros-final-bad:
 
 # FINAL REVISION SIGN-OFF
 # The sign-off command on the final revision's layout, then the project's own checks on it. Each check runs even
-# after a failure, and the last line counts them.
+# after a failure, and the last line counts them. The sign-off command has a line of its own, without the
+# recursive make, so that make -n prints it and does not start it.
 FINAL_SIGNOFF_CONFIG := signoff/fbc_final.toml
 FINAL_SIGNOFF_OUT := build/signoff/final
 
 signoff-final: layout-final
 	@mkdir -p $(dir $(FINAL_SIGNOFF_OUT))
+	@$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) --out $(FINAL_SIGNOFF_OUT); echo $$? > $(FINAL_SIGNOFF_OUT).status
 	@failed=0; \
-	$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) --out $(FINAL_SIGNOFF_OUT) || { failed=1; echo "signoff-final: the sign-off command failed"; }; \
+	test "$$(cat $(FINAL_SIGNOFF_OUT).status)" = 0 || { failed=1; echo "signoff-final: the sign-off command failed"; }; \
 	for check in $(OWN_CHECKS_FINAL); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff-final: $$check failed"; }; \
 	done; \
