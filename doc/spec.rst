@@ -712,5 +712,11 @@ The final revision has its own design file, ``design_final.json`` at the root, w
 the same limits and adds a ``[frozen]`` table, which holds the pins, the pin order and the outline to the base's
 routed layout. A project script confirms that the macro names, places and orientations equal the base's.
 
-The layout starts from the base's floorplan script. The outline, the pins, their order and the macro placement are
-unchanged, and the standard cells are expected to land near 52% utilization, as derived in Floorplan.
+The layout does not run the floorplan script again. Its first stage reads the die, the rows, the tracks, the pin
+shapes and the placement blockages from the base's floorplan DEF, places every macro at the base's location and
+orientation by name, and copies the taps, the end caps and the pixel-port fence from it. The base's own scripts then
+rebuild the power grid and run every later stage. The final revision's clock tree stage also gives the pixel port
+registers their own clock branch (Timing budgets, Pixel port registers). The outline, the pins, their order and the
+macro placement are therefore unchanged. The standard cells were expected near 52% utilization (Floorplan), and the
+floorplan check measured 50.7% on the first routed layout of the final revision, since its logic grew by 6.4% rather
+than 8%.
