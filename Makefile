@@ -130,6 +130,8 @@ early: $(PLACED_DEF)
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_RECORD ?=
 OWN_CHECKS += clock-report check-floorplan-final
+# The final revision's layout, its sign-off and its own checks, after the base's.
+OWN_CHECKS += signoff-final
 
 .PHONY: signoff check-floorplan-final
 check-floorplan-final: $(FINAL_DIR)/fbc.def

@@ -140,7 +140,7 @@ FINAL_SIGNOFF_OUT := build/signoff/final
 
 signoff-final: layout-final
 	@mkdir -p $(dir $(FINAL_SIGNOFF_OUT))
-	@$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) --out $(FINAL_SIGNOFF_OUT); echo $$? > $(FINAL_SIGNOFF_OUT).status
+	@$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_SIGNOFF_OUT); echo $$? > $(FINAL_SIGNOFF_OUT).status
 	@failed=0; \
 	test "$$(cat $(FINAL_SIGNOFF_OUT).status)" = 0 || { failed=1; echo "signoff-final: the sign-off command failed"; }; \
 	for check in $(OWN_CHECKS_FINAL); do \
