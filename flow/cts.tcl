@@ -82,6 +82,12 @@ dict for {name pins} $macro_clocks {
 detailed_placement
 global_connect
 
+# MACRO CLOCK TAPS
+# Only where the flow names a script for it, as the final revision's flow does.
+if {[info exists ::env(MACRO_CLOCK_TCL)] && $::env(MACRO_CLOCK_TCL) ne ""} {
+  source $::env(MACRO_CLOCK_TCL)
+}
+
 # PORT CLOCK BRANCH
 # Only where the flow names a script for it, as the final revision's flow does.
 if {[info exists ::env(PORT_CLOCK_TCL)] && $::env(PORT_CLOCK_TCL) ne ""} {
