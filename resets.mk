@@ -59,3 +59,12 @@ reset-random-bad:
 	@grep '^reset-random: .* runs passed' $(RESET_RANDOM_BAD_DIR)/make.log || \
 		{ tail -5 $(RESET_RANDOM_BAD_DIR)/make.log; echo "reset-random-bad: the runs did not finish"; exit 1; }
 	@echo "reset-random-bad: the unreset staged-word count was refused"
+
+# The same runs on the final revision's patched sources.
+OWN_CHECKS_FINAL += reset-random-final
+
+.PHONY: reset-random-final
+reset-random-final: $(FINAL_SRC)/patches.txt
+	$(MAKE) --no-print-directory reset-random RESET_RANDOM_DIR=build/checks-final/reset-random \
+		RESET_RANDOM_RTL="$(FINAL_RTL_FILES)" \
+		RESET_RANDOM_BENCH="$(FINAL_SRC)/tb/fbc_model_pkg.sv $(FINAL_SRC)/tb/fbc_tb.sv"
