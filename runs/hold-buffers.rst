@@ -153,3 +153,93 @@ Final revision
 
 The breakdown of the final revision's routed layout will be added here once that layout exists, from
 ``make hold-buffers pixel-ports`` with ``HOLD_FLOW_DIR`` set to its flow folder.
+
+Macro inputs in the final revision
+----------------------------------
+
+We read the final revision's routed layout (``build/flow-final``, port clock branch only) with ``make hold-buffers``
+and timed each macro at SS and FF with derates on the same extraction. In this layout the line buffers carry 1,248
+of the 1,818 macro input buffers and the staging macros 570, so the split of route-2 (1,172 on the staging
+macros) does not hold here. The constant write-data bits 63 to 40 of the line buffers and the write masks take no
+buffers.
+
+=================================  ==============  ================  =================  ====================
+Macro                              FF from mean    Buffers a pin     Input setup, SS    Read setup, SS
+=================================  ==============  ================  =================  ====================
+``u_stg_ram0``                     -21.8 ps        0.03              +546.5 ps          +634.0 ps
+``u_stg_ram1``                     +9.4 ps         4.1               +573.2 ps          +578.5 ps
+line buffers, earliest (``[1]``)   -12.6 ps        1.0 to 2.0        +565.2 ps          +639.3 ps
+line buffers, latest (``[3]``)     +20.0 ps        2.0 to 3.2        +564.9 ps          +567.5 ps
+=================================  ==============  ================  =================  ====================
+
+Cause
+~~~~~
+
+Every macro clock buffer hangs on the net above the nearest leaf buffer of the register tree, so each macro is
+clocked within about 20 ps of the registers that drive it. The fakeram views ask for 50 ps of hold after the clock
+edge, and a register's clock-to-output at FF covers only a small part of that, so each input needs two to four
+hold buffers. The count follows the macro's clock: ``u_stg_ram0`` sits 22 ps before the mean at FF and took 4
+buffers on 138 pins, while ``u_stg_ram1`` sits 9 ps after it and took 566. Every path into and out of a macro has
+more than 540 ps of setup slack at SS, so an earlier macro clock costs nothing that matters.
+
+Fix
+~~~
+
+Where the flow sets ``MACRO_CLOCK_TCL``, the clock tree stage sources ``flow/macro_clock.tcl`` once the macro clock
+buffers stand and before the port clock branch. Each macro clock buffer is moved up its branch, net by net, until
+the macro is estimated 25 ps before the register tree's mean at FF, or to the root net. On the final netlist
+every macro ended on ``clknet_0_clk_core``::
+
+    macro clock: u_out_stage.u_stg_ram1.u_macro on macro_clock_buffer_1 from clknet_0_clk_core, -57.6 ps at SS and -26.3 ps at FF from the mean
+    macro clock: u_tile_asm.g_ram\[0\].u_lb_ram.u_macro on macro_clock_buffer_2 from clknet_0_clk_core, -43.3 ps at SS and -11.8 ps at FF from the mean
+    port clock: 46 registers on BUFx12f_ASAP7_75t_SL from clknet_1_0__f_clk_core, -37.3 ps at SS and -14.4 ps at FF from the mean
+
+Without the variable the stage rewrote the base's ``7_cts`` DEF and chain order byte for byte from route-2's
+placement on 8 threads.
+
+Results
+~~~~~~~
+
+Both runs are the final revision's flow from the frozen floorplan on 8 threads, with the port clock branch. The
+trial adds the macro clock taps. Macro arrivals come from the extraction of the routed layout with derates, the
+flow figures from the ECO stage's report, and the sign-off figures from ``--only slack,clocks,electrical``. Every
+figure that involves a macro rests on the typical-only fakeram views and is an estimate.
+
+=======================================  ==================  ==================
+Figure                                   Port branch         Port branch, taps
+=======================================  ==================  ==================
+Staging macros from the mean, FF         -21.8 / +9.4 ps     -29.3 / -27.1 ps
+Line buffers from the mean, FF           -12.6 to +20.0 ps   -39.6 to -19.6 ps
+Tree mean, SS / FF                       181.0 / 99.3 ps     192.0 / 106.5 ps
+Hold buffers, staging macros             570                 169
+Hold buffers, line buffers               1,248               177
+Hold buffers, pixel inputs               483                 600
+Hold buffers, other input ports          15                  19
+Hold buffers, scan links                 531                 613
+Hold buffers, other                      636                 626
+Hold buffers, total                      3,483               2,204
+Setup WNS, SS, before the ECO (flow)     +7.2 ps             -7.9 ps (32 ends)
+Setup WNS, SS, after the ECO (flow)      +7.2 ps             +2.7 ps
+Hold WNS, FF, after the ECO (flow)       +8.9 ps             +6.2 ps
+Setup WNS (sign-off)                     +8.5 ps             +3.1 ps
+Hold WNS (sign-off)                      +8.4 ps             +4.3 ps
+Clock skew (sign-off)                    47.9 ps             53.8 ps
+Port-register skew (sign-off)            33.9 ps             34.4 ps
+=======================================  ==================  ==================
+
+The taps take 1,472 buffers off the macro inputs and 1,279 off the block. The cost is on the tree. Ten more loads
+on the root net move the mean 11 ps later at SS, and the port branch search then picks a branch about 7 ps later at FF, so
+the pixel inputs gain 117 buffers. The worst setup path stays the reset release into ``capture_valid`` and falls from +8.5 to
++3.1 ps at sign-off. The worst hold at sign-off is on the ``clk_fabric`` reset synchronizer, which the taps do not
+touch.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Only the slack, clocks and electrical checks of sign-off ran on the trial. DRC, LVS, antennas, power, IR drop,
+  equivalence and the scan shift simulation did not.
+- The final revision's flow does not set ``MACRO_CLOCK_TCL`` yet, and the clock tree stage's stamp does not hold
+  the script, so the trial was run with the variable on make's command line in a scratch folder.
+- We tried one target and one buffer size. A target that stops at the level-one nets, or a buffer of the macros'
+  own on the root net, might keep more of the setup margin and was not tried.
+- The fakeram hold of 50 ps is a typical figure. With a characterized view the buffer count would change.
