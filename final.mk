@@ -57,7 +57,7 @@ FROZEN_FLOORPLAN := $(FLOW_DIR)/1_floorplan.def
 final_layout = $(MAKE) --no-print-directory --eval=.DELETE_ON_ERROR: -f tools/tools.mk -f flow/layout.mk \
 	FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) NETLIST=$(FINAL_LAYOUT_NETLIST) \
 	SDC=$(SDC) SDC_FILES="$(SDC_FILES)" KIT_LIBS="$(KIT_LIBS)" \
-	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) PORT_CLOCK_TCL=flow/port_clock.tcl $(1)
+	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) PORT_CLOCK_TCL=flow/port_clock.tcl MACRO_CLOCK_TCL=flow/macro_clock.tcl $(1)
 
 layout-final: $(FINAL_LAYOUT_NETLIST) $(KIT_LIBS) $(FLOW_DIR)/1_floorplan.odb
 	$(call final_layout,gds)

@@ -54,7 +54,7 @@ $(eval $(call stage_stamp,3_scan,$(FLOW_SOURCES)/scan_insert.tcl,$(FLOW_DIR)/2_p
 $(eval $(call stage_stamp,4_global_place,$(FLOW_SOURCES)/global_place.tcl $(SDC),$(FLOW_DIR)/3_scan.odb))
 $(eval $(call stage_stamp,5_stitched,$(FLOW_SOURCES)/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
 $(eval $(call stage_stamp,6_detail_place,$(FLOW_SOURCES)/place.tcl $(FLOW_SOURCES)/path_classes.tcl $(SDC),$(FLOW_DIR)/5_stitched.odb))
-$(eval $(call stage_stamp,7_cts,$(strip $(FLOW_SOURCES)/cts.tcl $(FLOW_SOURCES)/scan_order.tcl $(SDC_FILES) $(PORT_CLOCK_TCL)),$(FLOW_DIR)/6_detail_place.odb))
+$(eval $(call stage_stamp,7_cts,$(strip $(FLOW_SOURCES)/cts.tcl $(FLOW_SOURCES)/scan_order.tcl $(SDC_FILES) $(PORT_CLOCK_TCL) $(MACRO_CLOCK_TCL)),$(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call stage_stamp,8_global_route,$(FLOW_SOURCES)/global_route.tcl $(SDC_FILES),$(FLOW_DIR)/7_cts.odb))
 $(eval $(call stage_stamp,9_route,$(FLOW_SOURCES)/route.tcl $(SDC_FILES),$(FLOW_DIR)/8_global_route.odb))
 $(eval $(call stage_stamp,10_eco,$(FLOW_SOURCES)/eco.tcl $(SDC_FILES),$(FLOW_DIR)/9_route.odb))

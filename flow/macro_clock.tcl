@@ -27,9 +27,10 @@ proc macro_offsets {clock_pin} {
     [expr {[get_property $clock_pin arrival_min_rise] - $early / $count}] [get_property $clock_pin slew_max]]
 }
 
-# Offsets are read on the placement without derates, against the mean of the register tree. The
-# target at FF leaves room for the 5% derates and for what routing adds.
-set target -25.0
+# Offsets are read on the placement without derates, against the mean of the register tree. At 25 ps
+# every macro climbed to the root net, whose load then made the whole tree 11 ps later; at 15 ps the
+# nearer macros stop on the level-one nets and the tree's mean stays where it was.
+set target -15.0
 set clock_port_net [[$block findBTerm clk_core] getNet]
 
 foreach inst [$block getInsts] {

@@ -233,13 +233,44 @@ the pixel inputs gain 117 buffers. The worst setup path stays the reset release 
 +3.1 ps at sign-off. The worst hold at sign-off is on the ``clk_fabric`` reset synchronizer, which the taps do not
 touch.
 
+A tighter target
+~~~~~~~~~~~~~~~~
+
+The first trial sent every macro to the root net, and the root's extra wire load is what moved the tree. We set
+the target to 15 ps before the mean at FF, near the 21.8 ps at which ``u_stg_ram0`` needed almost no buffers with
+the base's taps, so that macros near an early branch stop below the root. In ``build/macro-study2`` (the final revision's flow on
+8 threads with ``flow/macro_clock.tcl`` at that target) ``u_stg_ram0`` stopped on a leaf's parent net, line
+buffers 4 to 6 on a level-one net, and the other six macros and ``u_stg_ram1`` still on the root net::
+
+    macro clock: u_out_stage.u_stg_ram0.u_macro on macro_clock_buffer_0 from clknet_leaf_2_clk_core, -39.8 ps at SS and -21.6 ps at FF from the mean
+    macro clock: u_tile_asm.g_ram\[4\].u_lb_ram.u_macro on macro_clock_buffer_6 from clknet_1_0__f_clk_core, -35.9 ps at SS and -17.6 ps at FF from the mean
+
+=======================================  ==================  ==================  ==================
+Figure                                   Port branch         Taps at 25 ps       Taps at 15 ps
+=======================================  ==================  ==================  ==================
+Hold buffers, macro inputs               1,818               346                 256
+Hold buffers, pixel inputs               483                 600                 462
+Hold buffers, scan links                 531                 613                 575
+Hold buffers, other                      651                 645                 662
+Hold buffers, total                      3,483               2,204               1,955
+Setup WNS, SS, after the ECO (flow)      +7.2 ps             +2.7 ps             +19.1 ps
+Hold WNS, FF, after the ECO (flow)       +8.9 ps             +6.2 ps             +10.3 ps
+Setup WNS (sign-off)                     +8.5 ps             +3.1 ps             +21.5 ps
+Hold WNS (sign-off)                      +8.4 ps             +4.3 ps             +10.1 ps
+Clock skew (sign-off)                    47.9 ps             53.8 ps             56.5 ps
+Port-register skew (sign-off)            33.9 ps             34.4 ps             36.3 ps
+=======================================  ==================  ==================  ==================
+
+The other row joins the other input ports to the other class. At 15 ps the macro inputs keep 256 buffers and the
+block 1,955, 1,528 fewer than with the port branch alone, and setup and hold margins both grow. The final
+revision's flow now sets ``MACRO_CLOCK_TCL`` with this target, and the script joins the clock tree stage's stamp.
+The sign-off figures of this column come from ``--only slack,clocks,electrical`` on the trial's DEF.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- Only the slack, clocks and electrical checks of sign-off ran on the trial. DRC, LVS, antennas, power, IR drop,
+- Only the slack, clocks and electrical checks of sign-off ran on the trials. DRC, LVS, antennas, power, IR drop,
   equivalence and the scan shift simulation did not.
-- The final revision's flow does not set ``MACRO_CLOCK_TCL`` yet, and the clock tree stage's stamp does not hold
-  the script, so the trial was run with the variable on make's command line in a scratch folder.
-- We tried one target and one buffer size. A target that stops at the level-one nets, or a buffer of the macros'
-  own on the root net, might keep more of the setup margin and was not tried.
+- The trials ran with the variable on make's command line in scratch folders. A buffer of the macros' own on the
+  root net was not tried.
 - The fakeram hold of 50 ps is a typical figure. With a characterized view the buffer count would change.
