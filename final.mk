@@ -148,3 +148,11 @@ signoff-final: layout-final
 	done; \
 	echo "signoff-final: $$failed failed"; \
 	test $$failed -eq 0
+
+# FINAL REVISION VIEWS
+# The hand-off views of the final revision's routed layout, by the base's recipes, with their check.
+FINAL_VIEWS_DIR ?= build/views-final
+
+.PHONY: views-final
+views-final:
+	$(MAKE) --no-print-directory views-check FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) VIEWS_DIR=$(FINAL_VIEWS_DIR)

@@ -299,11 +299,57 @@ These runs leave the following unchecked:
 - The bad copy fails already after the power-up, which starts from random values as in ``bench-random``. It shows
   that the runs can fail, not that a draw at one pin finds a fault that the power-up start misses.
 
+Final revision
+--------------
+
+The final revision is verified by the same bench, patched. ``eco/fbc_model_pkg.sv.patch`` gives the model the
+Golomb-Rice code, the ladder of 22 candidates and the code bits, ``eco/fbc_model_test.sv.patch`` adds the matching
+self-test cases and the worst-case size search, and ``eco/fbc_tb.sv.patch`` changes the bench. ``make
+final-source`` applies them, and ``design_final.json`` names the patched copy.
+
+Every packet is still compared bit for bit with the final model and decoded by the model's decoder. The patched
+bench also decodes it with a decoder of its own, written from the interface note, which reads Golomb-Rice bands
+with the 8-zero escape and the code bits, refuses an exponential-Golomb order above 9, a Golomb-Rice order above 11
+and a coded size outside 64 to 1,280 bits, and must give back the samples. A scratch copy whose decoder counted
+past 8 zeros failed 41 tiles of the ``escape`` run. The design file keeps the base's runs, with three changes:
+
+==================  =============================================================================================
+Run (``+test``)     What changes for the final revision
+==================  =============================================================================================
+``escape``          new: tiles of spikes and 2 x 2 checkerboards of 0 and 1023, whose largest coefficients escape
+``mixed``           new, in place of ``orders``: the same swing of tile contents, with stripes in place of the
+                    checkerboard, and at least one tile whose header carries both codes
+``fallback_final``  new, in place of ``fallback``: the base run, then single tiles built to S = 639, 640, 641 and
+                    642 bits, each sent with fallback disabled and enabled
+==================  =============================================================================================
+
+Sign-off allows twelve runs, so ``orders`` and ``fallback`` live on inside ``mixed`` and ``fallback_final``. The
+base's checkerboard made ``orders`` fail its own check for six of eight seeds under the final code, because a
+checkerboard's HH1 band and a flat tile's zeros both take Golomb-Rice order 0 and no candidate moves between them.
+That is a fact of the code, not a fault, and the final bench swings through stripes instead.
+
+``signoff run signoff/fbc_final.toml --only design,bench`` on the patch set of commit 6833bb6 passed all twelve
+runs, with ``tile_cycles`` 16.00 and ``tile_latency_cycles`` 42.24, one cycle over the base's 41.23 as the
+specification's table expects. In ``escape`` 88 coefficients escaped, 24 of them below 2048, up to u = 4092. In
+``mixed`` 61 of 93 coded tiles carried both codes, and every band was seen in both. In ``fallback_final`` each
+built tile went raw exactly when S > 640 with fallback enabled. The random-state resets passed all 12 runs on the
+final sources (``make reset-random-final``), and their bad copy was refused.
+
+The final revision leaves these unchecked:
+
+- A tile that the final code keeps coded but the base's would send raw was not built. A search stalled 2 to 4 bits
+  short of it. The opposite case is in ``fallback_final``.
+- The sizes near 640 bits come from the model's coder. The header and the bench's own decoder check them against
+  each other, but nothing computes S independently.
+- The unit bench of the back end (``tests/unit/back_end_tb.sv``) has no final counterpart. Its stub drives the
+  coder stream at the base's cycle and knows only exponential-Golomb.
+
 Continuous integration
 ----------------------
 
-``make ci`` runs ``verify`` (the bench, coverage and mutants in one sign-off run), ``bench-random`` and the
-synthesis, equivalence, early sign-off and floorplan steps, and ends with the count of passed and failed steps.
+``make ci`` runs ``verify`` (the bench, coverage and mutants in one sign-off run), ``bench-random``, the final
+revision's ``bench-random-final`` (which also shows that its patches apply), and the synthesis, equivalence, early
+sign-off and floorplan steps, and ends with the count of passed and failed steps.
 
 The sign-off run of ``verify`` took 21 minutes of wall time with 4 jobs on commit f8142e1, and 20 minutes 40
 seconds through ``make verify`` on commit afb17ce, on a machine shared with other work. In the second run the three
