@@ -4,8 +4,10 @@ Krennerite-FBC integration notes
 Krennerite-FBC is the lossless reference-frame compressor that sits on each codec write port to DRAM. It takes four
 10-bit samples per ``clk_core`` cycle on a valid/ready pixel stream from the west and sends one AXI4-Stream packet
 per 8x8 tile on ``clk_fabric`` to the east. It is a flat hard block in ASAP7 of 187.92 x 125.28 um with ten fakeram
-macros inside, and the chip carries four instances of it. These notes cover the base revision, which has passed the
-block's sign-off. The ports and their behaviour are defined in the interface document (Krennerite-FBC interface).
+macros inside, and the chip carries four instances of it. These notes hold for both revisions: the base revision,
+which codes with exponential-Golomb only, and the final revision, which adds Golomb-Rice orders in the same outline,
+with the same pins, pin order and macro placement. The only difference seen at the ports is the header's code bits
+(bits 81:72), which the base revision leaves at 0. The ports and their behaviour are defined in the interface document (Krennerite-FBC interface).
 
 Views
 -----
@@ -38,6 +40,10 @@ abstract, to each timing model and to the netlist, with its direction, and allow
 requires the signal pins on M1 to M7, ``VDD`` and ``VSS`` on M8 and M9 only, and the abstract's size equal to the
 routed die. On the base revision it found all 199 ports in every view and no fault. ``make views-check-bad`` runs it
 on a copy of the abstract without ``pix_valid``, which it must refuse.
+
+``make views-final`` writes and checks the same views of the final revision's routed layout in
+``build/views-final/``. On the final layout of commit 1e3a194 it also found all 199 ports in every view and no
+fault, and the abstract has the base's size.
 
 Each timing model is written in a session with only its own corner loaded, because with several corners loaded the
 fast model takes the slow clock-to-output. The models are functional mode only, with propagated clocks and the
@@ -189,4 +195,4 @@ Open
 * The models were not compared with a flat timing run of a top that contains the block.
 * The SPEF files come from the router's extraction with the kit's rules and not from the sign-off run's extraction.
   With them, ``clk_core`` setup at SS reads 0.9 ps worse than with sign-off's, and shift mode was not compared.
-* The views exist for the base revision only. The final revision, with Golomb-Rice orders, is not built.
+* The final revision's views are checked as the base's, and no top has read them either.
