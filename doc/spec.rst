@@ -719,4 +719,4 @@ rebuild the power grid and run every later stage. The final revision's clock tre
 registers their own clock branch (Timing budgets, Pixel port registers). The outline, the pins, their order and the
 macro placement are therefore unchanged. The standard cells were expected near 52% utilization (Floorplan), and the
 floorplan check measured 50.7% on the first routed layout of the final revision, since its logic grew by 6.4% rather
-than 8%.
+than 8%, and 49.7% once the macro clock taps had taken 1,528 hold buffers off (run final-route).
