@@ -151,8 +151,23 @@ What is open
 Final revision
 --------------
 
-The breakdown of the final revision's routed layout will be added here once that layout exists, from
-``make hold-buffers pixel-ports`` with ``HOLD_FLOW_DIR`` set to its flow folder.
+``make hold-buffers pixel-ports HOLD_FLOW_DIR=build/flow-final`` read the final revision's routed layout of run
+final-route (commit 1e3a194, with the pixel port branch and the macro clock taps of the sections below)::
+
+    class                          cts  global-route           eco   total
+    pixel inputs                   366            96             0     462
+    other input ports                9            11             0      20
+    macro inputs                   137           119             0     256
+    scan links                     295           280             0     575
+    other                           80           562             0     642
+    fast pixel registers 46, arrival min 97.6 mean 98.4 max 98.6 ps, from the tree mean min -20.5 mean -19.8 max -19.5 ps
+    fast pixel inputs hold slack min 32.4 mean 37.0 max 56.5 ps
+
+Against route-2 the pixel inputs lose 176 buffers and the macro inputs 1,566, and the block carries 1,955 hold
+buffers against 3,199, with 6.4% more logic. The scan links keep about the same count. The other class grows to
+642, of which 562 come from hold repair at global route on the D pins of registers. In the base's trials 2 and 3
+most such buffers were padding at ends that already met the repair's margin. We did not check that for the final
+revision, and the repair setting that stops the padding is not in the flow.
 
 Macro inputs in the final revision
 ----------------------------------
