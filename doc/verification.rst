@@ -316,9 +316,11 @@ past 8 zeros failed 41 tiles of the ``escape`` run. The design file keeps the ba
 ==================  =============================================================================================
 Run (``+test``)     What changes for the final revision
 ==================  =============================================================================================
-``escape``          new: tiles of spikes and 2 x 2 checkerboards of 0 and 1023, whose largest coefficients escape
+``escape``          new: tiles of spikes and 2 x 2 checkerboards of 0 and 1023, whose largest coefficients escape,
+                    then ladder tiles that choose Golomb-Rice orders 4 to 8 with an escape in each lane
 ``mixed``           new, in place of ``orders``: the same swing of tile contents, with stripes in place of the
-                    checkerboard, and at least one tile whose header carries both codes
+                    checkerboard, and at least one tile whose header carries both codes, then ladder tiles that
+                    take every band to candidates 17 to 21
 ``fallback_final``  new, in place of ``fallback``: the base run, then single tiles built to S = 639, 640, 641 and
                     642 bits, each sent with fallback disabled and enabled
 ==================  =============================================================================================
@@ -327,6 +329,41 @@ Sign-off allows twelve runs, so ``orders`` and ``fallback`` live on inside ``mix
 base's checkerboard made ``orders`` fail its own check for six of eight seeds under the final code, because a
 checkerboard's HH1 band and a flat tile's zeros both take Golomb-Rice order 0 and no candidate moves between them.
 That is a fact of the code, not a fault, and the final bench swings through stripes instead.
+
+Ladder tiles steer one band's candidate from tile to tile. Each carries a single band with every other coefficient
+at 0, and its DC is chosen to bring the samples into range. A random walk on the band's values, scored with the
+model's code lengths, makes the band choose a target candidate from its previous one. In ``mixed`` each band
+climbs from the start candidate through 9 and 13 to 17 and then moves among 17 to 21. In ``escape`` bands 0 to 2
+first choose exponential-Golomb order k - 1 and then Golomb-Rice order k (4 to 8, order 8 in band 2 only) with one
+coefficient of at least 8 x 2^k in lane 0, 1, 2 or 3, so the winning candidate sits in window slot 6 and in the
+next tile in slot 5. Both runs count the model's candidates of the received coded tiles and fail when a target
+that the walk reaches was not chosen. These stripes run with fallback disabled, so every header carries its size.
+
+They were added for two survivors of the final revision's mutant draw. Mutant 15 turns the constant 21 into 17 in
+the code bit of band 4, and no tile had chosen candidate 17 in band 4. Mutant 16 shortens the escape of a
+Golomb-Rice candidate of even order by one bit in lane 2 and slot 6, and no winning band had an escape there.
+
+With seed 12 ``escape`` chose each of Golomb-Rice orders 4 to 7 with an escape in slot 6 three times in every lane,
+and order 8 once in every lane. With seed 6 ``mixed`` chose candidate 17 in every band (3 tiles in band 4), 19 in
+bands 2 and 5 alone and 21 in bands 2, 5 and 8 alone:
+
+=====  ====  ====  ====  ====  ====
+Band   17    18    19    20    21
+=====  ====  ====  ====  ====  ====
+0-1    2     3     0     3     0
+2, 5   2     1     2     1     2
+3      2     3     0     3     0
+4      3     2     0     3     0
+6-7    1     4     0     2     0
+8      1     1     0     2     3
+9      2     75    0     17    0
+=====  ====  ====  ====  ====  ====
+
+Band 9 is the DC, which every ladder tile sets. The simulator ran the patched bench on the final RTL, where all 12
+runs passed in 2.2 s together, and on the netlist of the mutant draw, where all 12 passed with no mutant on.
+Mutant 15 failed ``mixed`` with 12 errors (code bits 0111101111 expected, band 4 received as 1) and mutant 16
+failed ``escape`` with 21 errors (a header of 156 bits for a tile of 157). ``escape`` and ``mixed`` also passed with
+seeds 1 to 5, 7, 13, 21, 99 and 1234. The four-state simulator did not run them.
 
 ``signoff run signoff/fbc_final.toml --only design,bench`` on the patch set of commit 6833bb6 passed all twelve
 runs, with ``tile_cycles`` 16.00 and ``tile_latency_cycles`` 42.24, one cycle over the base's 41.23 as the
@@ -343,6 +380,9 @@ The final revision leaves these unchecked:
   each other, but nothing computes S independently.
 - The unit bench of the back end (``tests/unit/back_end_tb.sv``) has no final counterpart. Its stub drives the
   coder stream at the base's cycle and knows only exponential-Golomb.
+- No band chose Golomb-Rice orders 1 to 3 with an escape, because a scratch trial of the ladder's walk found no
+  such tile. The same trial found none for the bands of four coefficients or one, so the escape lengths of each
+  lane are reached through bands 0 to 2 alone, and only in window slots 5 and 6.
 
 Continuous integration
 ----------------------

@@ -230,7 +230,7 @@
    expected_packet expected_queue[$];
    expected_packet lost_queue[$];              // sent before a core reset, may still leave
    longint lost_deadline_ps = 0;
-@@ -484,8 +665,14 @@
+@@ -484,8 +665,18 @@
    int timed_headers = 0;
    int order_changes = 0;
    int tiles_without_order_change = 0;
@@ -241,12 +241,16 @@
 +  int mixed_tiles = 0;                        // coded tiles with bands of both codes
 +  bit band_rice_seen[BANDS];
 +  bit band_golomb_seen[BANDS];
++  int top_chosen[BANDS][5];                   // candidates 17 to 21 of coded tiles
++  int escape_chosen[9][4];                    // Golomb-Rice order and lane of an escape in a coded tile
++  int escape_slot_six[9][4];                  // the same, with the candidate in window slot 6
++  int seen_candidate[BANDS];
 +  bit record_headers = 0;
 +  logic [127:0] recorded_headers[$];
    longint stripe_first_ps[int];
    longint stripe_last_ps[int];
    int stripe_headers[int];
-@@ -516,9 +703,9 @@
+@@ -516,9 +707,9 @@
      logic [127:0] want;
      want = entry.packet.beat[0];
      if (data !== want)
@@ -258,7 +262,7 @@
    endfunction
  
    function automatic void finish_packet();
-@@ -547,6 +734,34 @@
+@@ -547,6 +738,34 @@
            break;
          end
  
@@ -293,7 +297,7 @@
      // statistics
      if (packet.raw)
        raw_packets++;
-@@ -558,9 +773,9 @@
+@@ -558,9 +777,9 @@
        longest_packet = packet.beats;
      changed = 0;
      for (int b = 0; b < BANDS; b++) begin
@@ -305,7 +309,40 @@
      end
      if (have_previous_orders) begin
        order_changes += changed;
-@@ -596,6 +811,8 @@
+@@ -568,6 +787,32 @@
+         tiles_without_order_change++;
+     end
+     have_previous_orders = 1;
++
++    // candidates and escapes by the model
++    for (int b = 0; b < BANDS; b++) begin
++      int c;
++      int previous;
++      int lanes;
++      c = packet.candidate[b];
++      previous = packet.tile.first_of_stripe ? START_CANDIDATE : seen_candidate[b];
++      seen_candidate[b] = c;
++      if (packet.raw)
++        continue;
++      if (c >= 17)
++        top_chosen[b][c - 17]++;
++      if (!candidate_rice(c) || candidate_order(c) > 8)
++        continue;
++      lanes = 0;
++      for (int i = BAND_FIRST[b]; i < BAND_FIRST[b + 1]; i++)
++        if ((zigzag(packet.tile.coef[i]) >> candidate_order(c)) >= 8)
++          lanes |= 1 << (i % 4);
++      for (int lane = 0; lane < 4; lane++)
++        if (lanes[lane]) begin
++          escape_chosen[candidate_order(c)][lane]++;
++          if (c - window_base(previous) == 6)
++            escape_slot_six[candidate_order(c)][lane]++;
++        end
++    end
+   endfunction
+ 
+   function automatic void take_output(logic [127:0] data, logic last);
+@@ -596,6 +841,8 @@
        end
        check_header(open_entry, data);
        received[0] = data;
@@ -314,13 +351,226 @@
        open = 1;
        padding = 0;
        open_index = 1;
-@@ -1052,6 +1269,57 @@
+@@ -1052,6 +1299,297 @@
        fail("no long coded tile with fallback disabled");
    endtask
  
++  // LADDER TILES
++  // A ladder tile carries one band and zeros elsewhere, so that the band's candidate can be steered from tile to
++  // tile. A random walk on the band's values reaches a target candidate from the band's previous one, where the
++  // code allows it.
++  typedef int tile_samples_t[TILE_SAMPLES];
++
++  int ladder_value[16];                       // zigzag values of the band
++  int ladder_sample[TILE_SAMPLES];
++  int ladder_previous;                        // the band's candidate after the tiles built so far
++  tile_samples_t ladder_row[$];
++
++  function automatic int band_count(int band);
++    return BAND_FIRST[band + 1] - BAND_FIRST[band];
++  endfunction
++
++  function automatic int ladder_sum(int band, int candidate);
++    int sum;
++    sum = 0;
++    for (int i = 0; i < band_count(band); i++)
++      sum += candidate_length(ladder_value[i], candidate);
++    return sum;
++  endfunction
++
++  function automatic int ladder_choice(int band, int previous);
++    int best;
++    int best_sum;
++    int sum;
++    best = window_base(previous);
++    best_sum = ladder_sum(band, best);
++    for (int c = window_base(previous) + 1; c < window_base(previous) + ORDERS; c++) begin
++      sum = ladder_sum(band, c);
++      if (sum < best_sum) begin
++        best = c;
++        best_sum = sum;
++      end
++    end
++    return best;
++  endfunction
++
++  // Bits by which the target misses, 0 once it is chosen.
++  function automatic int ladder_miss(int band, int previous, int target);
++    int miss;
++    int target_sum;
++    int lead;
++    miss = 0;
++    target_sum = ladder_sum(band, target);
++    for (int c = window_base(previous); c < window_base(previous) + ORDERS; c++)
++      if (c != target) begin
++        lead = target_sum - ladder_sum(band, c) + ((c < target) ? 1 : 0);
++        if (lead > miss)
++          miss = lead;
++      end
++    return miss;
++  endfunction
++
++  // Builds the samples with the DC chosen to bring them into range, and refuses a band whose samples span more
++  // than 1023. The DC band is the only coefficient of its tile, so its value is the sample.
++  function automatic bit ladder_fill(int band);
++    fbc_tile tile;
++    int low;
++    int high;
++    tile = new();
++    for (int i = 0; i < TILE_SAMPLES; i++)
++      tile.coef[i] = 0;
++    for (int i = 0; i < band_count(band); i++)
++      tile.coef[BAND_FIRST[band] + i] = unzigzag(ladder_value[i]);
++    tile.inverse();
++    low = tile.sample[0];
++    high = tile.sample[0];
++    for (int i = 1; i < TILE_SAMPLES; i++) begin
++      if (tile.sample[i] < low)
++        low = tile.sample[i];
++      if (tile.sample[i] > high)
++        high = tile.sample[i];
++    end
++    if (band == BANDS - 1 ? (low < 0 || high > 1023) : (high - low > 1023))
++      return 0;
++    for (int i = 0; i < TILE_SAMPLES; i++)
++      ladder_sample[i] = (band == BANDS - 1) ? tile.sample[i] : tile.sample[i] - low;
++    return 1;
++  endfunction
++
++  // Values up to 2^(k+1) for a Golomb-Rice target of order k, and up to 2^(k+3) for an exponential-Golomb one,
++  // whose code suits a longer tail. With a lane given, the band's first coefficient in that lane is held
++  // above 8 2^k, so that a Golomb-Rice target codes it with the escape.
++  function automatic bit ladder_climb(int band, int previous, int target, int lane);
++    int count;
++    int order;
++    int top;
++    int span;
++    int escape_low;
++    int escape_span;
++    int saved[16];
++    int miss;
++    int trial_miss;
++    int index;
++    count = band_count(band);
++    order = candidate_order(target);
++    top = (band % 3 == 2) ? 4092 : 2046;
++    span = (candidate_rice(target) ? 2 << order : 8 << order) + 1;
++    if (span > top + 1)
++      span = top + 1;
++    escape_low = 8 << order;
++    escape_span = ((16 << order) < top ? (16 << order) : top) - escape_low + 1;
++    if (lane >= count || (lane >= 0 && escape_span < 1))
++      lane = -1;
++
++    for (int i = 0; i < count; i++)
++      ladder_value[i] = (i == lane) ? escape_low + random_below(escape_span) : random_below(span);
++    if (band == BANDS - 1)
++      ladder_value[0] &= ~1;
++    if (!ladder_fill(band))
++      for (int i = 0; i < count; i++)
++        if (i != lane)
++          ladder_value[i] = 0;
++    if (!ladder_fill(band))
++      for (int i = 0; i < count; i++)
++        ladder_value[i] = 0;
++    void'(ladder_fill(band));
++    miss = ladder_miss(band, previous, target);
++
++    for (int step = 0; step < 4000 && miss > 0; step++) begin
++      saved = ladder_value;
++      index = random_below(count);
++      if (index == lane)
++        ladder_value[index] = escape_low + random_below(escape_span);
++      else if (random_below(2) == 0)
++        ladder_value[index] += (random_below(9) - 4) * ((1 << order) / 4 + 1);
++      else
++        ladder_value[index] = random_below(span);
++      if (band == BANDS - 1)
++        ladder_value[0] &= ~1;
++      if (ladder_value[index] < 0 || ladder_value[index] > top || !ladder_fill(band)) begin
++        ladder_value = saved;
++        continue;
++      end
++      trial_miss = ladder_miss(band, previous, target);
++      if (trial_miss <= miss)
++        miss = trial_miss;
++      else
++        ladder_value = saved;
++    end
++    void'(ladder_fill(band));
++    return miss == 0;
++  endfunction
++
++  function automatic void ladder_step(int band, int target, int lane);
++    void'(ladder_climb(band, ladder_previous, target, lane));
++    ladder_row.push_back(ladder_sample);
++    ladder_previous = ladder_choice(band, ladder_previous);
++  endfunction
++
++  // Moves through windows toward the target, and gives up where the code cannot choose it.
++  function automatic void ladder_reach(int band, int target);
++    int step_target;
++    for (int tries = 0; tries < 4 && ladder_previous != target; tries++) begin
++      step_target = target;
++      if (step_target > window_base(ladder_previous) + ORDERS - 1)
++        step_target = window_base(ladder_previous) + ORDERS - 1;
++      if (step_target < window_base(ladder_previous))
++        step_target = window_base(ladder_previous);
++      ladder_step(band, step_target, -1);
++      if (step_target == target)
++        break;
++    end
++  endfunction
++
++  // The row goes out as one stripe of 8 lines, with fallback disabled so that every header carries its size.
++  function automatic void push_ladder_row(int plane);
++    logic [39:0] data;
++    int width;
++    width = 8 * ladder_row.size();
++    push_config(width, 8, plane, 1'b0);
++    stripe_count++;
++    for (int line = 0; line < 8; line++)
++      for (int x = 0; x < width; x += 4) begin
++        for (int i = 0; i < 4; i++)
++          data[10 * i +: 10] = 10'(ladder_row[(x + i) / 8][8 * line + (x + i) % 8]);
++        push_beat(2'd0, data, line == 0 && x == 0, 1'b0);
++      end
++    ladder_row.delete();
++  endfunction
++
++  // Candidates 17 to 21 in every band: each band climbs from the start candidate and then moves around the top.
++  function automatic void push_ladder_top();
++    int targets[7] = '{18, 19, 20, 21, 17, 21, 19};
++    for (int band = 0; band < BANDS; band++) begin
++      ladder_previous = START_CANDIDATE;
++      ladder_reach(band, 17);
++      foreach (targets[t])
++        ladder_reach(band, targets[t]);
++      push_ladder_row(band % 4);
++    end
++  endfunction
++
++  // Golomb-Rice orders 4 to 8 with an escape in each lane, chosen from exponential-Golomb order k - 1 and from
++  // order k itself, which puts the candidate in the sixth and fifth window slots.
++  function automatic void push_ladder_escapes();
++    for (int band = 0; band < 3; band++)
++      for (int order = 4; order <= 8; order++) begin
++        if (order == 8 && band != 2)
++          continue;
++        ladder_previous = START_CANDIDATE;
++        for (int lane = 0; lane < 4; lane++) begin
++          ladder_reach(band, 2 * order - 1);
++          ladder_step(band, 2 * order, lane);
++          ladder_step(band, 2 * order, lane);
++        end
++        push_ladder_row(order % 4);
++      end
++  endfunction
++
 +  // Tiles with Golomb-Rice bands whose largest coefficients take the escape, some of whose 12 bits start with
 +  // zeros, so the prefix must stop at eight.
 +  task automatic run_escape();
++    int missing;
 +    plain_start();
 +    push_config(64, 16, 1, 1'b1);
 +    push_stripe(64, 16, MIX_EXTREME);
@@ -328,9 +578,22 @@
 +    push_stripe(64, 24, MIX_EXTREME);
 +    push_config(16, 64, 3, 1'b1);
 +    push_stripe(16, 64, MIX_EXTREME);
-+    wait_sent(40000);
++    push_ladder_escapes();
++    wait_sent(80000);
 +    $display("BENCH escape: %0d escapes, %0d of them below 2048, largest %0d, over %0d coded tiles", own.escapes,
 +             own.escapes_below_2048, own.largest_escape, coded_packets);
++    missing = 0;
++    for (int order = 0; order <= 8; order++) begin
++      $display("BENCH escape: Golomb-Rice order %0d with an escape in lanes 0 to 3: %0d %0d %0d %0d tiles, %0d %0d %0d %0d in slot 6",
++               order, escape_chosen[order][0], escape_chosen[order][1], escape_chosen[order][2],
++               escape_chosen[order][3], escape_slot_six[order][0], escape_slot_six[order][1],
++               escape_slot_six[order][2], escape_slot_six[order][3]);
++      for (int lane = 0; lane < 4; lane++)
++        if (order >= 4 && escape_slot_six[order][lane] == 0)
++          missing++;
++    end
++    if (missing > 0)
++      fail($sformatf("%0d pairs of order 4 to 8 and lane have no escape in slot 6", missing));
 +    if (own.escapes == 0 || own.escapes_below_2048 == 0)
 +      fail("no escape, or none whose value starts with a zero");
 +    if (own.largest_escape < 4091)
@@ -342,6 +605,7 @@
 +  task automatic run_mixed();
 +    int swing_unchanged;
 +    int missing;
++    int top_missing;
 +    plain_start();
 +    push_config(128, 16, 0, 1'b1);
 +    push_stripe(128, 16, MIX_SWING);
@@ -354,7 +618,18 @@
 +    push_stripe(64, 16, MIX_NATURAL);
 +    push_stripe(64, 16, MIX_EXTREME);
 +    push_stripe(64, 16, MIX_SMOOTH);
-+    wait_sent(40000);
++    push_ladder_top();
++    wait_sent(80000);
++    for (int b = 0; b < BANDS; b++)
++      $display("BENCH mixed: band %0d chose candidates 17 to 21 in %0d %0d %0d %0d %0d tiles", b, top_chosen[b][0],
++               top_chosen[b][1], top_chosen[b][2], top_chosen[b][3], top_chosen[b][4]);
++    top_missing = 0;
++    for (int b = 0; b < BANDS; b++)
++      if (top_chosen[b][0] == 0 || top_chosen[b][1] == 0 || top_chosen[b][3] == 0)
++        top_missing++;
++    if (top_chosen[2][2] == 0 || top_chosen[2][4] == 0 || top_chosen[5][2] == 0 || top_chosen[5][4] == 0 ||
++        top_chosen[8][4] == 0)
++      top_missing++;
 +    missing = 0;
 +    for (int b = 0; b < BANDS; b++)
 +      if (!band_rice_seen[b] || !band_golomb_seen[b])
@@ -367,12 +642,14 @@
 +      fail("no header shows bands of both codes");
 +    if (missing > 0)
 +      fail("some band was not coded with both codes");
++    if (top_missing > 0)
++      fail("some band did not reach the top of the ladder");
 +  endtask
 +
    task automatic run_orders();
      plain_start();
      push_config(128, 16, 0, 1'b1);
-@@ -1114,6 +1382,141 @@
+@@ -1114,6 +1652,141 @@
      wait_sent(100000);
    endtask
  
@@ -514,7 +791,7 @@
    // One tile pair per step, reset at a later phase of its transfer in each step.
    task automatic sweep_resets(int pins, int steps);
      longint start;
-@@ -1336,6 +1739,8 @@
+@@ -1336,6 +2009,8 @@
      framer = new();
      coder = new();
      decoder = new();
@@ -523,7 +800,7 @@
      $display("BENCH test %s, seed %0d, clk_core %0d ps, clk_fabric %0d ps", test_name, seed, core_period_ps,
               fabric_period_ps);
  
-@@ -1345,6 +1750,9 @@
+@@ -1345,6 +2020,9 @@
        "narrowing": run_narrowing();
        "config": run_config();
        "fallback": run_fallback();
