@@ -95,7 +95,7 @@ FINAL_CHECKS_DIR ?= build/checks-final
 OWN_CHECKS_FINAL += check-floorplan-frozen clock-report-final check-macros-final bench-random-final
 
 check-floorplan-frozen:
-	$(call final_layout,check-floorplan CHECK_STAGE=10_eco CHECK_CHAINS=$(FINAL_FLOW_DIR)/7_scan_chains.txt)
+	$(call final_layout,check-floorplan CHECK_STAGE=10_eco CHECK_CHAINS=$(FINAL_FLOW_DIR)/7_scan_chains.txt UTILIZATION_TARGET=52)
 
 clock-report-final:
 	$(call final_layout,clock-report)

@@ -22,7 +22,11 @@ proc um {value} {
 # TARGETS
 set halo 2.0
 set min_row 14.0
+# The final revision's layout names its own target of 52% through UTILIZATION_TARGET.
 set utilization_target 48.0
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+  set utilization_target $::env(UTILIZATION_TARGET)
+}
 set utilization_limit 52.0
 set flush 0.1
 set top_signal_layer M7
