@@ -431,7 +431,7 @@ Known weaknesses
 - ``tile_cycles`` is judged only through ``pix_ready`` staying high and the latency bound. The per-width rates of
   ``widths`` are printed, not judged.
 - The sign-off run of ``verify`` takes most of CI's time. CI as a whole took 19 minutes on a clean clone of commit
-  6b79134, just under its 20-minute aim, so little room is left.
+  6b79134 and 20 minutes on one of commit 304e23f, so it sits at its 20-minute aim with no room left.
 - The unit bench of the back end (``tests/unit/back_end_tb.sv``) and the model's self-test pass in the four-state
   simulator but have no make target, and CI does not run them.
 - After reset in functional mode ``scan_out`` is unknown on the layout netlist, since each chain ends on an unreset
