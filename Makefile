@@ -43,6 +43,8 @@ include views.mk
 -include resets.mk
 -include final.mk
 -include layout_reports.mk
+-include top.mk
+-include release.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place
@@ -137,7 +139,7 @@ OWN_CHECKS += signoff-final
 check-floorplan-final: $(FINAL_DIR)/fbc.def
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=10_eco CHECK_CHAINS=$(FINAL_CHAINS)
 
-signoff: gds
+signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=0; \
 	$(SIGNOFF) $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || { failed=1; echo "signoff: the sign-off command failed"; }; \

@@ -138,7 +138,7 @@ check-macros-final-bad:
 FINAL_SIGNOFF_CONFIG := signoff/fbc_final.toml
 FINAL_SIGNOFF_OUT := build/signoff/final
 
-signoff-final: layout-final
+signoff-final: layout-final views-final
 	@mkdir -p $(dir $(FINAL_SIGNOFF_OUT))
 	@$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_SIGNOFF_OUT); echo $$? > $(FINAL_SIGNOFF_OUT).status
 	@failed=0; \
