@@ -1,0 +1,77 @@
+# CLOCKS
+# The clocks are propagated although the top has no tree. Under ideal clocks the timer takes each model's own
+# clock tree path out of its arcs again, which moved the pixel setup checks by 88 ps.
+create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_fabric -period 1250 [get_ports clk_fabric]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST INPUTS
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_check -early 0.95 [get_lib_cells */fbc]
+set_timing_derate -cell_check -late 1.05 [get_lib_cells */fbc]
+
+# Each model's check arc holds its own clock tree with the opposite sign of the data path, so no derate on the
+# arc can take 5% off that tree. Every check at a block's clock pin takes a tenth of the block's latest
+# insertion on top of the clock's uncertainty instead.
+foreach clock {clk_core clk_fabric} {
+  set tree_margin [expr {0.10 * $::block_insertion($clock)}]
+  set_clock_uncertainty -setup [expr {27 + $tree_margin}] [get_pins u_fbc_*/$clock]
+  set_clock_uncertainty -hold [expr {8 + $tree_margin}] [get_pins u_fbc_*/$clock]
+}
+
+# PORT DRIVE AND LOAD
+# Each clock net is given the load of one block's clock pin, so that every block sees the same clock driver
+# delay and slew as at its own sign-off, and not those of one buffer driving four blocks.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+foreach clock {clk_core clk_fabric} {
+  set pin_load [get_property [lindex [get_lib_pins */fbc/$clock] 0] capacitance]
+  set_load -subtract_pin_load $pin_load [get_nets $clock]
+}
+set_load 10 [all_outputs]
+
+# PIXEL INPUT
+set pixel_inputs [get_ports {pix_valid_* pix_data_*[*] pix_type_*[*] pix_first_* pix_last_*}]
+set_input_delay -clock clk_core -max 591 $pixel_inputs
+set_input_delay -clock clk_core -min 0 $pixel_inputs
+set_output_delay -clock clk_core -max 591 [get_ports pix_ready_*]
+set_output_delay -clock clk_core -min 0 [get_ports pix_ready_*]
+
+# OUTPUT STREAM
+set_input_delay -clock clk_fabric -max 625 [get_ports m_axis_tready_*]
+set_input_delay -clock clk_fabric -min 0 [get_ports m_axis_tready_*]
+set stream_outputs [get_ports {m_axis_tvalid_* m_axis_tdata_*[*] m_axis_tlast_*}]
+set_output_delay -clock clk_fabric -max 625 $stream_outputs
+set_output_delay -clock clk_fabric -min 0 $stream_outputs
+
+# SCAN PORTS
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in_*[0] scan_in_*[1] scan_in_*[2] scan_in_*[3] scan_in_*[4] scan_in_*[5] scan_in_*[6]}]
+set core_scan_outputs [get_ports {scan_out_*[0] scan_out_*[1] scan_out_*[2] scan_out_*[3] scan_out_*[4] scan_out_*[5] scan_out_*[6]}]
+set_input_delay -clock clk_core -max 455 $core_scan_inputs
+set_input_delay -clock clk_core -min 0 $core_scan_inputs
+set_output_delay -clock clk_core -max 455 $core_scan_outputs
+set_output_delay -clock clk_core -min 0 $core_scan_outputs
+set_input_delay -clock clk_fabric -max 625 [get_ports {scan_in_*[7]}]
+set_input_delay -clock clk_fabric -min 0 [get_ports {scan_in_*[7]}]
+set_output_delay -clock clk_fabric -max 625 [get_ports {scan_out_*[7]}]
+set_output_delay -clock clk_fabric -min 0 [get_ports {scan_out_*[7]}]
+
+# RESETS
+set reset_ports [get_ports {rst_core_n rst_fabric_n}]
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
+
+# The models carry the block's bound of one core period on every path from a reset pin as setup arcs to both
+# clocks, but without its -ignore_clock_latency, so each arc already subtracts the capturing tree's insertion.
+# The bound is therefore lowered by the latest insertion of each clock, and the clock relation between the
+# domains, whose edges come within 1 ps, is replaced by it. Hold is cut, as in the block.
+foreach clock {clk_core clk_fabric} {
+  set_max_delay [expr {909 - $::block_insertion($clock)}] -ignore_clock_latency -from $reset_ports -to [get_clocks $clock]
+}
+set_false_path -hold -from $reset_ports

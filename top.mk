@@ -1,0 +1,65 @@
+# FOUR-BLOCK TOP
+# A top of four blocks, linked from the abstract and the timing models alone, is timed at SS for setup and at FF
+# for hold, each corner in a session of its own, and every port of every instance is compared with the block's
+# own sign-off. The targets read the views and the sign-off run as they stand and never start the layout flow.
+TOP_VIEWS ?= $(VIEWS_DIR)
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)
+TOP_OUT ?= build/top-timing
+TOP_LEFS = $(filter-out %fakeram_256x64.lef %fakeram_256x128.lef,$(LAYOUT_LEFS)) $(TOP_VIEWS)/fbc.lef
+TOP_SESSION = TOP_LEFS="$(TOP_LEFS)" TOP_NETLIST=$(TOP_OUT)/fbc_four.v TOP_SDC=scripts/top_four.sdc
+
+# A scan input whose chain starts at a scan mux rather than a scan flop has no functional path while scan_en is
+# held at 0, and the two test enables have none at all.
+TOP_UNTIMED := scan_en scan_mode scan_in[0] scan_in[7]
+# The reset pins have no hold check, because the block cuts it and the models carry no hold arc for them.
+TOP_UNTIMED_HOLD := rst_core_n rst_fabric_n
+
+# The top may read up to 4 ps more slack than the block's sign-off. The models' parasitics differ from sign-off's
+# own extraction by up to 1.3 ps on a port path, and the models' tables, read between their index points, moved
+# a port by up to 2.5 ps against a flat run on the same parasitics.
+TOP_TOLERANCE ?= 4.0
+TOP_SLOW_MODEL ?= $(TOP_VIEWS)/fbc_slow.lib
+TOP_FAST_MODEL ?= $(TOP_VIEWS)/fbc_fast.lib
+
+.PHONY: top-timing top-timing-final top-timing-bad
+
+top-timing:
+	@for file in $(TOP_VIEWS)/fbc.lef $(TOP_SLOW_MODEL) $(TOP_FAST_MODEL) $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
+		$(TOP_SIGNOFF)/timing/func/FF/sta.tsv; do \
+		test -f $$file || { echo "top-timing: $$file is missing"; exit 1; }; done
+	@mkdir -p $(TOP_OUT)
+	python3 scripts/top_four.py --lef $(TOP_VIEWS)/fbc.lef --output $(TOP_OUT)/fbc_four.v \
+		--model $(TOP_SLOW_MODEL) --insertion-output $(TOP_OUT)/insertion_slow.tcl
+	python3 scripts/top_four.py --lef $(TOP_VIEWS)/fbc.lef --output $(TOP_OUT)/fbc_four.v \
+		--model $(TOP_FAST_MODEL) --insertion-output $(TOP_OUT)/insertion_fast.tcl
+	$(TOP_SESSION) TOP_LIBS="$(SLOW_CELL_LIBS) $(TOP_SLOW_MODEL)" TOP_INSERTION=$(TOP_OUT)/insertion_slow.tcl \
+		TOP_CORNER=slow TOP_DELAY=max TOP_REPORT=$(TOP_OUT)/slow.tsv \
+		$(LAYOUT_TOOL) -threads 4 scripts/top_timing.tcl > $(TOP_OUT)/slow.log 2>&1 || { tail -5 $(TOP_OUT)/slow.log; exit 1; }
+	$(TOP_SESSION) TOP_LIBS="$(FAST_CELL_LIBS) $(TOP_FAST_MODEL)" TOP_INSERTION=$(TOP_OUT)/insertion_fast.tcl \
+		TOP_CORNER=fast TOP_DELAY=min TOP_REPORT=$(TOP_OUT)/fast.tsv \
+		$(LAYOUT_TOOL) -threads 4 scripts/top_timing.tcl > $(TOP_OUT)/fast.log 2>&1 || { tail -5 $(TOP_OUT)/fast.log; exit 1; }
+	python3 scripts/top_compare.py --block-setup $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
+		--block-hold $(TOP_SIGNOFF)/timing/func/FF/sta.tsv --top-setup $(TOP_OUT)/slow.tsv --top-hold $(TOP_OUT)/fast.tsv \
+		--untimed $(TOP_UNTIMED) --untimed-hold $(TOP_UNTIMED_HOLD) --tolerance $(TOP_TOLERANCE) --output $(TOP_OUT)/compare.txt
+
+top-timing-final:
+	$(MAKE) --no-print-directory top-timing TOP_VIEWS=$(FINAL_VIEWS_DIR) TOP_SIGNOFF=$(FINAL_SIGNOFF_OUT) \
+		TOP_OUT=build/top-timing-final
+
+# A copy of the slow model whose pix_valid setup arc is 50 ps short must be refused on pix_valid alone.
+TOP_BAD_OUT = build/top-timing-bad
+
+top-timing-bad:
+	@mkdir -p $(TOP_BAD_OUT)
+	python3 scripts/top_skew_arc.py --lib $(TOP_VIEWS)/fbc_slow.lib --pin pix_valid --timing-type setup_rising \
+		--shift -50 --output $(TOP_BAD_OUT)/fbc_slow.lib
+	@if $(MAKE) --no-print-directory top-timing TOP_OUT=$(TOP_BAD_OUT) TOP_SLOW_MODEL=$(TOP_BAD_OUT)/fbc_slow.lib \
+		> $(TOP_BAD_OUT)/make.log 2>&1; then \
+		echo "top-timing-bad: the comparison passed a model with a short pix_valid arc"; exit 1; fi
+	@test -f $(TOP_BAD_OUT)/compare.txt || { tail -5 $(TOP_BAD_OUT)/make.log; \
+		echo "top-timing-bad: the comparison did not run"; exit 1; }
+	@grep '^miss: ' $(TOP_BAD_OUT)/compare.txt
+	@test "$$(grep -c '^miss: ' $(TOP_BAD_OUT)/compare.txt)" -eq 4 \
+		-a "$$(grep -c '^miss: setup SS u_fbc_[0-3]/pix_valid: ' $(TOP_BAD_OUT)/compare.txt)" -eq 4 || \
+		{ echo "top-timing-bad: the misses are not exactly pix_valid's setup in the four instances"; exit 1; }
+	@echo "top-timing-bad: the short pix_valid arc was refused, and nothing else"
