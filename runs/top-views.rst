@@ -1,0 +1,118 @@
+A top of four blocks timed from the hand-off views
+==================================================
+
+The chip carries four Krennerite-FBC blocks, one per codec write port. We built a top of four instances from the
+block's views alone and timed every port of every instance against the block's own sign-off, for both revisions.
+The top links each instance from the abstract (``fbc.lef``) and one timing model, with no block netlist and no
+block parasitics. Both clocks, both resets, ``scan_en`` and ``scan_mode`` are shared. Every data and scan port is a
+top port per instance, with the instance number as a suffix (``pix_data_2``, ``scan_out_3``).
+
+How it was timed
+----------------
+
+``make top-timing`` writes the top netlist from the abstract's pins and times it with the layout tool's timer, once
+at SS with ``fbc_slow.lib`` for setup and once at FF with ``fbc_fast.lib`` for hold, each in its own session. The
+kit's technology and cell LEFs are read as the layout flow reads them, and the kit's cell Liberty of the same
+corner supplies the driving cell. ``make top-timing-final`` does the same with the final revision's views.
+
+The top's constraints are the specification's port budgets, with 27 ps of setup and 8 ps of hold uncertainty, the
+block's ``BUFx4_ASAP7_75t_L`` driving cell on every input and 10 fF on every output, and the 5% derate on the
+models' arcs. Each port of each instance then gets the worst slack of the paths through its pin. For an input port
+of the block's sign-off we take the worst path end that starts at the port, for an output the path end at it.
+``make top-timing`` fails if a port is missing on either side, if a top slack is negative, or if the top reads
+more than 4 ps more slack than the block.
+
+The tolerance of 4 ps covers two effects that we measured on the base revision. The models come from the router's
+extraction, which differs from sign-off's by up to 1.3 ps on a port path (a flat run of the routed block with the
+views' parasitics, against sign-off). The models' tables, read between their index points and at the top's slews,
+moved a port path by up to 2.5 ps against that flat run.
+
+These runs were made at commit ff5e355, on the views in ``build/views`` and ``build/views-final`` as written at
+01:12, against the sign-off runs in ``build/signoff/full`` (base) and ``build/signoff/final`` (final revision).
+
+Results
+-------
+
+Every one of the 1,536 port checks per revision was compared and none failed. The four instances read the same,
+the shared resets included. The table gives the range of the top's slack minus the block's, in ps, by port group.
+A negative figure means that the top is more pessimistic.
+
+=====================  =================  =================  =================  =================
+Port group             Base, setup SS     Base, hold FF      Final, setup SS    Final, hold FF
+=====================  =================  =================  =================  =================
+``pix_*``              -3.6 to -0.9       -1.8 to +2.5       -8.9 to -0.7       -3.9 to +0.8
+``m_axis_*``           -12.2 to -2.6      -1.5 to +3.4       -4.9 to -0.3       -13.2 to +3.3
+``scan_*``             -3.9 to -1.4       -3.0 to +2.8       -6.3 to -0.1       -2.4 to +3.4
+``rst_*``              -39.4 to -32.5     not timed          -28.7 to -19.8     not timed
+=====================  =================  =================  =================  =================
+
+The smallest top slack is on the pixel inputs of the base revision, 0.79 ps on ``pix_first`` against 3.16 ps at
+sign-off. ``scan_en``, ``scan_mode``, ``scan_in[0]`` and ``scan_in[7]`` have no path in functional mode on either
+side. Chains 0 and 7 start at asynchronous-reset flip-flops behind a scan multiplexer that ``scan_en`` holds shut,
+and chains 1 to 6 start at scan flip-flops whose scan input check stays.
+
+``make top-timing-bad`` runs the same comparison with a copy of the slow model whose ``pix_valid`` setup tables
+are 50 ps shorter. It fails on exactly the four ``pix_valid`` setup checks::
+
+    miss: setup SS u_fbc_0/pix_valid: top 65.63 ps against the block's 14.78 ps, +50.84 ps
+
+Causes of the differences
+-------------------------
+
+We found these by timing the top with parts of the constraints left out and by a flat run of the routed block with
+the views' own parasitics. The raw figures are in ``build/NOTE-top.txt``.
+
+* Clock latency inside the arcs. Under ideal clocks the timer subtracts each model's clock tree path from its
+  arcs, so the capture clock of the pixel inputs arrived 88.4 ps early and ``pix_first`` read -78.6 ps. The top
+  therefore propagates its clocks. With no tree at the top, the edge then reaches the block's pin undelayed.
+* Driving cell on the clock pins. The block's sign-off drove its clock ports with the same buffer, which added
+  14.4 ps and a 40 ps slew at SS to every port path. Without it the top read 20.7 ps more slack on ``pix_ready``.
+  One buffer on the shared clock port would drive four pins, and a buffer instance counts its whole delay where
+  the driving cell counts only the part that depends on the load (``pix_ready`` then read -20.3 ps). The top
+  drives each clock port with the driving cell and gives the clock net the load of one block's clock pin.
+* Derate placement. A model's setup arc is the data path less the capture tree, so a 5% derate on the arc cannot
+  add 5% to one and take 5% from the other. With the derate on delay arcs alone the top was up to 30 ps more
+  optimistic on the input ports at SS and 16 ps at FF hold. The top derates the check arcs too, and adds a tenth of
+  the block's latest insertion (rise, at 40 ps pin slew) to the uncertainty at each block's clock pins. That bound
+  uses the latest register, so the top is up to 9 ps more pessimistic on inputs whose capture register is early.
+* Parasitics. The flat run with the views' parasitics already reads up to 13 ps less than sign-off on
+  ``m_axis_tready`` at SS, which fans out to 143 registers. The base revision's ``m_axis`` setup figure comes from
+  there. The final revision's 13.2 ps on ``m_axis_tready`` hold was not separated in this way.
+* Resets. The models keep the block's one-period bound on the reset pins as setup arcs to both clocks, but not its
+  ``-ignore_clock_latency``, so each arc credits the capture tree. The top lowers the bound by the latest insertion
+  of each clock, which leaves it 20 to 39 ps more pessimistic than sign-off.
+
+The top has no wire of its own, no clock tree and no crosstalk, so these figures hold only for a top that delivers
+the block's clock pin edge as the driving cell did.
+
+What a top must add
+-------------------
+
+The models leave out the block's exceptions given with ``-through`` or ``-to``. Reading the models' arcs, only the
+reset pins cross between the clocks: every pixel and scan port is related to ``clk_core`` alone, and every
+``m_axis`` port and ``scan_in[7]``/``scan_out[7]`` to ``clk_fabric`` alone. The crossings inside the block, at
+the synchronizers and the output FIFO, never reach a port. A top that times these models must add:
+
+* a maximum delay from each reset pin to each clock of one core period (909 ps) less that clock's latest
+  insertion in the block, with ``-ignore_clock_latency``. Without it the timer relates the two clocks, whose edges
+  come within 1 ps, and ``rst_core_n`` read -64.6 ps against ``clk_fabric``
+* no ``set_clock_groups -asynchronous`` between ``clk_core`` and ``clk_fabric`` on these pins. With it, the arcs
+  from ``rst_core_n`` to ``clk_fabric`` were no longer timed
+* a hold cut from the reset pins, since the block cuts their hold and removal and the models carry no hold arc
+* the derate on the models' check arcs and the clock pin margin described above, or models written with the
+  derate inside
+* ``scan_en`` and ``scan_mode`` held at 0 in functional mode
+
+The lines are in the top's constraints (``scripts/top_four.sdc``).
+
+Not checked
+-----------
+
+* Shift mode. The models are functional only, so the scan ports were timed in functional mode alone.
+* The top's own wires, pin access through the abstract's obstructions and a real clock tree at the top. The
+  abstract was read and its pins linked, nothing more.
+* The typical model (``fbc_typical.lib``) was not timed.
+* Setup at FF and hold at SS were not compared.
+* The flat run that separates parasitics from the models' own error was made on the base revision only.
+* The clock pin margin is a bound from the latest register and was not checked per port against the block's
+  derated timing. It is the reason why the base revision's pixel inputs keep only 0.79 ps at the top.
