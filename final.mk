@@ -150,9 +150,17 @@ signoff-final: layout-final views-final
 	test $$failed -eq 0
 
 # FINAL REVISION VIEWS
-# The hand-off views of the final revision's routed layout, by the base's recipes, with their check.
+# The hand-off views of the final revision's routed layout, by the base's recipes, with their checks.
 FINAL_VIEWS_DIR ?= build/views-final
+final_views = $(MAKE) --no-print-directory $(1) FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) \
+	VIEWS_DIR=$(FINAL_VIEWS_DIR) VIEWS_TARGET=views-final VIEWS_COMMITTED=views/final
 
-.PHONY: views-final
+.PHONY: views-final views-update-final views-pin-access-final
 views-final:
-	$(MAKE) --no-print-directory views-check FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) VIEWS_DIR=$(FINAL_VIEWS_DIR)
+	$(call final_views,views-check)
+
+views-update-final:
+	$(call final_views,views-update)
+
+views-pin-access-final:
+	$(call final_views,views-pin-access)

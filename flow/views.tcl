@@ -5,10 +5,29 @@ set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
 
 # ABSTRACT
-# Every layer in use is blocked over the whole block, because the views time no wire of the top that crosses it.
-# Signal pins lie on M4 and M5, the supply pins on the M8 and M9 straps.
+# The raw abstract gives the pins and the occupied layers. Its M8 supply pins are only stubs at the die edge, so
+# the supply straps on M8 and M9 are listed from the database, and a script then writes the obstructions and the
+# strap pins.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers [file join $views_dir fbc.lef]
+  set abstract_dir [file join $views_dir abstract]
+  file mkdir $abstract_dir
+  write_abstract_lef -bloat_occupied_layers [file join $abstract_dir fbc_raw.lef]
+
+  set straps [open [file join $abstract_dir fbc_straps.txt] w]
+  foreach net [[ord::get_db_block] getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M8 M9}} {
+          puts $straps "[$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+  }
+  close $straps
   exit
 }
 

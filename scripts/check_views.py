@@ -55,9 +55,11 @@ def netlist_ports(path, module):
 # ABSTRACT
 def lef_view(path, module):
     pins = {}
+    obstructions = {}
     size = None
     pin = None
     section = None
+    layer = None
     for line in open(path):
         words = line.replace(";", " ").split()
         if not words:
@@ -66,7 +68,7 @@ def lef_view(path, module):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             pin = words[1]
-            pins[pin] = {"direction": None, "use": "SIGNAL", "layers": set()}
+            pins[pin] = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": []}
         elif words[0] == "OBS":
             section = "OBS"
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -75,9 +77,21 @@ def lef_view(path, module):
             pins[pin]["direction"] = words[1].lower()
         elif pin and words[0] == "USE":
             pins[pin]["use"] = words[1]
-        elif pin and words[0] == "LAYER":
-            pins[pin]["layers"].add(words[1])
-    return size, pins
+        elif words[0] == "LAYER":
+            layer = words[1]
+            if pin:
+                pins[pin]["layers"].add(layer)
+        elif words[0] == "RECT":
+            rect = tuple(float(value) for value in words[1:5])
+            if pin:
+                pins[pin]["rects"].append((layer, rect))
+            elif section == "OBS":
+                obstructions.setdefault(layer, []).append(rect)
+    return size, pins, obstructions
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
 # TIMING MODEL
@@ -142,7 +156,7 @@ def main():
     faults = []
 
     # ABSTRACT PINS AND SIZE
-    size, lef_pins = lef_view(args.lef, args.module)
+    size, lef_pins, obstructions = lef_view(args.lef, args.module)
     signal_pins = {name: pin["direction"] for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     compare("LEF", ports, signal_pins, faults)
     for name, pin in sorted(lef_pins.items()):
@@ -153,6 +167,19 @@ def main():
             faults.append(f"LEF: pin {name} is on {sorted(pin['layers'])}, outside M1 to M7")
     for name in sorted(set(SUPPLY_PINS) - set(lef_pins)):
         faults.append(f"LEF: supply pin {name} is missing")
+
+    # OBSTRUCTIONS
+    # M8 and M9 stay open between the supply straps, and no signal pin is covered on its own layer.
+    for layer in sorted(SUPPLY_LAYERS & set(obstructions)):
+        faults.append(f"LEF: {len(obstructions[layer])} obstructions on {layer}")
+    for layer in sorted(SIGNAL_LAYERS - set(obstructions)):
+        faults.append(f"LEF: no obstruction on {layer}")
+    for name, pin in sorted(lef_pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, rect in pin["rects"]:
+            if any(touches(rect, shape) for shape in obstructions.get(layer, [])):
+                faults.append(f"LEF: pin {name} touches an obstruction on {layer}")
     die = die_size(args.def_file)
     if size is None:
         faults.append("LEF: no SIZE")
