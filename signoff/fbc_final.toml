@@ -35,6 +35,17 @@ model = ["models/fakeram_256x128.sv"]
 sources.VDD = [["M9", 31.590, 12.640], ["M9", 31.590, 62.640], ["M9", 31.590, 112.640], ["M9", 80.190, 12.640], ["M9", 80.190, 62.640], ["M9", 80.190, 112.640], ["M9", 128.790, 12.640], ["M9", 128.790, 62.640], ["M9", 128.790, 112.640], ["M9", 182.790, 12.640], ["M9", 182.790, 62.640], ["M9", 182.790, 112.640]]
 sources.VSS = [["M9", 7.290, 12.640], ["M9", 7.290, 62.640], ["M9", 7.290, 112.640], ["M9", 55.890, 12.640], ["M9", 55.890, 62.640], ["M9", 55.890, 112.640], ["M9", 104.490, 12.640], ["M9", 104.490, 62.640], ["M9", 104.490, 112.640], ["M9", 158.490, 12.640], ["M9", 158.490, 62.640], ["M9", 158.490, 112.640]]
 
+# HAND-OFF VIEWS
+# The abstract and the timing models are committed for chip integration, so each must equal the one that make
+# builds from this layout.
+[[rebuilt]]
+committed = "views/final/fbc.lef"
+built = "build/views-final/fbc.lef"
+
+[[rebuilt]]
+committed = "views/final/fbc_*.lib"
+built = "build/views-final/fbc_*.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
