@@ -132,6 +132,8 @@ early: $(PLACED_DEF)
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_RECORD ?=
 OWN_CHECKS += clock-report check-floorplan-final
+# The hand-off views: pins, routing to every pin in a top, and a top of four blocks timed from them.
+OWN_CHECKS += views-check views-pin-access top-timing
 # The final revision's layout, its sign-off and its own checks, after the base's.
 OWN_CHECKS += signoff-final
 

@@ -93,6 +93,7 @@ build/eq-place-final.pass: build/eq-place-final.stamp
 # their own final-revision targets to the same list.
 FINAL_CHECKS_DIR ?= build/checks-final
 OWN_CHECKS_FINAL += check-floorplan-frozen clock-report-final check-macros-final bench-random-final
+OWN_CHECKS_FINAL += views-pin-access-final top-timing-final
 
 check-floorplan-frozen:
 	$(call final_layout,check-floorplan CHECK_STAGE=10_eco CHECK_CHAINS=$(FINAL_FLOW_DIR)/7_scan_chains.txt UTILIZATION_TARGET=52)
