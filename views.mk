@@ -72,17 +72,20 @@ $(VIEWS_DIR)/fbc_func.sdc $(VIEWS_DIR)/fbc_shift.sdc &: $(VIEWS_DIR)/sdc.stamp
 
 # TIMING MODEL CONSTRAINTS
 # The models are written from a copy of the functional constraints without the port driving cell, which would
-# otherwise add its delay to every arc from the clock port, and without the block's on-chip variation derate,
-# which the top applies to the model's arcs itself. The fakeram derate stays, since the macros are inside.
+# otherwise add its delay to every arc from the clock port. The on-chip variation derates stay, so that each check
+# arc holds the data path late and the capture tree early as at sign-off. The model writer leaves them out of the
+# clock-to-output arcs, so the top still derates those.
 MODEL_SDC_DIR = $(VIEWS_DIR)/model_sdc
 
-$(MODEL_SDC_DIR)/fbc_func.sdc: $(SDC_FILES) | $(VIEWS_DIR)
+$(MODEL_SDC_DIR)/fbc_func.sdc: $(SDC_FILES) views.mk | $(VIEWS_DIR)
 	mkdir -p $(MODEL_SDC_DIR)
 	cp $(SDC) $(MODEL_SDC_DIR)/fbc_func.sdc
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate -early 0.95' -e '^set_timing_derate -late 1.05' \
-		constraints/fbc_common.sdc > $(MODEL_SDC_DIR)/fbc_common.sdc
-	@test $$(( $$(wc -l < constraints/fbc_common.sdc) - $$(wc -l < $(MODEL_SDC_DIR)/fbc_common.sdc) )) -eq 3 \
-		|| { echo "views: the model constraints did not lose exactly the driving cell and the two derates"; exit 1; }
+	grep -v '^set_driving_cell' constraints/fbc_common.sdc > $(MODEL_SDC_DIR)/fbc_common.sdc
+	@diff constraints/fbc_common.sdc $(MODEL_SDC_DIR)/fbc_common.sdc | grep -c '^< ' | grep -qx 1 \
+		&& diff constraints/fbc_common.sdc $(MODEL_SDC_DIR)/fbc_common.sdc | grep -q '^< set_driving_cell ' \
+		&& grep -q '^set_timing_derate -early 0.95$$' $(MODEL_SDC_DIR)/fbc_common.sdc \
+		&& grep -q '^set_timing_derate -late 1.05$$' $(MODEL_SDC_DIR)/fbc_common.sdc \
+		|| { echo "views: the model constraints did not lose exactly the driving cell, or lost a derate"; exit 1; }
 
 # TIMING MODELS AND PARASITICS
 # Each corner runs in a session of its own.
