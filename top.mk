@@ -6,7 +6,8 @@ TOP_VIEWS ?= $(VIEWS_DIR)
 TOP_SIGNOFF ?= $(SIGNOFF_OUT)
 TOP_OUT ?= build/top-timing
 TOP_LEFS = $(filter-out %fakeram_256x64.lef %fakeram_256x128.lef,$(LAYOUT_LEFS)) $(TOP_VIEWS)/fbc.lef
-TOP_SESSION = TOP_LEFS="$(TOP_LEFS)" TOP_NETLIST=$(TOP_OUT)/fbc_four.v TOP_SDC=scripts/top_four.sdc
+TOP_THREADS ?= 4
+TOP_SESSION = THREADS=$(TOP_THREADS) TOP_LEFS="$(TOP_LEFS)" TOP_NETLIST=$(TOP_OUT)/fbc_four.v TOP_SDC=scripts/top_four.sdc
 
 # A scan input whose chain starts at a scan mux rather than a scan flop has no functional path while scan_en is
 # held at 0, and the two test enables have none at all.
@@ -16,7 +17,7 @@ TOP_UNTIMED_HOLD := rst_core_n rst_fabric_n
 
 # The top may read up to 4 ps more slack than the block's sign-off. The models' parasitics differ from sign-off's
 # own extraction by up to 1.3 ps on a port path, and the models' tables, read between their index points, moved
-# a port by up to 2.5 ps against a flat run on the same parasitics.
+# a port by up to 2.7 ps against a flat run on the same parasitics.
 TOP_TOLERANCE ?= 4.0
 TOP_SLOW_MODEL ?= $(TOP_VIEWS)/fbc_slow.lib
 TOP_FAST_MODEL ?= $(TOP_VIEWS)/fbc_fast.lib
@@ -34,10 +35,10 @@ top-timing:
 		--model $(TOP_FAST_MODEL) --insertion-output $(TOP_OUT)/insertion_fast.tcl
 	$(TOP_SESSION) TOP_LIBS="$(SLOW_CELL_LIBS) $(TOP_SLOW_MODEL)" TOP_INSERTION=$(TOP_OUT)/insertion_slow.tcl \
 		TOP_CORNER=slow TOP_DELAY=max TOP_REPORT=$(TOP_OUT)/slow.tsv \
-		$(LAYOUT_TOOL) -threads 4 scripts/top_timing.tcl > $(TOP_OUT)/slow.log 2>&1 || { tail -5 $(TOP_OUT)/slow.log; exit 1; }
+		$(LAYOUT_TOOL) scripts/top_timing.tcl > $(TOP_OUT)/slow.log 2>&1 || { tail -5 $(TOP_OUT)/slow.log; exit 1; }
 	$(TOP_SESSION) TOP_LIBS="$(FAST_CELL_LIBS) $(TOP_FAST_MODEL)" TOP_INSERTION=$(TOP_OUT)/insertion_fast.tcl \
 		TOP_CORNER=fast TOP_DELAY=min TOP_REPORT=$(TOP_OUT)/fast.tsv \
-		$(LAYOUT_TOOL) -threads 4 scripts/top_timing.tcl > $(TOP_OUT)/fast.log 2>&1 || { tail -5 $(TOP_OUT)/fast.log; exit 1; }
+		$(LAYOUT_TOOL) scripts/top_timing.tcl > $(TOP_OUT)/fast.log 2>&1 || { tail -5 $(TOP_OUT)/fast.log; exit 1; }
 	python3 scripts/top_compare.py --block-setup $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
 		--block-hold $(TOP_SIGNOFF)/timing/func/FF/sta.tsv --top-setup $(TOP_OUT)/slow.tsv --top-hold $(TOP_OUT)/fast.tsv \
 		--untimed $(TOP_UNTIMED) --untimed-hold $(TOP_UNTIMED_HOLD) --tolerance $(TOP_TOLERANCE) --output $(TOP_OUT)/compare.txt

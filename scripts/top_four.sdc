@@ -12,19 +12,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # ON-CHIP VARIATION
+# The models' check arcs already hold the block's own derate, so the 5% goes on delays alone, which is the
+# default. The models' clock-to-output arcs carry no derate and take it here.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_check -early 0.95 [get_lib_cells */fbc]
-set_timing_derate -cell_check -late 1.05 [get_lib_cells */fbc]
-
-# Each model's check arc holds its own clock tree with the opposite sign of the data path, so no derate on the
-# arc can take 5% off that tree. Every check at a block's clock pin takes a tenth of the block's latest
-# insertion on top of the clock's uncertainty instead.
-foreach clock {clk_core clk_fabric} {
-  set tree_margin [expr {0.10 * $::block_insertion($clock)}]
-  set_clock_uncertainty -setup [expr {27 + $tree_margin}] [get_pins u_fbc_*/$clock]
-  set_clock_uncertainty -hold [expr {8 + $tree_margin}] [get_pins u_fbc_*/$clock]
-}
 
 # PORT DRIVE AND LOAD
 # Each clock net is given the load of one block's clock pin, so that every block sees the same clock driver
@@ -68,10 +59,11 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 
 # The models carry the block's bound of one core period on every path from a reset pin as setup arcs to both
-# clocks, but without its -ignore_clock_latency, so each arc already subtracts the capturing tree's insertion.
-# The bound is therefore lowered by the latest insertion of each clock, and the clock relation between the
-# domains, whose edges come within 1 ps, is replaced by it. Hold is cut, as in the block.
+# clocks, but without its -ignore_clock_latency, so each arc already subtracts the capturing tree's insertion,
+# derated early. The bound is therefore lowered by 0.95 of the latest insertion of each clock, and the clock
+# relation between the domains, whose edges come within 1 ps, is replaced by it. Hold is cut, as in the block.
 foreach clock {clk_core clk_fabric} {
-  set_max_delay [expr {909 - $::block_insertion($clock)}] -ignore_clock_latency -from $reset_ports -to [get_clocks $clock]
+  set_max_delay [expr {909 - 0.95 * $::block_insertion($clock)}] -ignore_clock_latency -from $reset_ports \
+    -to [get_clocks $clock]
 }
 set_false_path -hold -from $reset_ports

@@ -1,3 +1,4 @@
+set_thread_count $::env(THREADS)
 set corner $::env(TOP_CORNER)
 set delay $::env(TOP_DELAY)
 
