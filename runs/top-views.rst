@@ -16,8 +16,8 @@ kit's technology and cell LEFs are read as the layout flow reads them, and the k
 corner supplies the driving cell. ``make top-timing-final`` does the same with the final revision's views.
 
 The top's constraints are the specification's port budgets, with 27 ps of setup and 8 ps of hold uncertainty, the
-block's ``BUFx4_ASAP7_75t_L`` driving cell on every input and 10 fF on every output, and the 5% derate on the
-models' arcs. Each port of each instance then gets the worst slack of the paths through its pin. For an input port
+block's ``BUFx4_ASAP7_75t_L`` driving cell on every input, 10 fF on every output and the 5% derate on delays. The
+models carry the block's own derate in their check arcs, so the top puts none on them. Each port of each instance then gets the worst slack of the paths through its pin. For an input port
 of the block's sign-off we take the worst path end that starts at the port, for an output the path end at it.
 ``make top-timing`` fails if a port is missing on either side, if a top slack is negative, or if the top reads
 more than 4 ps more slack than the block.
@@ -25,10 +25,13 @@ more than 4 ps more slack than the block.
 The tolerance of 4 ps covers two effects that we measured on the base revision. The models come from the router's
 extraction, which differs from sign-off's by up to 1.3 ps on a port path (a flat run of the routed block with the
 views' parasitics, against sign-off). The models' tables, read between their index points and at the top's slews,
-moved a port path by up to 2.5 ps against that flat run.
+moved a port path by up to 2.7 ps against that flat run. We kept 4 ps after the models took the derate, because
+the two bounds add to 3.9 ps and the largest residual measured is 3.4 ps, on outputs whose arcs did not change.
 
-These runs were made at commit ff5e355, on the views in ``build/views`` and ``build/views-final`` as written at
-01:12, against the sign-off runs in ``build/signoff/full`` (base) and ``build/signoff/final`` (final revision).
+The figures below come from ``make top-timing`` and ``make top-timing-final`` at commit a37e584, on the views that
+``make views`` and ``make views-final`` wrote at that commit, against the sign-off runs in ``build/signoff/full``
+(base) and ``build/signoff/final`` (final revision). The earlier figures, from models without the derate, are
+from commit ff5e355.
 
 Results
 -------
@@ -40,21 +43,54 @@ A negative figure means that the top is more pessimistic.
 =====================  =================  =================  =================  =================
 Port group             Base, setup SS     Base, hold FF      Final, setup SS    Final, hold FF
 =====================  =================  =================  =================  =================
-``pix_*``              -3.6 to -0.9       -1.8 to +2.5       -8.9 to -0.7       -3.9 to +0.8
-``m_axis_*``           -12.2 to -2.6      -1.5 to +3.4       -4.9 to -0.3       -13.2 to +3.3
-``scan_*``             -3.9 to -1.4       -3.0 to +2.8       -6.3 to -0.1       -2.4 to +3.4
-``rst_*``              -39.4 to -32.5     not timed          -28.7 to -19.8     not timed
+``pix_*``              -3.6 to +2.3       -1.4 to +2.5       -1.4 to +0.6       -0.1 to +0.9
+``m_axis_*``           -10.4 to -2.6      -1.6 to +3.4       -4.9 to +0.2       -13.2 to +3.3
+``scan_*``             -3.4 to +1.7       -1.3 to +2.8       -4.9 to +0.9       -0.6 to +3.4
+``rst_*``              -39.0 to -34.2     not timed          -23.7 to -21.4     not timed
 =====================  =================  =================  =================  =================
 
-The smallest top slack is on the pixel inputs of the base revision, 0.79 ps on ``pix_first`` against 3.16 ps at
-sign-off. ``scan_en``, ``scan_mode``, ``scan_in[0]`` and ``scan_in[7]`` have no path in functional mode on either
-side. Chains 0 and 7 start at asynchronous-reset flip-flops behind a scan multiplexer that ``scan_en`` holds shut,
-and chains 1 to 6 start at scan flip-flops whose scan input check stays.
+The smallest top slack is on ``pix_ready`` of the base revision, 0.93 ps against 4.51 ps at sign-off.
+``scan_en``, ``scan_mode``, ``scan_in[0]`` and ``scan_in[7]`` have no path in functional mode on either side.
+Chains 0 and 7 start at asynchronous-reset flip-flops behind a scan multiplexer that ``scan_en`` holds shut, and
+chains 1 to 6 start at scan flip-flops whose scan input check stays.
 
 ``make top-timing-bad`` runs the same comparison with a copy of the slow model whose ``pix_valid`` setup tables
 are 50 ps shorter. It fails on exactly the four ``pix_valid`` setup checks::
 
-    miss: setup SS u_fbc_0/pix_valid: top 65.63 ps against the block's 14.78 ps, +50.84 ps
+    miss: setup SS u_fbc_0/pix_valid: top 65.60 ps against the block's 14.78 ps, +50.81 ps
+
+Derate inside the models
+------------------------
+
+The first models were written without the block's derate, and the top derated their check arcs by 5% and added
+a tenth of the block's latest insertion to the uncertainty at each clock pin. That margin is a bound from the
+latest register, so it was up to 9 ps pessimistic, and a chip team would have to carry it into its own
+constraints. We now write the models with the derate kept in their constraints.
+
+We first compared the arcs of models written with and without it. The timer applies the derate to every check
+arc (setup, hold, recovery, pulse width and minimum period) but to no clock-to-output arc and no clock tree arc.
+At SS the ``pix_valid`` setup arc grew by 25 to 28 ps over its table, while the ``pix_ready`` clock-to-output
+arcs stayed the same to the last digit. The top therefore keeps its 5% on delays, which the clock-to-output arcs
+take as a whole, as the block derates their launch tree and data path alike. The default ``set_timing_derate``
+touches no check arc, and a run with the check derate of the models set to 1.0 gave the same slacks.
+
+The ranges moved as follows, in ps (top minus block, setup at SS).
+
+=====================  ===================  ===================  ===================  ===================
+Port group             Base, before         Base, after          Final, before        Final, after
+=====================  ===================  ===================  ===================  ===================
+``pix_*``              -3.6 to -0.9         -3.6 to +2.3         -8.9 to -0.7         -1.4 to +0.6
+``scan_*``             -3.9 to -1.4         -3.4 to +1.7         -6.3 to -0.1         -4.9 to +0.9
+``rst_*``              -39.4 to -32.5       -39.0 to -34.2       -28.7 to -19.8       -23.7 to -21.4
+=====================  ===================  ===================  ===================  ===================
+
+At FF hold the final revision's ``pix_*`` range went from -3.9 to +0.8 to -0.1 to +0.9, and the base revision's
+from -1.8 to +2.5 to -1.4 to +2.5. The output groups did not move by more than 1.8 ps. The base revision's
+``pix_first`` now reads 4.03 ps at the top against 3.16 ps at sign-off, where it read 0.79 ps before.
+
+The reset arcs now subtract the capture tree derated early. With the old bound of one period less the latest
+insertion, the resets read up to 48 ps more pessimistic than sign-off. The bound now subtracts 0.95 of the latest
+insertion, which brings them back to the range of the earlier models.
 
 Causes of the differences
 -------------------------
@@ -71,16 +107,15 @@ the views' own parasitics. The raw figures are in ``build/NOTE-top.txt``.
   the driving cell counts only the part that depends on the load (``pix_ready`` then read -20.3 ps). The top
   drives each clock port with the driving cell and gives the clock net the load of one block's clock pin.
 * Derate placement. A model's setup arc is the data path less the capture tree, so a 5% derate on the arc cannot
-  add 5% to one and take 5% from the other. With the derate on delay arcs alone the top was up to 30 ps more
-  optimistic on the input ports at SS and 16 ps at FF hold. The top derates the check arcs too, and adds a tenth of
-  the block's latest insertion (rise, at 40 ps pin slew) to the uncertainty at each block's clock pins. That bound
-  uses the latest register, so the top is up to 9 ps more pessimistic on inputs whose capture register is early.
+  add 5% to one and take 5% from the other. With models written without the derate and the top's derate on delay
+  arcs alone, the top was up to 30 ps more optimistic on the input ports at SS and 16 ps at FF hold. The models now
+  carry the derate in their check arcs, as described above.
 * Parasitics. The flat run with the views' parasitics already reads up to 13 ps less than sign-off on
   ``m_axis_tready`` at SS, which fans out to 143 registers. The base revision's ``m_axis`` setup figure comes from
   there. The final revision's 13.2 ps on ``m_axis_tready`` hold was not separated in this way.
 * Resets. The models keep the block's one-period bound on the reset pins as setup arcs to both clocks, but not its
-  ``-ignore_clock_latency``, so each arc credits the capture tree. The top lowers the bound by the latest insertion
-  of each clock, which leaves it 20 to 39 ps more pessimistic than sign-off.
+  ``-ignore_clock_latency``, so each arc credits the capture tree. The top lowers the bound by 0.95 of the latest
+  insertion of each clock, which leaves it 21 to 39 ps more pessimistic than sign-off.
 
 The top has no wire of its own, no clock tree and no crosstalk, so these figures hold only for a top that delivers
 the block's clock pin edge as the driving cell did.
@@ -93,14 +128,14 @@ reset pins cross between the clocks: every pixel and scan port is related to ``c
 ``m_axis`` port and ``scan_in[7]``/``scan_out[7]`` to ``clk_fabric`` alone. The crossings inside the block, at
 the synchronizers and the output FIFO, never reach a port. A top that times these models must add:
 
-* a maximum delay from each reset pin to each clock of one core period (909 ps) less that clock's latest
+* a maximum delay from each reset pin to each clock of one core period (909 ps) less 0.95 of that clock's latest
   insertion in the block, with ``-ignore_clock_latency``. Without it the timer relates the two clocks, whose edges
   come within 1 ps, and ``rst_core_n`` read -64.6 ps against ``clk_fabric``
 * no ``set_clock_groups -asynchronous`` between ``clk_core`` and ``clk_fabric`` on these pins. With it, the arcs
   from ``rst_core_n`` to ``clk_fabric`` were no longer timed
 * a hold cut from the reset pins, since the block cuts their hold and removal and the models carry no hold arc
-* the derate on the models' check arcs and the clock pin margin described above, or models written with the
-  derate inside
+* its own 5% derate on delays, which the models' clock-to-output arcs need, and none on the models' check arcs,
+  which already hold the block's derate
 * ``scan_en`` and ``scan_mode`` held at 0 in functional mode
 
 The lines are in the top's constraints (``scripts/top_four.sdc``).
@@ -114,5 +149,6 @@ Not checked
 * The typical model (``fbc_typical.lib``) was not timed.
 * Setup at FF and hold at SS were not compared.
 * The flat run that separates parasitics from the models' own error was made on the base revision only.
-* The clock pin margin is a bound from the latest register and was not checked per port against the block's
-  derated timing. It is the reason why the base revision's pixel inputs keep only 0.79 ps at the top.
+* The models' clock tree arcs carry no derate. A top that times them with ideal clocks reads the block's tree
+  without it.
+* The reset bound still rests on the latest insertion and was not checked per register.
