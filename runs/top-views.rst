@@ -96,7 +96,7 @@ Causes of the differences
 -------------------------
 
 We found these by timing the top with parts of the constraints left out and by a flat run of the routed block with
-the views' own parasitics. The raw figures are in ``build/NOTE-top.txt``.
+the views' own parasitics. Those trial runs were scratch runs, and their scripts were not kept.
 
 * Clock latency inside the arcs. Under ideal clocks the timer subtracts each model's clock tree path from its
   arcs, so the capture clock of the pixel inputs arrived 88.4 ps early and ``pix_first`` read -78.6 ps. The top
