@@ -12,9 +12,10 @@ final revision adds Golomb-Rice orders and keeps the base's die, pins, pin order
 a chip floorplanned for one takes the other. These notes hold for both, and the section Differences between the
 revisions lists what changes.
 
-Unless a figure names another run, the sign-off figures come from the runs ``route-2`` (base) and ``final-route``
-(final revision), and the view figures from ``make views`` and ``make views-final`` on those layouts. Every figure
-that rests on a path through a fakeram macro is an estimate (section Fakeram timing).
+Unless a figure names another run, every figure comes from run ``release-1.0`` (commit 6719a35), which rebuilt
+both revisions and their views from a clean checkout. Its layouts equal those of the runs ``route-2`` (base) and
+``final-route`` (final revision). Every figure that rests on a path through a fakeram macro is an estimate (section
+Fakeram timing).
 
 Views
 -----
@@ -98,7 +99,7 @@ Clock           Period   Revision              SS                    TT         
 ==============  =======  ====================  ====================  ====================  =====================
 
 The final revision's tree clocks the 46 pixel port registers on an early branch of their own and taps the macros'
-clock pins higher in the tree, which widens the spread of ``clk_core`` (run record Hold buffers by cause). In scan
+clock pins higher in the tree, which widens the spread of ``clk_core`` (run record Hold buffers by the pins they feed). In scan
 shift both clocks run at 10 ns.
 
 Resets
@@ -187,7 +188,8 @@ is negative, or the top reads more than 4 ps more slack than the block. The 4 ps
 to 2.7 ps against a flat run of the routed block, and the difference of up to 1.3 ps between the views' extraction
 and sign-off's. ``make top-timing-bad`` must refuse a model whose ``pix_valid`` setup arc is 50 ps short.
 
-All 1,536 port checks of each revision passed (run ``top-views``, commit a37e584). The table gives the top's slack
+All 1,536 port checks of each revision passed (run ``top-views`` at commit a37e584, and again in run
+``release-1.0`` with the same tables). The table gives the top's slack
 less the block's, in ps, so a negative figure means that the top is more pessimistic.
 
 ===============  =================  =================  =================  =================

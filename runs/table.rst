@@ -3,9 +3,10 @@ Runs
 
 Each run that decided something, with its record. Slack is at SS in functional mode, hold at FF. The synthesis rows
 give the synthesis estimate at 10 orders, before any layout. The runs from hold-buffers on are recorded in
-``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst`` and ``final-route.rst``. A sign-off row with a
-count of checks ran only those checks (``--only``), and its area was not recorded. The hold-buffers run is the base
-revision's netlist with the pixel port branch.
+``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst``, ``final-route.rst``, ``top-views.rst`` and
+``release-1.0.rst`` (release-trial, release-1.0). Rows with two figures give the base revision first and the final
+revision second. A sign-off row with a count of checks ran only those checks (``--only``), and its area was not
+recorded. The hold-buffers run is the base revision's netlist with the pixel port branch.
 
 =================  =======  ======================  ==========  ========  ========  ========  ====  ===========
 Run                Commit   Stage reached           WNS (ps)    TNS (ps)  Hold      Overflow  DRC   Area (um2)
@@ -20,4 +21,9 @@ final-synth        696ef9e  synthesis               +13.3       0.0       n/a   
 final-route-1      3d7191b  sign-off, 8 checks      +8.5        0.0       +8.4      0         0     n/a
 macro-taps         7f7871d  sign-off, 3 checks      +3.1        0.0       +4.3      0         0     n/a
 final-route        6e32d92  sign-off pass           +21.5       0.0       +10.1     0         0     6,649
+release-trial      eaaa226  release pass, both      +3.2,       0.0       +9.4,     0         0     6,462,
+                                                    +21.5                 +10.1                     6,649
+top-views          a37e584  four-block top          n/a         n/a       n/a       n/a       n/a   n/a
+release-1.0        6719a35  release pass, both      +3.2,       0.0       +9.4,     0         0     6,462,
+                                                    +21.5                 +10.1                     6,649
 =================  =======  ======================  ==========  ========  ========  ========  ====  ===========
