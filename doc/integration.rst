@@ -43,9 +43,9 @@ File                           Content                                          
 =============================  =========================================================  =========================
 
 The committed abstract and models carry a first line that names the make target that wrote them. The sign-off
-configuration of each revision holds them to the ones built from its layout (``[[rebuilt]]``), so a committed view
-can never drift from the signed-off layout. ``make views-update`` and ``make views-update-final`` copy new ones in
-after a layout change. The other views are large and are rebuilt by make.
+configuration of each revision holds them to the ones built from its layout (``[[rebuilt]]``), so a sign-off run
+fails if a committed view differs from the one that make builds. ``make views-update`` and ``make
+views-update-final`` copy new ones in after a layout change. The other views are large and are rebuilt by make.
 
 ``make views-check`` holds every port of the RTL to the abstract, to each timing model and to the netlist, with its
 direction, and allows no other signal pin. It also requires the abstract's size to equal the routed die, signal pins
@@ -53,9 +53,9 @@ on M1 to M7, no obstruction on M8 or M9 and no obstruction over a signal pin. ``
 copy of the abstract without ``pix_valid``, which it must refuse.
 
 The three SPEF files come from one extraction with the kit's rules, which hold a single RC model, so they differ
-only in their header date. Sign-off also uses one extraction for all corners. On the base revision we timed the
-routed database with the views' SPEF and with sign-off's own extraction: setup of ``clk_core`` at SS read +2.2 ps
-and +3.1 ps, hold at FF +9.5 ps and +9.4 ps.
+only in their header date. Sign-off also uses one extraction for all corners. On the base revision's layout of run
+``route-2`` we timed the routed database with the views' SPEF and with sign-off's own extraction: setup of
+``clk_core`` at SS read +2.2 ps and +3.1 ps, hold at FF +9.5 ps and +9.4 ps.
 
 The fakeram macros have no layout in the kit, so they stay empty cells (``fakeram_256x64`` and
 ``fakeram_256x128``) in the GDS. The chip's GDS must supply the memories' layouts under those names.
@@ -99,8 +99,8 @@ Clock           Period   Revision              SS                    TT         
 ==============  =======  ====================  ====================  ====================  =====================
 
 The final revision's tree clocks the 46 pixel port registers on an early branch of their own and taps the macros'
-clock pins higher in the tree, which widens the spread of ``clk_core`` (run record Hold buffers by the pins they feed). In scan
-shift both clocks run at 10 ns.
+clock pins higher in the tree, which widens the spread of ``clk_core`` (run record Hold buffers by the pins they
+feed). In scan shift both clocks run at 10 ns.
 
 Resets
 ------
@@ -186,11 +186,12 @@ clock ports too, each clock net loaded as one block's clock pin) and 10 fF on ev
 of every instance with the slack of that port at the block's own sign-off, and fails if a port is missing, a slack
 is negative, or the top reads more than 4 ps more slack than the block. The 4 ps cover the models' own error of up
 to 2.7 ps against a flat run of the routed block, and the difference of up to 1.3 ps between the views' extraction
-and sign-off's. ``make top-timing-bad`` must refuse a model whose ``pix_valid`` setup arc is 50 ps short.
+and sign-off's, both measured on the base revision. ``make top-timing-bad`` must refuse a model whose ``pix_valid``
+setup arc is 50 ps short.
 
 All 1,536 port checks of each revision passed (run ``top-views`` at commit a37e584, and again in run
-``release-1.0`` with the same tables). The table gives the top's slack
-less the block's, in ps, so a negative figure means that the top is more pessimistic.
+``release-1.0`` with the same tables). The table gives the top's slack less the block's, in ps, so a negative
+figure means that the top is more pessimistic.
 
 ===============  =================  =================  =================  =================
 Port group       Base, setup SS     Base, hold FF      Final, setup SS    Final, hold FF
