@@ -131,5 +131,5 @@ Not checked
 -----------
 
 The release ran no fault of the project's own (``faults`` is not applicable: none is listed). The GDS files differ
-from those of the earlier runs in their header dates only, which we did not check beyond the DEF comparison. The
-items of the README's Open list stay open.
+from those of the earlier runs only in the dates of their library and cell header records, as a record-by-record
+comparison showed. The items of the README's Open list stay open.
