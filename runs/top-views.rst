@@ -112,13 +112,62 @@ the views' own parasitics. Those trial runs were scratch runs, and their scripts
   carry the derate in their check arcs, as described above.
 * Parasitics. The flat run with the views' parasitics already reads up to 13 ps less than sign-off on
   ``m_axis_tready`` at SS, which fans out to 143 registers. The base revision's ``m_axis`` setup figure comes from
-  there. The final revision's 13.2 ps on ``m_axis_tready`` hold was not separated in this way.
+  there. The final revision's 13.2 ps on ``m_axis_tready`` hold has another cause, given in the next section.
 * Resets. The models keep the block's one-period bound on the reset pins as setup arcs to both clocks, but not its
   ``-ignore_clock_latency``, so each arc credits the capture tree. The top lowers the bound by 0.95 of the latest
   insertion of each clock, which leaves it 21 to 39 ps more pessimistic than sign-off.
 
 The top has no wire of its own, no clock tree and no crosstalk, so these figures hold only for a top that delivers
 the block's clock pin edge as the driving cell did.
+
+Block reference for input ports
+-------------------------------
+
+The block's value for an input port is taken from the sign-off report of path ends, which holds only the worst
+path to each endpoint, with its startpoint. Where another startpoint is worse at the same endpoint, the port's own
+path is not listed, so the value is only an upper bound of the port's slack. An optimistic model could then hide
+under an inflated block value. Outputs are not affected, because the endpoint is the port itself.
+
+The final revision's ``m_axis_tready`` hold shows it. Sign-off lists the port at 61.68 ps (to
+``u_out_cdc.read_pointer[2]``), but its worst path ends at ``u_out_cdc.read_pointer[1]`` at 49.26 ps, where a
+path from the flop's own output (45.26 ps) hides it. Against that path the top's 48.51 ps is 0.75 ps lower, not
+13.2 ps. In the four flat runs below this is the only input port whose worst path is hidden.
+
+We tried to give the comparison a true per-port reference: a flat run of the routed block (the ECO stage's
+database) in the layout tool's timer, at SS for setup and FF for hold, each corner in its own session, with the
+functional constraints after the clock tree and sign-off's own parasitics. It wrote the worst slack of the paths
+from every input and the slack at every output. These runs (run top-views-2) read the databases and sign-off runs
+of commit 78be416. They were scratch runs, and their script was not committed. Before
+changing the comparison we held every path end of these runs against sign-off's report, endpoint by endpoint
+where both name the same startpoint (flat minus sign-off, ps):
+
+=============================  ===================  ===================  ===================  ===================
+Flat run                       Base, setup SS       Base, hold FF        Final, setup SS      Final, hold FF
+=============================  ===================  ===================  ===================  ===================
+Output ports                   -0.04 to +0.11       0.00 to +0.12        -0.05 to +0.08       -0.04 to +0.08
+Every path end, tool default   -21.3 to +1.6        -34.7 to +0.8        -39.0 to +1.8        -9.6 to +0.9
+Every path end, joint off      -0.8 to +1.6         -0.7 to +0.8         -1.0 to +1.8         -0.7 to +0.9
+=============================  ===================  ===================  ===================  ===================
+
+The layout tool does not reproduce sign-off on port paths. By default its timer treats inputs of a gate that carry
+one signal as switching together, which sign-off does not model. That moved port paths by up to 8.6 ps:
+
+* ``m_axis_tready`` to ``u_out_cdc.read_pointer[2]``, final revision, hold at FF: 53.06 ps against 61.68 ps. This
+  is the disagreement that the earlier trace saw at that endpoint, and it is on a port path.
+* ``m_axis_tready`` to ``u_axis_out.m_axis_tdata[39]``, base revision, setup at SS: 109.19 ps against 116.16 ps.
+  The ``OA332x1`` on the path reads 58.6 ps against 51.8 ps at the same input slew.
+
+With that model turned off, through a command of the layout tool's own that the project's scripts may not hold,
+every path end agrees within -1.0 to +1.8 ps. The rest is in the optimistic direction at SS, on ``pix_valid``
+(+1.60 ps, base) and ``m_axis_tready`` (+1.66 ps, final). There the layout tool carries each arc's own output
+slew, while sign-off carries the worst slew of all arcs of the gate (20.2 ps against 15.2 ps at the output of the
+``AO22x1`` scan multiplexer in front of ``u_tile_asm.capture_valid``). A reference that reads up to 1.8 ps more
+slack than sign-off would take almost half of the 4 ps tolerance, so we left the comparison as it was.
+
+The comparison is therefore weaker than stated for input ports. The figures in the results above are top minus
+the best value that sign-off lists for the port, which is not always the port's own worst path. A true reference
+needs the worst path from each input in sign-off's own timer, or a layout tool timer that agrees with it. Neither
+was done.
 
 What a top must add
 -------------------
@@ -152,3 +201,5 @@ Not checked
 * The models' clock tree arcs carry no derate. A top that times them with ideal clocks reads the block's tree
   without it.
 * The reset bound still rests on the latest insertion and was not checked per register.
+* The block value of an input port is an upper bound of its slack, as described above. No per-port reference was
+  adopted, and hidden port paths other than those of the four flat runs were not searched for.
