@@ -210,8 +210,11 @@ The differences have these causes:
   block's bound, which ignores the clock latency of each register.
 * Table interpolation. The models' tables, read between their index points at the top's slews, move a port by up
   to 2.7 ps either way.
-* The final revision's ``m_axis_tready`` reads 13.2 ps less hold slack at the top. Its cause was not separated,
-  since the flat run was made on the base revision only.
+* The final revision's ``m_axis_tready`` reads 13.2 ps less hold slack at the top than the block's value, which
+  is the port's best listing in sign-off's report of path ends. That report holds one path per endpoint, and the
+  port's own worst hold path (49.3 ps) is hidden there behind another startpoint. Against that path the top is
+  0.75 ps lower. The block's value of an input port is therefore only an upper bound of its slack (run record A
+  top of four blocks timed from the hand-off views, section Block reference for input ports).
 
 The smallest top slack is 0.93 ps, on the base revision's ``pix_ready``, against 4.51 ps at its sign-off. The
 top has no wire of its own, no clock tree and no crosstalk. A chip's clock tree must deliver the block's clock pin
@@ -330,3 +333,6 @@ Open
 * The models are functional mode only, and shift mode was not modelled. The typical model was not timed at the top,
   nor setup at FF or hold at SS.
 * The reset bound of the top was compared with sign-off pin by pin, not register by register.
+* The four-block comparison takes the block's value of an input port from sign-off's report of path ends, which is
+  an upper bound of the port's slack. A per-port reference from the layout tool's timer was tried and not adopted,
+  because it does not reproduce sign-off on port paths.

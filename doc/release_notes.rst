@@ -42,7 +42,8 @@ Open
 * The fakeram macros have typical timing views only and no layout. Every path through them is an estimate, and the
   chip's GDS must supply the memories under their names.
 * No chip floorplan has read the views. The project's own four-block top routed every pin and timed every port
-  within 4 ps of the block's sign-off, without a top clock tree, top wires or shift mode.
+  within 4 ps of the block's sign-off, without a top clock tree, top wires or shift mode. For an input port the
+  block's value is an upper bound of its slack, since sign-off lists one path per endpoint.
 * The final revision fills 49.7% of the frozen outline, planned at 52%, because its logic grew 6.4% and not 8%.
 * The base revision keeps 3.2 ps of setup margin at SS, and about 1,000 hold buffers in each revision pad ends that
   already met the repair's margin.
