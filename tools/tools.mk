@@ -13,3 +13,9 @@ SIMULATE = $(POPPY) sim
 # LAYOUT
 LAYPNR := laypnr
 LAYOUT_TOOL = $(LAYPNR) -no_splash -exit
+
+# Hold repair keeps nothing in hand at ends that already meet its margin.
+HOLD_REPAIR_ARGS := -hold_missed_only
+
+# The hold correlation report times the layout a second time with the joint-input model off, as sign-off times it.
+TIMER_SIGNOFF_SETTINGS := set_joint_inputs 0
