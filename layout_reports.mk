@@ -36,6 +36,54 @@ hold-buffers-bad:
 	@grep "^hold buffers: no instance" $(HOLD_OUT)/bad_pattern.log
 	@echo "hold-buffers-bad: both layouts were refused"
 
+# The release's limit on each revision's hold buffers, read on its routed layout.
+HOLD_LIMIT ?= 1300
+OWN_CHECKS += hold-buffers-limit
+OWN_CHECKS_FINAL += hold-buffers-limit-final
+
+.PHONY: hold-buffers-limit hold-buffers-limit-final hold-buffers-limit-bad
+
+hold-buffers-limit:
+	@$(MAKE) --no-print-directory hold-buffers HOLD_RUN='HOLD_LIMIT=$(HOLD_LIMIT) $(HOLD_RUN)' > /dev/null \
+		|| { tail -n 1 $(HOLD_REPORT:.rpt=.log); exit 1; }
+	@tail -n 1 $(HOLD_REPORT:.rpt=.log)
+
+hold-buffers-limit-final:
+	@$(MAKE) --no-print-directory hold-buffers-limit HOLD_FLOW_DIR=$(FINAL_FLOW_DIR)
+
+hold-buffers-limit-bad:
+	@if $(MAKE) --no-print-directory hold-buffers-limit HOLD_LIMIT=100; then \
+		echo "hold-buffers-limit-bad: the layout passed a limit of 100"; exit 1; fi
+	@echo "hold-buffers-limit-bad: the layout was refused against a limit of 100"
+
+# SCAN LINKS
+# Every link of the chains on a routed layout, with the leaf nets and clock arrivals at FF of its two registers and
+# the hold buffers between them.
+LINKS_STEM ?= $(HOLD_OUT)/$(notdir $(HOLD_FLOW_DIR))_links
+LINKS_RUN = THREADS=4 FLOW_SOURCES=$(FLOW_SOURCES) FLOW_DIR=$(HOLD_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(SDC) \
+	LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	HOLD_PATTERN='$(HOLD_PATTERN)' $(LAYOUT_TOOL) scripts/scan_links.tcl
+
+.PHONY: scan-links scan-links-bad
+
+scan-links:
+	@mkdir -p $(HOLD_OUT)
+	@test -f $(HOLD_FLOW_DIR)/10_eco.odb || { echo "scan-links: no layout $(HOLD_FLOW_DIR)/10_eco.odb"; exit 1; }
+	LINKS_ODB=$(HOLD_FLOW_DIR)/10_eco.odb LINKS_CHAINS=$(HOLD_FLOW_DIR)/7_scan_chains.txt LINKS_TABLE=$(LINKS_STEM).tsv \
+		LINKS_REPORT=$(LINKS_STEM).rpt $(LINKS_RUN) > $(LINKS_STEM).log 2>&1 || { tail -5 $(LINKS_STEM).log; exit 1; }
+	@cat $(LINKS_STEM).rpt
+
+# A chain list that names a register the layout lacks must be refused.
+scan-links-bad:
+	@mkdir -p $(HOLD_OUT)
+	sed '3s/\$$_DFF/_missing$$_DFF/' $(HOLD_FLOW_DIR)/7_scan_chains.txt > $(HOLD_OUT)/bad_chains.txt
+	@! cmp -s $(HOLD_OUT)/bad_chains.txt $(HOLD_FLOW_DIR)/7_scan_chains.txt || { echo "scan-links-bad: no name changed"; exit 1; }
+	@if LINKS_ODB=$(HOLD_FLOW_DIR)/10_eco.odb LINKS_CHAINS=$(HOLD_OUT)/bad_chains.txt LINKS_TABLE=$(HOLD_OUT)/bad_links.tsv \
+		LINKS_REPORT=$(HOLD_OUT)/bad_links.rpt $(LINKS_RUN) > $(HOLD_OUT)/bad_links.log 2>&1; then \
+		echo "scan-links-bad: the renamed register passed"; exit 1; fi
+	@grep "^scan links: " $(HOLD_OUT)/bad_links.log
+	@echo "scan-links-bad: the renamed register was refused"
+
 # PIXEL PORTS
 # Clock arrival of the pixel port registers against the tree, and the delay, slack and hold buffers of the pixel
 # inputs, at SS and FF, on a routed layout.
@@ -66,3 +114,59 @@ pixel-ports-bad:
 		echo "pixel-ports-bad: the placed layout passed"; exit 1; fi
 	@grep "^pixel ports: " $(HOLD_OUT)/bad_pixel.log
 	@echo "pixel-ports-bad: the placed layout was refused"
+
+# HOLD CORRELATION
+# Hold slack at FF in functional mode from the layout tool's timer against sign-off's, by class of endpoint. The
+# routed layout is timed with the ECO stage's own extraction and with sign-off's parasitics, the global route
+# layout with the router's estimate. CORRELATION_SETTINGS, from the tools' make include, holds timer settings
+# that are timed after the default ones. The targets read finished layouts and never start the flow.
+CORRELATION_FLOW_DIR ?= $(FLOW_DIR)
+CORRELATION_SIGNOFF ?= build/signoff/full
+CORRELATION_OUT ?= build/hold-correlation/$(notdir $(CORRELATION_FLOW_DIR))
+CORRELATION_SPEF ?= $(CORRELATION_SIGNOFF)/parasitics/FF.spef
+CORRELATION_FACTS ?= $(CORRELATION_SIGNOFF)/timing/func/FF/sta.tsv
+CORRELATION_SHIFT_FACTS ?= $(CORRELATION_SIGNOFF)/timing/shift/FF/sta.tsv
+CORRELATION_COUNT ?= 50
+CORRELATION_THREADS ?= 4
+CORRELATION_SETTINGS ?= $(TIMER_SIGNOFF_SETTINGS)
+CORRELATION_RUN = THREADS=$(CORRELATION_THREADS) FLOW_DIR=$(CORRELATION_FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" CORRELATION_SPEF=$(CORRELATION_SPEF) \
+	CORRELATION_SETTINGS='$(CORRELATION_SETTINGS)' $(LAYOUT_TOOL) scripts/hold_correlation.tcl
+CORRELATION_COMPARE = python3 scripts/hold_correlation.py --count $(CORRELATION_COUNT) \
+	--layout extracted=$(CORRELATION_OUT)/extracted.tsv --layout spef=$(CORRELATION_OUT)/spef.tsv \
+	--layout estimate=$(CORRELATION_OUT)/estimate.tsv --partial estimate
+
+.PHONY: hold-correlation hold-correlation-bad
+
+# model, database
+define correlation_session
+	CORRELATION_MODEL=$(1) CORRELATION_DB=$(2) CORRELATION_OUTPUT=$(CORRELATION_OUT)/$(1).tsv $(CORRELATION_RUN) \
+		> $(CORRELATION_OUT)/$(1).log 2>&1 || { tail -5 $(CORRELATION_OUT)/$(1).log; exit 1; }
+endef
+
+hold-correlation:
+	@mkdir -p $(CORRELATION_OUT)
+	@for file in $(CORRELATION_FLOW_DIR)/10_eco.odb $(CORRELATION_FLOW_DIR)/8_global_route.odb $(CORRELATION_SPEF) \
+		$(CORRELATION_FACTS) $(CORRELATION_SHIFT_FACTS); do test -f $$file || { echo "hold-correlation: no $$file"; exit 1; }; done
+	$(call correlation_session,extracted,$(CORRELATION_FLOW_DIR)/10_eco.odb)
+	$(call correlation_session,spef,$(CORRELATION_FLOW_DIR)/10_eco.odb)
+	$(call correlation_session,estimate,$(CORRELATION_FLOW_DIR)/8_global_route.odb)
+	$(CORRELATION_COMPARE) --signoff $(CORRELATION_FACTS) --report $(CORRELATION_OUT)/hold_correlation.rpt
+	$(CORRELATION_COMPARE) --signoff $(CORRELATION_SHIFT_FACTS) --scene shift_fast \
+		--report $(CORRELATION_OUT)/hold_correlation_shift.rpt > /dev/null
+
+# A sign-off report cut short and one with an endpoint renamed must both be refused. The layout sessions of
+# hold-correlation are read again.
+hold-correlation-bad:
+	@test -f $(CORRELATION_OUT)/estimate.tsv || { echo "hold-correlation-bad: run hold-correlation first"; exit 1; }
+	@head -n $$(( $$(wc -l < $(CORRELATION_FACTS)) / 2 )) $(CORRELATION_FACTS) > $(CORRELATION_OUT)/bad_cut.tsv
+	@if $(CORRELATION_COMPARE) --signoff $(CORRELATION_OUT)/bad_cut.tsv --report $(CORRELATION_OUT)/bad_cut.rpt \
+		> $(CORRELATION_OUT)/bad_cut.log 2>&1; then echo "hold-correlation-bad: the cut report passed"; exit 1; fi
+	@cat $(CORRELATION_OUT)/bad_cut.log
+	@awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$1 == "slack" && $$2 == "min" { $$6 = $$6 "_renamed"; done = 1 } 1' \
+		$(CORRELATION_FACTS) > $(CORRELATION_OUT)/bad_renamed.tsv
+	@if $(CORRELATION_COMPARE) --signoff $(CORRELATION_OUT)/bad_renamed.tsv --report $(CORRELATION_OUT)/bad_renamed.rpt \
+		> $(CORRELATION_OUT)/bad_renamed.log 2>&1; then echo "hold-correlation-bad: the renamed endpoint passed"; exit 1; fi
+	@cat $(CORRELATION_OUT)/bad_renamed.log
+	@echo "hold-correlation-bad: both reports were refused"

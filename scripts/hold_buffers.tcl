@@ -268,3 +268,11 @@ foreach class $classes {
   }
 }
 close $report
+
+# LIMIT
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
+  if {$total > $::env(HOLD_LIMIT)} {
+    refuse "$total hold buffers, more than the limit of $::env(HOLD_LIMIT)"
+  }
+  puts "hold buffers: $total, within the limit of $::env(HOLD_LIMIT)"
+}
