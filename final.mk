@@ -47,8 +47,7 @@ $(FINAL_SYNTH_DIR)/fbc.v: $(FINAL_SYNTH_DIR)/inputs.stamp
 # FINAL REVISION LAYOUT
 # The layout stages of the base run again in a folder of their own, but the first stage takes the die, rows,
 # tracks, pins, blockages, macros and taps from the base's floorplan DEF instead of deriving them. The power grid
-# and everything after it are rebuilt by the base's own scripts and settings, except that the clock tree stage
-# also gives the pixel port registers a branch of their own.
+# and everything after it are rebuilt by the base's own scripts and settings.
 FINAL_FLOW_DIR ?= build/flow-final
 FINAL_REV_DIR ?= build/final-rev
 FINAL_LAYOUT_NETLIST ?= $(FINAL_SYNTH_DIR)/fbc.v
@@ -57,7 +56,7 @@ FROZEN_FLOORPLAN := $(FLOW_DIR)/1_floorplan.def
 final_layout = $(MAKE) --no-print-directory --eval=.DELETE_ON_ERROR: -f tools/tools.mk -f flow/layout.mk \
 	FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) NETLIST=$(FINAL_LAYOUT_NETLIST) \
 	SDC=$(SDC) SDC_FILES="$(SDC_FILES)" KIT_LIBS="$(KIT_LIBS)" \
-	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) PORT_CLOCK_TCL=flow/port_clock.tcl MACRO_CLOCK_TCL=flow/macro_clock.tcl $(1)
+	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) $(1)
 
 layout-final: $(FINAL_LAYOUT_NETLIST) $(KIT_LIBS) $(FLOW_DIR)/1_floorplan.odb
 	$(call final_layout,gds)

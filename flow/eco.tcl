@@ -12,6 +12,14 @@ proc timing_violations {} {
   llength [find_timing_paths -path_delay min_max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
 }
 
+# Hold is repaired here to a margin that covers the largest difference between this extraction and
+# sign-off's seen on any endpoint of either revision, 6.4 ps, so an end under it also starts a round.
+set hold_margin 7
+proc hold_under_margin {} {
+  llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::hold_margin]
+}
+
 proc electrical_violations {} {
   set report [file join $::flow_dir 10_electrical.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
@@ -27,18 +35,19 @@ proc electrical_violations {} {
 extract_parasitics -for_timing -ext_model_file $rules
 report_scene_slack 10_routed
 set timing [timing_violations]
+set hold [hold_under_margin]
 set electrical [electrical_violations]
-puts "eco: $timing timing and $electrical electrical violations on the routed design"
+puts "eco: $timing timing and $electrical electrical violations on the routed design, $hold hold ends under $hold_margin ps"
 
 # ECO ROUND
 # Fillers come out, the repairs work on the extracted wires, and only the nets that they touched
 # are routed again.
-if {$timing > 0 || $electrical > 0} {
+if {$timing > 0 || $hold > 0 || $electrical > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 2
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
@@ -59,4 +68,5 @@ if {$timing > 0 || $electrical > 0} {
 extract_parasitics -for_timing -ext_model_file $rules
 report_clock_latency
 report_scene_slack 10_eco
-puts "eco: [timing_violations] timing and [electrical_violations] electrical violations after the ECO"
+puts "eco: [timing_violations] timing and [electrical_violations] electrical violations after the ECO,\
+  [hold_under_margin] hold ends under $hold_margin ps"

@@ -25,7 +25,8 @@ export FLOW_HOME
 LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(NETLIST) SDC=$(SDC) LEF_FILES="$(LAYOUT_LEFS)" \
 	LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
-	SHIFT_SDC=$(SHIFT_SDC)
+	SHIFT_SDC=$(SHIFT_SDC) MACRO_CLOCK_TCL=$(MACRO_CLOCK_TCL) PORT_CLOCK_TCL=$(PORT_CLOCK_TCL) \
+	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 PLACED_DEF = $(FLOW_DIR)/5_stitched.def
 PLACED_NETLIST = $(FLOW_DIR)/5_stitched.v
 
@@ -35,9 +36,10 @@ PLACED_NETLIST = $(FLOW_DIR)/5_stitched.v
 FLOORPLAN_SCRIPT ?= floorplan
 FLOORPLAN_INPUTS ?=
 
-# The clock tree stage sources the script that PORT_CLOCK_TCL names on make's command line, if any, and its
-# content joins that stage's stamp.
-PORT_CLOCK_TCL ?=
+# The clock tree stage gives the macros early clock taps and the pixel port registers a branch of their own.
+# Either script can be left out by an empty value, and the content of each joins that stage's stamp.
+MACRO_CLOCK_TCL ?= flow/macro_clock.tcl
+PORT_CLOCK_TCL ?= flow/port_clock.tcl
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched.

@@ -80,9 +80,16 @@ proc find_register {name} {
   return $inst
 }
 
+# CLOCK ARRIVALS
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+
 # NEW ORDER
-# Groups follow each other in the order of their first member on the old chain, so that a chain
-# still runs through the core as before.
+# Groups follow each other from the latest clocked leaf to the earliest, so that each link between
+# leaves is captured no later than it launches. In the order of the old chain, links between leaves
+# whose capture came a few ps later took over 150 hold buffers, since only a shared leaf takes the
+# derate off the clock paths.
 set moved 0
 set order_file [open [file join $flow_dir 7_scan_chains.txt] w]
 dict for {index names} $members {
@@ -96,9 +103,17 @@ dict for {index names} $members {
     set leaf [[[iterm_named $inst CLK] getNet] getName]
     dict lappend groups $leaf $name
   }
-  set order [list [lindex $names 0]]
+  set arrivals {}
   dict for {leaf group} $groups {
-    lappend order {*}$group
+    set sum 0.0
+    foreach name $group {
+      set sum [expr {$sum + [get_property [get_pins -of_objects [get_cells $name] -filter "name == CLK"] arrival_min_rise]}]
+    }
+    lappend arrivals [list $leaf [expr {$sum / [llength $group]}]]
+  }
+  set order [list [lindex $names 0]]
+  foreach item [lsort -real -decreasing -index 1 $arrivals] {
+    lappend order {*}[dict get $groups [lindex $item 0]]
   }
   if {[llength $names] > 1} {
     lappend order [lindex $names end]

@@ -123,6 +123,21 @@ proc define_timing_scenes {} {
   define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 }
 
+# HOLD REPAIR
+# Hold repair alone may use the two smaller delay cells of the kit, which draw far less internal
+# power than the buffers. HB3 and HB4 add over 24 ps each at FF, and on the pixel inputs, whose
+# chains must land between the hold and the setup bound, that step cost the final revision 19 ps of
+# setup. HOLD_REPAIR_ARGS, set by the tools' make include, adds the layout tool's own options.
+proc repair_hold {margin} {
+  set extra {}
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set extra $::env(HOLD_REPAIR_ARGS)
+  }
+  unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 30 {*}$extra
+  set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
+}
+
 proc load_stage {name} {
   read_db [file join $::flow_dir $name.odb]
   read_libraries
