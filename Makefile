@@ -45,6 +45,7 @@ include views.mk
 -include layout_reports.mk
 -include top.mk
 -include release.mk
+-include equivalence_routed.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place

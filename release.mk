@@ -1,13 +1,33 @@
 # RELEASE
-# Run from a clean checkout with an empty build folder: both revisions to GDS, the sign-off command and the
-# project's checks on each (make signoff), and only if all of that passed, the sign-off command's release bars on
-# both configurations side by side. Each release run has a folder and a log of its own, and the last line counts
-# the failures.
+# Run from a clean checkout with an empty build folder: both revisions to GDS with their views, the sign-off
+# command's release bars on both configurations side by side, and then the project's own checks of both
+# revisions on those runs. The release bars run every check of a plain run and compare the main figures with
+# runs/signoff.csv, so a change that moves them is recorded first (make signoff SIGNOFF_RECORD=--record).
+# Each release run has a folder and a log of its own, and the last line counts the failures.
 RELEASE_DIR := build/signoff/release
 RELEASE_SIGNOFF ?= $(SIGNOFF)
 RELEASE_CONFIGS := $(SIGNOFF_CONFIG) $(FINAL_SIGNOFF_CONFIG)
+RELEASE_CHECKS = $(filter-out signoff-final,$(OWN_CHECKS)) $(OWN_CHECKS_FINAL)
+RELEASE_OUTS = SIGNOFF_OUT=$(RELEASE_DIR)/fbc FINAL_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_final
 
-.PHONY: release release-runs
+.PHONY: release release-runs release-checks check-kept check-kept-bad
+
+# KEPT FILES
+# Release 1.1 changes the layouts from the clock tree on. The synthesized netlists and the layouts up to detailed
+# placement of both revisions must stay those of release 1.0, byte for byte.
+KEPT_FILES := runs/release-1.0.sha256
+OWN_CHECKS += check-kept
+
+check-kept:
+	@grep -v '^#' $(KEPT_FILES) | sha256sum --check --strict
+
+check-kept-bad:
+	@mkdir -p build/kept-bad
+	@grep -v '^#' $(KEPT_FILES) | sed '1s/^./0/; 1s/^00/11/' > build/kept-bad/release.sha256
+	@if sha256sum --check --strict build/kept-bad/release.sha256 > build/kept-bad/check.log 2>&1; then \
+		echo "check-kept-bad: a changed digest passed"; exit 1; fi
+	@grep FAILED build/kept-bad/check.log
+	@echo "check-kept-bad: the changed digest was refused"
 
 define release_runs
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
@@ -17,20 +37,42 @@ define release_runs
 	      echo $$? > $(RELEASE_DIR)/$$name.status; } & \
 	done; \
 	wait
+endef
+
+define release_verdict
 	@failed=0; \
 	for config in $(RELEASE_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
 	    tail -n 1 $(RELEASE_DIR)/$$name.log; \
 	    test "$$(cat $(RELEASE_DIR)/$$name.status)" = 0 || { failed=$$((failed + 1)); echo "release: $$name failed"; }; \
 	done; \
+	if test -n "$(1)"; then \
+	    test "$$(cat $(RELEASE_DIR)/checks.status 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "release: own checks failed"; }; \
+	fi; \
 	echo "release: $$failed failed"; \
 	test $$failed -eq 0
 endef
 
-release: signoff
-	$(release_runs)
+# The checks that compare with sign-off read the release runs' reports.
+define release_checks
+	@failed=0; \
+	for check in $(RELEASE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(RELEASE_OUTS) || { failed=$$((failed + 1)); echo "release: $$check failed"; }; \
+	done; \
+	echo "release: $$failed own checks failed"; \
+	echo $$failed > $(RELEASE_DIR)/checks.status
+endef
 
-# The release bars alone, on layouts that have already passed.
+release: gds views layout-final views-final
+	$(release_runs)
+	$(release_checks)
+	$(call release_verdict,checks)
+
+# Either half alone, on layouts that are already built.
 release-runs:
 	$(release_runs)
+	$(release_verdict)
 
+release-checks:
+	$(release_checks)
+	@test "$$(cat $(RELEASE_DIR)/checks.status)" = 0

@@ -76,3 +76,18 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "scan mode takes the reset pins straight to the registers, and the tester holds them while it shifts"
+
+# RECOVERY TARGETS
+# Release 1.1 takes hold buffers off without giving margin away: setup at SS no lower, and standard-cell area and
+# workload power below release 1.0's sign-off figures.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.003159
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6462.03
+
+[[goal]]
+figure = "power_mw"
+max = 44.666

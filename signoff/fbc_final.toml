@@ -99,3 +99,18 @@ value = "synth_cells / 29162.0"
 [[goal]]
 figure = "free_area_utilization_pct"
 value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+
+# RECOVERY TARGETS
+# Release 1.1 takes hold buffers off without giving margin away: setup at SS no lower, and standard-cell area and
+# workload power below release 1.0's sign-off figures.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.021503
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6648.80
+
+[[goal]]
+figure = "power_mw"
+max = 45.588
