@@ -106,7 +106,7 @@ report_scene_slack 7_tree
 
 # REPAIR
 repair_design
-# Hold repair after it takes up to 10 ps back on the pixel inputs, and the final revision keeps 21.5 ps.
+# Hold repair after it gives about 6 ps of setup back, and the final revision must keep 21.5 ps.
 repair_timing -setup -setup_margin 35
 repair_hold 5
 detailed_placement

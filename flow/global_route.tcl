@@ -18,7 +18,7 @@ report_scene_slack 8_routed_estimate
 
 # REPAIR
 repair_design
-# Hold repair after it takes up to 10 ps back on the pixel inputs, and the final revision keeps 21.5 ps.
+# Setup to the clock tree stage's margin first, ahead of hold repair.
 repair_timing -setup -setup_margin 35
 repair_hold 8
 detailed_placement
