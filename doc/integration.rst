@@ -12,10 +12,17 @@ final revision adds Golomb-Rice orders and keeps the base's die, pins, pin order
 a chip floorplanned for one takes the other. These notes hold for both, and the section Differences between the
 revisions lists what changes.
 
-Unless a figure names another run, every figure comes from run ``release-1.0`` (commit 6719a35), which rebuilt
-both revisions and their views from a clean checkout. Its layouts equal those of the runs ``route-2`` (base) and
-``final-route`` (final revision). Every figure that rests on a path through a fakeram macro is an estimate (section
-Fakeram timing).
+These notes describe release 1.1, which lays out both revisions again from the clock tree on. Its RTL, synthesized
+netlists, pins, floorplan and abstract are those of release 1.0, and the section Changes from release 1.0 gives
+what a chip sees change. Figures for release 1.1 come from run ``recovery`` (run record Hold buffer, area and
+power recovery for release 1.1), which built both revisions' 1.1 layouts and views and signed them off. Run
+``release-1.1`` (commit f297631, a clean clone) built the same layouts and views byte for byte and gave the same
+sign-off figures. Figures for release 1.0 come from run ``release-1.0`` (commit
+6719a35), which rebuilt both revisions and their views from a clean clone, and whose layouts equal those of the runs
+``route-2`` (base) and ``final-route`` (final revision). Each table of layout figures names its release. A figure
+that the layout cannot change (latency, throughput, synthesis, floorplan, pins and the abstract), and every other
+figure that names neither a release nor a run, comes from run ``release-1.0``. Every figure that rests on a path
+through a fakeram macro is an estimate (section Fakeram timing).
 
 Views
 -----
@@ -87,20 +94,21 @@ Clocks
 
 Both clocks enter on the south edge, and each drives its own tree inside the block. The two are asynchronous. The
 models give each tree's insertion delay as clock tree path arcs. The figures below are the earliest and the latest
-sink, read from those arcs at an input slew of 20 ps, in ps.
+sink in the models of release 1.1, read from those arcs at an input slew of 20 ps, in ps.
 
 ==============  =======  ====================  ====================  ====================  =====================
 Clock           Period   Revision              SS                    TT                    FF
 ==============  =======  ====================  ====================  ====================  =====================
-``clk_core``    909 ps   base                  93 to 177             75 to 139             65 to 122
-``clk_core``             final                 90 to 187             71 to 150             61 to 131
-``clk_fabric``  1250 ps  base                  60 to 67              50 to 55              44 to 49
-``clk_fabric``           final                 62 to 67              51 to 55              46 to 49
+``clk_core``    909 ps   base                  103 to 192            84 to 154             74 to 135
+``clk_core``             final                 100 to 189            81 to 153             71 to 134
+``clk_fabric``  1250 ps  base                  60 to 68              49 to 55              43 to 48
+``clk_fabric``           final                 65 to 70              53 to 58              46 to 50
 ==============  =======  ====================  ====================  ====================  =====================
 
-The final revision's tree clocks the 46 pixel port registers on an early branch of their own and taps the macros'
+In both revisions the tree clocks the 46 pixel port registers on an early branch of their own and taps the macros'
 clock pins higher in the tree, which widens the spread of ``clk_core`` (run record Hold buffers by the pins they
-feed). In scan shift both clocks run at 10 ns.
+feed). At sign-off the pixel port registers are clocked about 31 ps before the mean of the ``clk_core`` registers at
+SS and 12 to 16 ps before it at FF (section Changes from release 1.0). In scan shift both clocks run at 10 ns.
 
 Resets
 ------
@@ -161,19 +169,20 @@ port, ``scan_in[7]`` and ``scan_out[7]`` to ``clk_fabric`` alone. Only the reset
 times the block from these models must add:
 
 * a maximum delay from each reset pin to each clock, with ``-ignore_clock_latency``, of one core period less 0.95
-  of that clock's latest insertion in the block (at SS 909 - 0.95 x 180.6 = 737.5 ps to ``clk_core`` and 909 - 0.95
-  x 69.9 = 842.6 ps to ``clk_fabric`` for the base revision, 728.1 ps and 842.3 ps for the final revision). The
-  models' reset arcs hold the block's bound without its ``-ignore_clock_latency``, so each already credits the
-  capturing tree.
+  of that clock's latest insertion in the block. With the models of release 1.1 this is, at SS, 909 - 0.95 x
+  195.6 = 723.2 ps to ``clk_core`` and 909 - 0.95 x 70.8 = 841.7 ps to ``clk_fabric`` for the base revision, and
+  725.6 ps and 839.0 ps for the final revision (737.5, 842.6, 728.1 and 842.3 ps in release 1.0). The models'
+  reset arcs hold the block's bound without its ``-ignore_clock_latency``, so each already credits the capturing
+  tree.
 * a hold cut from the reset pins, as in the block. The models carry no hold arc for them.
 * no asynchronous clock group between ``clk_core`` and ``clk_fabric`` that covers the reset pins, since it stops the
   reset arcs to the other domain from being timed
 * ``scan_en`` and ``scan_mode`` held at 0 in functional mode
 * propagated clocks, even without a tree at the top. Under ideal clocks the timer takes the models' clock tree
-  arcs out of their check arcs again, and the pixel setup checks moved by 88 ps.
+  arcs out of their check arcs again, and the pixel setup checks moved by 88 ps with the models of release 1.0.
 
 The latest insertion is the ``max_clock_tree_path`` rise arc at 40 ps of pin slew. The four-block top's
-constraints (``scripts/top_four.sdc``) hold every line above.
+constraints (``scripts/top_four.sdc``) hold every line above and read the insertion from the model.
 
 Four-block top
 ~~~~~~~~~~~~~~
@@ -189,36 +198,48 @@ to 2.7 ps against a flat run of the routed block, and the difference of up to 1.
 and sign-off's, both measured on the base revision. ``make top-timing-bad`` must refuse a model whose ``pix_valid``
 setup arc is 50 ps short.
 
-All 1,536 port checks of each revision passed (run ``top-views`` at commit a37e584, and again in run
-``release-1.0`` with the same tables). The table gives the top's slack less the block's, in ps, so a negative
-figure means that the top is more pessimistic.
+All 1,536 port checks of each revision passed in both releases. For release 1.0 the checks ran in run
+``top-views`` at commit a37e584 and again in run ``release-1.0`` with the same tables. For release 1.1 we ran the
+targets' commands on the views and sign-off timing of run ``recovery``. The table gives the top's slack
+less the block's, in ps, so a negative figure means that the top is more pessimistic.
 
-===============  =================  =================  =================  =================
-Port group       Base, setup SS     Base, hold FF      Final, setup SS    Final, hold FF
-===============  =================  =================  =================  =================
-``pix_*``        -3.6 to +2.3       -1.4 to +2.5       -1.4 to +0.6       -0.1 to +0.9
-``m_axis_*``     -10.4 to -2.6      -1.6 to +3.4       -4.9 to +0.2       -13.2 to +3.3
-``scan_*``       -3.4 to +1.7       -1.3 to +2.8       -4.9 to +0.9       -0.6 to +3.4
-``rst_*``        -39.0 to -34.2     not timed          -23.7 to -21.4     not timed
-===============  =================  =================  =================  =================
+===============  =======  =================  =================  =================  =================
+Port group       Release  Base, setup SS     Base, hold FF      Final, setup SS    Final, hold FF
+===============  =======  =================  =================  =================  =================
+``pix_*``        1.0      -3.6 to +2.3       -1.4 to +2.5       -1.4 to +0.6       -0.1 to +0.9
+``pix_*``        1.1      -3.9 to +0.3       +0.4 to +2.5       -4.7 to +0.3       +0.1 to +2.4
+``m_axis_*``     1.0      -10.4 to -2.6      -1.6 to +3.4       -4.9 to +0.2       -13.2 to +3.3
+``m_axis_*``     1.1      -6.7 to -1.6       -0.8 to +4.0       -4.5 to -1.8       -1.2 to +3.0
+``scan_*``       1.0      -3.4 to +1.7       -1.3 to +2.8       -4.9 to +0.9       -0.6 to +3.4
+``scan_*``       1.1      -2.8 to +0.4       +0.1 to +1.8       -5.3 to +0.5       -0.7 to +3.4
+``rst_*``        1.0      -39.0 to -34.2     not timed          -23.7 to -21.4     not timed
+``rst_*``        1.1      -49.6 to -25.4     not timed          -29.9 to -27.3     not timed
+===============  =======  =================  =================  =================  =================
 
 The differences have these causes:
 
-* Parasitics. The views' extraction reads up to 13 ps less setup slack than sign-off's on ``m_axis_tready``, which
-  fans out to 143 registers.
-* Reset bound. The top's bound uses the latest insertion of each tree, so it is 20 to 39 ps tighter than the
+* Parasitics. The views' extraction reads less setup slack than sign-off's on ``m_axis_tready``, which fans out to
+  143 registers, by 13 ps in release 1.0 and by 5.2 ps in release 1.1.
+* Reset bound. The top's bound uses the latest insertion of each tree, so it is 21 to 50 ps tighter than the
   block's bound, which ignores the clock latency of each register.
 * Table interpolation. The models' tables, read between their index points at the top's slews, move a port by up
   to 2.7 ps either way.
-* The final revision's ``m_axis_tready`` reads 13.2 ps less hold slack at the top than the block's value, which
-  is the port's best listing in sign-off's report of path ends. That report holds one path per endpoint, and the
-  port's own worst hold path (49.3 ps) is hidden there behind another startpoint. Against that path the top is
-  0.75 ps lower. The block's value of an input port is therefore only an upper bound of its slack (run record A
-  top of four blocks timed from the hand-off views, section Block reference for input ports).
+* In release 1.0 the final revision's ``m_axis_tready`` read 13.2 ps less hold slack at the top than the block's
+  value, which is the port's best listing in sign-off's report of path ends. That report holds one path per
+  endpoint, and the port's own worst hold path (49.3 ps) is hidden there behind another startpoint. Against that
+  path the top is 0.75 ps lower. The block's value of an input port is therefore only an upper bound of its slack
+  (run record A top of four blocks timed from the hand-off views, section Block reference for input ports). In
+  release 1.1 the port reads 1.2 ps less at the top.
 
-The smallest top slack is 0.93 ps, on the base revision's ``pix_ready``, against 4.51 ps at its sign-off. The
-top has no wire of its own, no clock tree and no crosstalk. A chip's clock tree must deliver the block's clock pin
-edge with the slew and delay of the driving cell, or time the block with its own tree's latency added.
+We have not traced the release 1.1 differences port by port. The largest excess of the top over the block, 3.97 ps
+on the base revision's ``m_axis_tdata[92]`` hold at FF, is listed as open.
+
+The smallest top slack in release 1.1 is 10.9 ps, on the final revision's ``scan_in[3]`` hold at FF, against 11.0
+ps at its sign-off. On the pixel ports it is 17.3 ps of hold on the base revision's ``pix_data[30]`` and 26.1 ps of
+setup on its ``pix_ready`` (29.3 ps at sign-off). In release 1.0 the smallest was 0.93 ps, on the base revision's
+``pix_ready``, against 4.51 ps at its sign-off. The top has no wire of its own, no clock tree and no crosstalk. A
+chip's clock tree must deliver the block's clock pin edge with the slew and delay of the driving cell, or time the
+block with its own tree's latency added.
 
 Power
 -----
@@ -236,15 +257,15 @@ VDD    31.590, 80.190, 128.790, 182.790      12.640, 62.640, 112.640
 VSS    7.290, 55.890, 104.490, 158.490       12.640, 62.640, 112.640
 =====  ====================================  =========================
 
-===================================  ===================  ===================
-Figure (sign-off, workload run)      Base revision        Final revision
-===================================  ===================  ===================
-Total power at TT                    44.7 mW              45.6 mW
-Of which the fakeram macros          35.3 mW              35.3 mW
-Of which clock tree                  2.7 mW               3.0 mW
-Leakage                              1.4 mW               1.4 mW
-Static drop, worst rail              0.88% (6.2 mV)       0.92% (6.4 mV)
-===================================  ===================  ===================
+===============================  ===============  ===============  ===============  ===============
+Figure (sign-off, workload run)  Base, 1.0        Base, 1.1        Final, 1.0       Final, 1.1
+===============================  ===============  ===============  ===============  ===============
+Total power at TT                44.7 mW          43.9 mW          45.6 mW          44.8 mW
+Of which the fakeram macros      35.3 mW          35.3 mW          35.3 mW          35.3 mW
+Of which clock tree              2.7 mW           2.2 mW           3.0 mW           2.3 mW
+Leakage                          1.4 mW           1.4 mW           1.4 mW           1.4 mW
+Static drop, worst rail          0.88% (6.2 mV)   0.88% (6.1 mV)   0.92% (6.4 mV)   0.87% (6.1 mV)
+===============================  ===============  ===============  ===============  ===============
 
 Both power and drop rest on the specification's fixed macro power (3 mW for each ``fakeram_256x64``, 5 mW for each
 ``fakeram_256x128``) and are estimates. The grid itself is described in the specification (Power grid).
@@ -279,7 +300,8 @@ In scan mode every register shifts through eight chains. Chains 0 to 6 hold the 
 7 the ``clk_fabric`` registers, from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 10 ns on both clocks with
 ``scan_en`` and ``scan_mode`` at 1, and both must be 0 in functional operation. The chains invert, since the scan
 flip-flop has only an inverted output, and the layout's chain list (``7_scan_chains.txt`` in the layout's folder)
-gives each chain's order and polarity.
+gives each chain's order and polarity. Release 1.1 orders each chain by the clock arrival at its registers, so its
+chain lists differ from release 1.0's in order, and patterns must be generated from them.
 
 =======  ==============  ================  ================
 Chain    Clock           Base revision     Final revision
@@ -294,6 +316,9 @@ scan-shift`` (and ``scan-shift-final``) shifts a pattern through every chain of 
 Differences between the revisions
 ---------------------------------
 
+The slack, hold buffer, power and drop figures below are those of release 1.1. The section Changes from release 1.0
+gives release 1.0's.
+
 =================================  =============================  =============================
 Figure                             Base revision                  Final revision
 =================================  =============================  =============================
@@ -305,17 +330,248 @@ Latency, tile to last beat         41.23 cycles                   42.24 cycles
 Throughput                         16.00 cycles per tile          16.00 cycles per tile
 Synthesized cells                  29,162                         31,030
 Utilization (floorplan check)      48.3%                          49.7%
-Setup slack at SS, ``clk_core``    +3.2 ps                        +21.5 ps
-Hold slack at FF                   +9.4 ps                        +10.1 ps
-Hold buffers                       3,199                          1,955
-Total power at TT                  44.7 mW                        45.6 mW
-Static drop                        0.88%                          0.92%
+Setup slack at SS, ``clk_core``    +29.3 ps                       +31.5 ps
+Hold slack at FF                   +5.8 ps                        +6.6 ps
+Hold buffers                       775                            721
+Total power at TT                  43.9 mW                        44.8 mW
+Static drop                        0.88%                          0.87%
 Scan chain length                  1,482                          1,534
 =================================  =============================  =============================
 
 The final revision's header, size bound and raw fallback are in the interface note (section Final revision). Its
 order fields are where the base revision has them, so a decoder for the final revision also reads the base
 revision's packets, whose code bits are 0, if it accepts exponential-Golomb orders up to 15.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps release 1.0's RTL, its netlists and layouts up to detailed placement, the pins and the floorplan.
+Both revisions are laid out again from the clock tree on:
+
+* The base revision's tree now also clocks the pixel port registers on an early branch of their own
+  (``flow/port_clock.tcl``) and taps the macros' clock pins higher in the tree (``flow/macro_clock.tcl``), as the
+  final revision's tree did in release 1.0.
+* The tree may use ``BUFx6f`` and ``BUFx8`` leaf buffers.
+* Hold repair may use delay cells, and it pads only the ends that miss its margin.
+* Each scan chain is ordered by the clock arrival at its registers.
+
+The abstract is the file of release 1.0, so the pins, their layers and positions, the keep-outs, the supply straps
+and the bump points stay as they were, and so do the port budgets and the block's constraints. A chip team must:
+
+* read the six new timing models in ``views/base`` and ``views/final`` and time its top again, because every arc
+  in the tables below has moved
+* derive the reset bounds again from the new models' latest insertion (section Timing models). The base
+  revision's bound to ``clk_core`` is 14.3 ps tighter than in release 1.0.
+* take the scan order from the new chain lists and generate its patterns again. Each chain keeps its length, clock
+  and polarity.
+* load the clock nets with the new pin capacitance. ``clk_core`` is 2.1 fF lighter on the base revision and 0.65
+  fF lighter on the final revision, ``clk_fabric`` 0.25 to 0.46 fF lighter. Of the other inputs, ``scan_en`` goes
+  from 10.7 to 12.4 fF on the base revision and from 7.7 to 0.9 fF on the final revision, and ``rst_core_n`` from
+  4.8 to 3.1 fF and from 2.2 to 3.6 fF (SS).
+
+The base revision's pixel port registers are now clocked 31.7 ps before the mean ``clk_core`` register at SS and
+15.6 ps before it at FF, where release 1.0 clocked them 4.3 and 8.5 ps after it. Their inputs need less delay for
+hold, and hold repair left 360 buffers on them against 638 (``make hold-buffers`` on the two layouts). So the
+largest pixel setup arc at SS falls from 303 to 257 ps, a gain of 46 ps for the top at the west pins. The hold arcs
+at FF rise by up to 37 ps on single inputs (``pix_first``), but the largest of them stays at -31 to -32 ps, so the
+largest hold requirement at the west pins is unchanged within 1.3 ps. On the east edge the latest ``m_axis_tdata``
+output leaves 30 ps later at SS (240 ps), and ``m_axis_tready``'s setup arc falls by 31 to 47 ps while its hold arc
+rises by 23 to 44 ps.
+
+The final revision's pixel port registers move from 35.6 to 30.9 ps before the mean at SS and from 19.2 to 11.9 ps
+before it at FF. Its largest pixel setup arc at SS falls from 285 to 272 ps, and its largest pixel hold arc at FF
+rises from -51 to -42 ps. ``m_axis_tready``'s setup arc falls by 44 to 103 ps and its hold arc rises by 38 to 65 ps.
+
+Both revisions of release 1.1 passed sign-off, so every port still meets its budget. The table gives the sign-off
+figures of both releases, with the hold buffers from ``make hold-buffers`` on each layout.
+
+===============================  ============  ============  ============  ============
+Figure (sign-off)                Base, 1.0     Base, 1.1     Final, 1.0    Final, 1.1
+===============================  ============  ============  ============  ============
+Setup slack at SS, ``clk_core``  +3.2 ps       +29.3 ps      +21.5 ps      +31.5 ps
+Hold slack at FF                 +9.4 ps       +5.8 ps       +10.1 ps      +6.6 ps
+Port skew, ``clk_core`` at SS    11.5 ps       32.4 ps       36.3 ps       31.8 ps
+Hold buffers                     3,199         775           1,955         721
+Standard-cell area               6,462 um2     6,211 um2     6,649 um2     6,490 um2
+Total power at TT                44.7 mW       43.9 mW       45.6 mW       44.8 mW
+Of which clock tree              2.7 mW        2.2 mW        3.0 mW        2.3 mW
+Static drop                      0.88%         0.88%         0.92%         0.87%
+===============================  ============  ============  ============  ============
+
+The tables give each port group's arcs in the models of both releases, read at 20 ps of slew on the clock and the
+data pin and at 10 fF of load, in ps. A range runs from the smallest to the largest value of the group, and the
+second line of each 1.1 cell gives the change of the smallest and of the largest value (of the one value for a
+single pin). Changes are taken before rounding. Setup, hold and recovery are the larger of the rise and fall arcs,
+a late output the larger of the maximum delays, and an early output the smaller of the minimum delays. A negative
+hold arc means that the data may change that long before the clock pin's edge. ``scan_in[0]``, ``scan_in[7]``,
+``scan_en`` and ``scan_mode`` carry no arc in either release. We read the models with a script kept outside the
+repository, which gives the clock tree figures that these notes published for release 1.0.
+
+Port arcs of the base revision:
+
+=================  ================  ============  ============  ============  ============  ============  ============
+Ports              Arc               SS, 1.0       SS, 1.1       TT, 1.0       TT, 1.1       FF, 1.0       FF, 1.1
+=================  ================  ============  ============  ============  ============  ============  ============
+``pix_data``       setup             216 to 302    214 to 257    129 to 188    129 to 158    84 to 128     84 to 106
+                                                   (-2, -45)                   (0, -29)                    (0, -22)
+``pix_data``       hold              -165 to -97   -139 to -107  -109 to -60   -84 to -60    -70 to -31    -51 to -32
+                                                   (+26, -11)                  (+24, 0)                    (+19, -1)
+``pix_type``       setup             283 to 290    249 to 251    175 to 179    153 to 154    118 to 121    102 to 103
+                                                   (-33, -39)                  (-22, -25)                  (-16, -18)
+``pix_type``       hold              -154 to -152  -131 to -130  -101 to -98   -78 to -77    -64 to -61    -48 to -47
+                                                   (+23, +22)                  (+23, +22)                  (+16, +14)
+``pix_valid``      setup             290           251           181           158           124           103
+                                                   (-39)                       (-23)                       (-21)
+``pix_valid``      hold              -163          -141          -108          -85           -62           -45
+                                                   (+22)                       (+23)                       (+17)
+``pix_first``      setup             303           215           188           130           128           85
+                                                   (-87)                       (-58)                       (-43)
+``pix_first``      hold              -165          -108          -109          -61           -70           -33
+                                                   (+57)                       (+49)                       (+37)
+``pix_last``       setup             296           250           184           153           124           102
+                                                   (-46)                       (-31)                       (-22)
+``pix_last``       hold              -162          -131          -106          -77           -67           -47
+                                                   (+31)                       (+28)                       (+20)
+``pix_ready``      output, late      257           236           199           183           168           154
+                                                   (-20)                       (-16)                       (-15)
+``pix_ready``      output, early     238           220           186           171           158           145
+                                                   (-18)                       (-15)                       (-12)
+``m_axis_tdata``   output, late      188 to 211    191 to 240    138 to 154    139 to 174    110 to 122    109 to 136
+                                                   (+3, +30)                   (+1, +21)                   (0, +14)
+``m_axis_tdata``   output, early     173 to 193    175 to 229    130 to 145    130 to 166    105 to 117    104 to 130
+                                                   (+2, +36)                   (0, +22)                    (-1, +14)
+``m_axis_tvalid``  output, late      198           200           144           145           114           113
+                                                   (+2)                        (+1)                        (0)
+``m_axis_tvalid``  output, early     180           182           134           134           107           107
+                                                   (+2)                        (+1)                        (0)
+``m_axis_tlast``   output, late      199           201           145           146           114           114
+                                                   (+3)                        (+1)                        (0)
+``m_axis_tlast``   output, early     181           183           135           136           109           109
+                                                   (+2)                        (+1)                        (0)
+``m_axis_tready``  setup             514           467           367           324           284           253
+                                                   (-47)                       (-43)                       (-31)
+``m_axis_tready``  hold              -128          -84           -86           -54           -59           -36
+                                                   (+44)                       (+32)                       (+23)
+``scan_in[1:6]``   setup             305 to 330    188 to 280    197 to 211    123 to 174    139 to 146    85 to 116
+                                                   (-116, -50)                 (-75, -37)                  (-53, -31)
+``scan_in[1:6]``   hold              -184 to -170  -135 to -84   -128 to -117  -79 to -50    -89 to -82    -46 to -30
+                                                   (+50, +86)                  (+49, +68)                  (+43, +53)
+``scan_out[0:6]``  output, late      270 to 318    267 to 303    201 to 239    203 to 229    163 to 195    165 to 188
+                                                   (-3, -15)                   (+2, -10)                   (+2, -7)
+``scan_out[0:6]``  output, early     254 to 300    252 to 285    190 to 227    193 to 216    154 to 186    157 to 178
+                                                   (-1, -15)                   (+3, -11)                   (+3, -8)
+``scan_out[7]``    output, late      264           220           194           165           155           133
+                                                   (-45)                       (-29)                       (-21)
+``scan_out[7]``    output, early     250           208           186           157           149           127
+                                                   (-42)                       (-29)                       (-21)
+``rst_core_n``     recovery, core    -99           -55           -80           -46           -68           -39
+                                                   (+44)                       (+34)                       (+29)
+``rst_core_n``     recovery, fabric  21            68            12            43            7             30
+                                                   (+47)                       (+31)                       (+23)
+``rst_fabric_n``   recovery, core    -29           -35           -35           -35           -39           -35
+                                                   (-7)                        (0)                         (+4)
+``rst_fabric_n``   recovery, fabric  -4            2             -10           -8            -12           -10
+                                                   (+5)                        (+2)                        (+2)
+=================  ================  ============  ============  ============  ============  ============  ============
+
+Port arcs of the final revision:
+
+=================  ================  ============  ============  ============  ============  ============  ============
+Ports              Arc               SS, 1.0       SS, 1.1       TT, 1.0       TT, 1.1       FF, 1.0       FF, 1.1
+=================  ================  ============  ============  ============  ============  ============  ============
+``pix_data``       setup             232 to 285    235 to 267    143 to 180    144 to 165    97 to 124     95 to 111
+                                                   (+4, -18)                   (+1, -14)                   (-2, -13)
+``pix_data``       hold              -166 to -125  -150 to -129  -113 to -83   -89 to -75    -75 to -51    -55 to -42
+                                                   (+16, -5)                   (+24, +8)                   (+20, +9)
+``pix_type``       setup             233 to 236    260 to 266    144 to 146    160 to 164    98 to 99      107 to 110
+                                                   (+27, +30)                  (+16, +18)                  (+10, +11)
+``pix_type``       hold              -129 to -126  -147 to -142  -86 to -84    -88 to -84    -52 to -51    -54 to -52
+                                                   (-18, -16)                  (-2, 0)                     (-2, -1)
+``pix_valid``      setup             238           272           148           171           101           113
+                                                   (+34)                       (+23)                       (+12)
+``pix_valid``      hold              -138          -161          -88           -95           -52           -55
+                                                   (-22)                       (-7)                        (-3)
+``pix_first``      setup             233           262           144           161           97            108
+                                                   (+29)                       (+17)                       (+11)
+``pix_first``      hold              -126          -142          -84           -84           -51           -51
+                                                   (-16)                       (-1)                        (-1)
+``pix_last``       setup             239           255           148           157           101           105
+                                                   (+16)                       (+9)                        (+4)
+``pix_last``       hold              -132          -145          -88           -86           -54           -49
+                                                   (-13)                       (+2)                        (+4)
+``pix_ready``      output, late      225           231           173           179           146           152
+                                                   (+6)                        (+6)                        (+6)
+``pix_ready``      output, early     209           213           163           168           138           142
+                                                   (+4)                        (+4)                        (+4)
+``m_axis_tdata``   output, late      190 to 210    195 to 221    140 to 153    142 to 160    112 to 122    112 to 125
+                                                   (+4, +10)                   (+2, +7)                    (0, +3)
+``m_axis_tdata``   output, early     175 to 193    180 to 206    131 to 145    134 to 151    106 to 116    107 to 119
+                                                   (+5, +13)                   (+2, +7)                    (+1, +3)
+``m_axis_tvalid``  output, late      204           205           149           149           118           117
+                                                   (+1)                        (0)                         (-1)
+``m_axis_tvalid``  output, early     184           188           137           139           110           111
+                                                   (+4)                        (+2)                        (+1)
+``m_axis_tlast``   output, late      202           207           147           150           116           118
+                                                   (+5)                        (+3)                        (+1)
+``m_axis_tlast``   output, early     183           189           137           141           111           113
+                                                   (+6)                        (+4)                        (+2)
+``m_axis_tready``  setup             568           465           401           329           304           260
+                                                   (-103)                      (-72)                       (-44)
+``m_axis_tready``  hold              -143          -78           -100          -49           -69           -31
+                                                   (+65)                       (+51)                       (+38)
+``scan_in[1:6]``   setup             265 to 316    204 to 274    168 to 204    130 to 173    114 to 142    87 to 116
+                                                   (-61, -42)                  (-38, -31)                  (-27, -26)
+``scan_in[1:6]``   hold              -184 to -138  -146 to -87   -124 to -92   -86 to -50    -85 to -56    -51 to -28
+                                                   (+38, +51)                  (+38, +41)                  (+33, +28)
+``scan_out[0:6]``  output, late      273 to 299    261 to 304    203 to 229    198 to 231    163 to 191    163 to 190
+                                                   (-12, +5)                   (-5, +2)                    (-1, -1)
+``scan_out[0:6]``  output, early     256 to 284    246 to 287    190 to 217    186 to 218    154 to 181    154 to 180
+                                                   (-10, +3)                   (-4, 0)                     (0, -2)
+``scan_out[7]``    output, late      256           245           186           181           146           145
+                                                   (-11)                       (-5)                        (-1)
+``scan_out[7]``    output, early     244           238           180           176           142           140
+                                                   (-7)                        (-3)                        (-1)
+``rst_core_n``     recovery, core    -63           -68           -58           -59           -55           -52
+                                                   (-5)                        (-1)                        (+3)
+``rst_core_n``     recovery, fabric  66            55            38            31            23            19
+                                                   (-11)                       (-7)                        (-4)
+``rst_fabric_n``   recovery, core    -82           -77           -72           -66           -67           -59
+                                                   (+4)                        (+6)                        (+8)
+``rst_fabric_n``   recovery, fabric  6             5             -4            -6            -9            -9
+                                                   (-1)                        (-2)                        (0)
+=================  ================  ============  ============  ============  ============  ============  ============
+
+The clock table compares the two releases per corner, in ps. The sinks in the models are the earliest and the
+latest sink of the section Clocks. The mean arrival is sign-off's clock arrival, the mean over the clock's
+registers. The worst port register is the one that sign-off's port skew check finds farthest from that mean, with a
+minus sign where it is early. The pixel port registers' figure is their mean less that of the clock, from
+sign-off's timing tables. The layout timer (``make pixel-ports`` on the 1.1 layouts) puts the pixel port registers
+32.1 ps (base) and 31.3 ps (final) before the tree's mean at SS and 15.9 and 12.0 ps before it at FF, within 0.4 ps
+of sign-off.
+
+========  ===================================  ==========  ==========  ==========  ==========  ==========  ==========
+Revision  Figure                               SS, 1.0     SS, 1.1     TT, 1.0     TT, 1.1     FF, 1.0     FF, 1.1
+========  ===================================  ==========  ==========  ==========  ==========  ==========  ==========
+base      ``clk_core`` sinks in the models     93 to 177   103 to 192  75 to 139   84 to 154   65 to 122   74 to 135
+base      ``clk_core`` mean arrival            172.6       177.8       132.0       137.7       110.9       116.7
+base      ``clk_core`` worst port register     +11.5       -32.4       +10.1       -22.2       +9.3        -16.5
+base      pixel port registers from the mean   +4.3        -31.7       +6.9        -21.4       +8.5        -15.6
+base      ``clk_core`` pin capacitance (fF)    9.97        7.88        10.17       8.08        10.46       8.38
+base      ``clk_fabric`` sinks in the models   60 to 67    60 to 68    50 to 55    49 to 55    44 to 49    43 to 48
+base      ``clk_fabric`` mean arrival          83.2        83.9        64.1        64.0        53.8        53.0
+base      ``clk_fabric`` worst port register   -1.5        +1.7        +1.4        +1.6        +1.5        +1.6
+base      ``clk_fabric`` pin capacitance (fF)  12.21       11.76       12.41       11.95       12.71       12.25
+final     ``clk_core`` sinks in the models     90 to 187   100 to 189  71 to 150   81 to 153   61 to 131   71 to 134
+final     ``clk_core`` mean arrival            177.2       174.7       136.2       133.6       115.2       112.1
+final     ``clk_core`` worst port register     -36.3       -31.8       -25.8       -19.6       -20.0       -12.9
+final     pixel port registers from the mean   -35.6       -30.9       -25.1       -18.7       -19.2       -11.9
+final     ``clk_core`` pin capacitance (fF)    9.44        8.80        9.64        8.99        9.94        9.29
+final     ``clk_fabric`` sinks in the models   62 to 67    65 to 70    51 to 55    53 to 58    46 to 49    46 to 50
+final     ``clk_fabric`` mean arrival          84.6        88.0        65.2        67.2        54.8        55.8
+final     ``clk_fabric`` worst port register   -0.9        -1.3        -0.9        -1.4        -1.0        -1.5
+final     ``clk_fabric`` pin capacitance (fF)  12.25       12.01       12.45       12.20       12.75       12.50
+========  ===================================  ==========  ==========  ==========  ==========  ==========  ==========
+
 
 Fakeram timing
 --------------
@@ -336,3 +592,7 @@ Open
 * The four-block comparison takes the block's value of an input port from sign-off's report of path ends, which is
   an upper bound of the port's slack. A per-port reference from the layout tool's timer was tried and not adopted,
   because it does not reproduce sign-off on port paths.
+* In release 1.1 the base revision's ``m_axis_tdata[92]`` reads 3.97 ps more hold slack at the top than at its
+  sign-off, 0.03 ps inside the comparison's tolerance, and we have not found why.
+* The port arc tables of the section Changes from release 1.0 are read at one slew and one load. A top whose slews
+  or loads differ sees other values, and must take them from the models.

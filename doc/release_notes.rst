@@ -1,6 +1,63 @@
 Krennerite-FBC release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 takes back most of the hold buffers of release 1.0 in both revisions, with the area and power that they
+cost, and gives no setup margin away. The RTL, the synthesized netlists, the floorplan, the pins, the placement and
+the abstract are release 1.0's. Both revisions were rebuilt from commit f297631 on a clean checkout with an empty
+build folder, and both passed the sign-off command's release bars and the project's checks in that one run (run
+record ``runs/release-1.1.rst``). Release 1.0 rebuilds from commit 6719a35.
+
+What changed, in both revisions from the clock tree on (``runs/recovery-1.1.rst``):
+
+* The base revision takes the final revision's clock tree changes: an early branch for the pixel port registers and
+  clock taps for the macros.
+* Hold repair pads only the ends that miss its margin, 8 ps at global route and 7 ps in the ECO stage, set from a
+  measured correlation of the layout's timer with sign-off. It may use the delay cells HB1 and HB2.
+* The clock tree may use BUFx6f and BUFx8 leaf buffers, and the clock network draws about 0.6 mW less.
+* The scan chains keep their registers and lengths, and follow the leaves of the clock tree from late to early.
+* ``make release`` runs the release bars once per configuration, side by side, followed by the project's checks,
+  which now also prove each routed netlist equal to its RTL and hold the kept files to release 1.0's.
+
+====================================  ==================  ==================  ==================  ==================
+Figure (sign-off)                     Base, 1.0           Base, 1.1           Final, 1.0          Final, 1.1
+====================================  ==================  ==================  ==================  ==================
+setup at SS, hold at FF               +3.2, +9.4 ps       +29.3, +5.8 ps      +21.5, +10.1 ps     +31.5, +6.6 ps
+hold buffers                          3,199               775                 1,955               721
+standard-cell area                    6,462 um2           6,211 um2           6,649 um2           6,490 um2
+power at TT (clock network, leakage)  44.67 (2.73, 1.39)  43.95 (2.20, 1.38)  45.59 (2.97, 1.39)  44.80 (2.34, 1.38)
+static drop                           0.88%               0.88%               0.92%               0.87%
+====================================  ==================  ==================  ==================  ==================
+
+Power is in mW and includes the fakeram's specified 35.3 mW. Both revisions still code one tile per 16 cycles, with
+a latency of 41.23 and 42.24 cycles. The timing models in ``views/`` are new, and ``doc/integration.rst`` (section
+Changes from release 1.0) lists what a chip team sees change at the ports and in the clock insertion. The chains'
+order changed, so scan patterns must be generated again.
+
+Signed off
+~~~~~~~~~~
+
+============================  ========================================================================
+Configuration                 Result
+============================  ========================================================================
+``signoff/fbc.toml``          ``SIGNOFF PASS`` with the release bars, 30 checks
+``signoff/fbc_final.toml``    ``SIGNOFF PASS`` with the release bars, 31 checks
+project checks                0 failed on either layout
+============================  ========================================================================
+
+Open
+~~~~
+
+* The pixel inputs keep about 370 hold buffers in each revision, which the port budget needs, and the base 201
+  more on register transfers behind later capture clocks.
+* The router's estimate on the macro inputs is not covered by the global route margin, and the ECO stage repairs
+  them on extracted wires.
+* The SLVT share rose to 7.0% and 6.3%, within the limit of 25%.
+* The open items of release 1.0 that concern the views, the fakeram macros, the outline and the mutants stand as
+  before. The README lists every open item.
+
 Release 1.0
 -----------
 

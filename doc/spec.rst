@@ -556,6 +556,12 @@ with 34.6 ps of port-register skew at sign-off. Setup at the capture registers r
 behind the capture registers lose the same 16 ps of hold margin at FF, which took about 115 hold buffers on those
 paths (run record hold-buffers).
 
+From release 1.1 on, both revisions take the branch and the final revision's macro clock taps
+(``flow/macro_clock.tcl``), and hold repair pads only the ends under its margin, with the delay cells HB1 and HB2
+where they serve. The branch then clocks the base revision's pixel port registers 32 ps before the mean at SS and
+16 ps before it at FF, each pixel input keeps 7 to 9 delay cells, and setup at the pixel inputs keeps at least
+33 ps at SS in both revisions (run record recovery-1.1).
+
 Final revision
 --------------
 

@@ -4,8 +4,8 @@ Krennerite-FBC verification
 The block is verified at its ports. A self-checking testbench drives the pixel stream and the fabric side of
 ``fbc``, predicts every packet with an untimed reference model and checks the handshakes, the reset behaviour, the
 throughput and the latency that the interface note (Krennerite-FBC interface) fixes. In its default build the bench
-sees nothing inside the design. Concurrent assertions in the RTL check the internal rules of the specification (Krennerite-FBC
-specification, Back end) in the same runs, and a failed assertion fails the run.
+sees nothing inside the design. Concurrent assertions in the RTL check the internal rules of the specification
+(Krennerite-FBC specification, Back end) in the same runs, and a failed assertion fails the run.
 
 Reference model
 ---------------
@@ -373,9 +373,9 @@ built tile went raw exactly when S > 640 with fallback enabled. The random-state
 final sources (``make reset-random-final``), and their bad copy was refused.
 
 The final sign-off draws its own mutants from the patched RTL. Before the ladder tiles it caught 25 of 30 in the
-whole design, one short of the bar, with mutants 15 and 16 among the survivors. With them the run final-route (commit 6e32d92) caught 27 of 30, and 17 of 20 in control logic. The survivors
-other than 15 and 16 are the base's mutants 0, 6, 14, 92 and 100 under the numbers 0, 6, 14, 92 and 102, for the
-reasons given above, and one new one:
+whole design, one short of the bar, with mutants 15 and 16 among the survivors. With them the run final-route
+(commit 6e32d92) caught 27 of 30, and 17 of 20 in control logic. The survivors other than 15 and 16 are the base's
+mutants 0, 6, 14, 92 and 100 under the numbers 0, 6, 14, 92 and 102, for the reasons given above, and one new one:
 
 ======  ============================================  ==========================================================
 Number  Mutant                                        Why no port shows it
@@ -400,6 +400,96 @@ The final revision leaves these unchecked:
 - No band chose Golomb-Rice orders 1 to 3 with an escape, because a scratch trial of the ladder's walk found no
   such tile. The same trial found none for the bands of four coefficients or one, so the escape lengths of each
   lane are reached through bands 0 to 2 alone, and only in window slots 5 and 6.
+
+Equivalence
+-----------
+
+Every netlist of both revisions is proved equal to its RTL by a make target of its own. The job proves every output
+and every input pin of the ten macros from any power-up state of the netlist, with the registers free rather than
+paired one to one. Where the chains are stitched, ``scan_en`` is held at 0 and ``scan_out`` is left out, and the
+scan shift simulation covers shifting. Only exit code 0 is a pass.
+
+==========================  =========================================================  ============================
+Target (base)               Netlist                                                    Final revision
+==========================  =========================================================  ============================
+``equivalence-synth``       synthesized, ``build/synth/fbc.v``                         ``equivalence-synth-final``
+``equivalence-place``       after global placement and chain stitching,                ``equivalence-place-final``
+                            ``build/flow/5_stitched.v``
+``equivalence-routed``      after the ECO stage, ``build/final/fbc.v``                 ``equivalence-routed-final``
+==========================  =========================================================  ============================
+
+``make equivalence`` runs the first two, and CI runs it. The routed targets stand in ``equivalence_routed.mk`` and
+run outside CI, because CI's flow ends at global placement. The routed netlist needs a proof of its own, because the
+clock trees, the hold and repair buffers and the resizing come after placement. In release 1.0 they took the base
+from 30,960 placed cells to 34,850 routed ones, 3,199 of them hold buffers, and the final revision from 32,842 to
+35,510, with fill and tap cells left out of both counts.
+
+Band statistics points on random cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off compares the routed netlist, which it writes from the routed DEF, twice. Its ``equiv`` check compares it
+with the synthesized netlist, and any undecided point fails there. Its ``rtl`` check compares it with the RTL, where
+an undecided point rests on 64 random runs of 20,000 cycles instead and a note says so. We read both checks from
+the sign-off runs of release 1.0 (commit 6719a35 built in a clean clone). The release runs of the same layouts gave
+the same figures.
+
+=========  ===========================================  ====================================================
+Revision   ``equiv`` (routed against synthesized)       ``rtl`` (routed against RTL)
+=========  ===========================================  ====================================================
+base       10,531 of 10,531 registers proved            10,563 of 10,597 registers proved, 34 points on
+                                                        random cycles with 0 differences, and the note below
+final      10,895 of 10,895 registers proved            10,895 of 10,895 registers proved, no such note
+=========  ===========================================  ====================================================
+
+The base revision's note, wrapped here::
+
+    not a full proof: 34 of 32664 compare points rest on 20000 random cycles (u_band_stats.band_sum[0][0],
+    u_band_stats.band_sum[1][0], u_band_stats.band_sum[2][0] and 31 more)
+
+The note names three of the points, and the run's list of unproved points (``build/signoff/full/rtl/points.txt``)
+gives all 34. All are registers of ``u_band_stats``:
+
+- bit 0 of ``band_sum`` for each of the ten orders (10 points)
+- in each of the four lanes, bit 3 of ``lane_exponent`` for orders 5 to 9 and bit 2 for order 9 (24 points), whose
+  D pins are tied low in the routed netlist
+
+The project's proofs cover these points in full. Since they do not pair registers, they cover them through the
+outputs and macro pins that the registers reach, and not one next-state function at a time. The checker reported no
+open compare point in any run, and it does not fall back on random cycles. For the base, ``equivalence-routed``
+proves the routed netlist equal to the RTL directly. ``equivalence-synth`` also proves the synthesized netlist equal
+to the RTL, and with the ``equiv`` check above this covers every register of the routed netlist a second way. The
+final revision has no point on random cycles, and its three targets pass as well.
+
+=============================  =======================================  ======  ==============  ============
+Target                         Run                                      Exit    Compare points  Checker time
+=============================  =======================================  ======  ==============  ============
+``equivalence-synth``          CI, clean clone of 5615a17               0       1,203           12 s
+``equivalence-place``          CI, clean clone of 5615a17               0       1,195           12 s
+``equivalence-routed``         release 1.0 routed netlist               0       1,195           12 s
+``equivalence-synth-final``    build folder, 2026-12-25                 0       1,206           13 s
+``equivalence-place-final``    build folder, 2026-12-25                 0       1,198           13 s
+``equivalence-routed-final``   release 1.0 routed netlist               0       1,198           14 s
+=============================  =======================================  ======  ==============  ============
+
+Every netlist in this table is the same file, byte for byte, as the one that release 1.0 built, and every RTL file
+and job script the same as at 6719a35. Commit 5615a17 adds only documents to 6719a35. The build folder's runs are
+those of ``make equivalence-final`` at 20:19 UTC on 2026-12-25. For the routed targets we copied the release's
+``build/final/fbc.v`` and ``build/final-rev/fbc.v`` to a scratch folder and ran them from the working copy at
+90a5777, with the netlist and the synthesis stages given on the command line. The two routed targets took 13 s
+and 16 s in all, the reference included.
+
+To see the routed target fail, we changed the AND gate that drives ``band_sum[0][0]`` in a copy of the base's routed
+netlist into an OR gate. ``equivalence-routed`` refused it with exit code 1 after 67 s and a difference at
+``m_axis_tdata[48]``.
+
+CI does not run the routed targets. ``make signoff`` and ``make release`` run both among the project's checks, so
+every released layout is proved.
+
+Release 1.1 lays both revisions out again from the clock tree on. Its sign-off runs give the same picture: the
+base revision's ``rtl`` check again leaves the same 34 of 32,664 compare points on 20,000 random cycles, with no
+difference, and the final revision's proves every point. In run release-1.1 ``equivalence-routed`` and
+``equivalence-routed-final`` proved both routed netlists equal to the RTL with exit code 0, among the project's
+checks of ``make release`` (``runs/release-1.1.rst``).
 
 Continuous integration
 ----------------------

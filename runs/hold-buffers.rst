@@ -289,3 +289,9 @@ What was not run
 - The trials ran with the variable on make's command line in scratch folders. A buffer of the macros' own on the
   root net was not tried.
 - The fakeram hold of 50 ps is a typical figure. With a characterized view the buffer count would change.
+
+Release 1.1
+-----------
+
+Release 1.1 takes both fixes into the base revision and limits hold repair to the ends that miss its margin in both
+revisions (``recovery-1.1.rst``).

@@ -1,29 +1,37 @@
 Runs
 ====
 
-Each run that decided something, with its record. Slack is at SS in functional mode, hold at FF. The synthesis rows
-give the synthesis estimate at 10 orders, before any layout. The runs from hold-buffers on are recorded in
-``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst``, ``final-route.rst``, ``top-views.rst`` and
-``release-1.0.rst`` (release-trial, release-1.0). Rows with two figures give the base revision first and the final
-revision second. A sign-off row with a count of checks ran only those checks (``--only``), and its area was not
-recorded. The hold-buffers run is the base revision's netlist with the pixel port branch.
+Each run that decided something, with its record. Slack is at SS in functional mode, hold at FF. The synthesis rows give
+the synthesis estimate at 10 orders, before any layout. The runs from hold-buffers on are recorded in
+``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst``, ``final-route.rst``, ``top-views.rst``,
+``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials, recovery)
+and ``release-1.1.rst`` (release-1.1). Rows with two figures give the base revision first and the final revision second.
+A sign-off row with a count of checks ran only those checks (``--only``), and gives an area only where the placement
+check was among them. The hold-buffers run is the base revision's netlist with the pixel port branch.
 
-=================  =======  ======================  ==========  ========  ========  ========  ====  ===========
-Run                Commit   Stage reached           WNS (ps)    TNS (ps)  Hold      Overflow  DRC   Area (um2)
-=================  =======  ======================  ==========  ========  ========  ========  ====  ===========
-synth-orders       9e72754  synthesis               -34.0       -222.7    n/a       n/a       n/a   5,092
-place-trial        5c4a6f9  placement               0.0         0.0       n/a       n/a       n/a   6,129
-cts-trees          0aa5284  clock tree              -0.9        -0.9      +5.9      n/a       n/a   6,681
-route-1            fda8f98  sign-off                +2.7        0.0       +7.9      0         0     6,839
-route-2            d2e404d  sign-off pass           +3.2        0.0       +9.4      0         0     6,462
-hold-buffers       32d0994  sign-off, 3 checks      +33.1       0.0       +9.4      0         0     n/a
-final-synth        696ef9e  synthesis               +13.3       0.0       n/a       n/a       n/a   5,348
-final-route-1      3d7191b  sign-off, 8 checks      +8.5        0.0       +8.4      0         0     n/a
-macro-taps         7f7871d  sign-off, 3 checks      +3.1        0.0       +4.3      0         0     n/a
-final-route        6e32d92  sign-off pass           +21.5       0.0       +10.1     0         0     6,649
-release-trial      eaaa226  release pass, both      +3.2,       0.0       +9.4,     0         0     6,462,
-                                                    +21.5                 +10.1                     6,649
-top-views          a37e584  four-block top          n/a         n/a       n/a       n/a       n/a   n/a
-release-1.0        6719a35  release pass, both      +3.2,       0.0       +9.4,     0         0     6,462,
-                                                    +21.5                 +10.1                     6,649
-=================  =======  ======================  ==========  ========  ========  ========  ====  ===========
+==================  =======  ===================  ========  ========  =====  ========  =====  ==========
+Run                 Commit   Stage reached        WNS (ps)  TNS (ps)  Hold   Overflow  DRC    Area (um2)
+==================  =======  ===================  ========  ========  =====  ========  =====  ==========
+synth-orders        9e72754  synthesis            -34.0     -222.7    n/a    n/a       n/a    5,092
+place-trial         5c4a6f9  placement            0.0       0.0       n/a    n/a       n/a    6,129
+cts-trees           0aa5284  clock tree           -0.9      -0.9      +5.9   n/a       n/a    6,681
+route-1             fda8f98  sign-off             +2.7      0.0       +7.9   0         0      6,839
+route-2             d2e404d  sign-off pass        +3.2      0.0       +9.4   0         0      6,462
+hold-buffers        32d0994  sign-off, 3 checks   +33.1     0.0       +9.4   0         0      n/a
+final-synth         696ef9e  synthesis            +13.3     0.0       n/a    n/a       n/a    5,348
+final-route-1       3d7191b  sign-off, 8 checks   +8.5      0.0       +8.4   0         0      n/a
+macro-taps          7f7871d  sign-off, 3 checks   +3.1      0.0       +4.3   0         0      n/a
+final-route         6e32d92  sign-off pass        +21.5     0.0       +10.1  0         0      6,649
+release-trial       eaaa226  release pass, both   +3.2,     0.0       +9.4,  0         0      6,462,
+                                                  +21.5               +10.1                   6,649
+top-views           a37e584  four-block top       n/a       n/a       n/a    n/a       n/a    n/a
+release-1.0         6719a35  release pass, both   +3.2,     0.0       +9.4,  0         0      6,462,
+                                                  +21.5               +10.1                   6,649
+hold-correlation-1  90a5777  hold correlation     n/a       n/a       n/a    n/a       n/a    n/a
+recovery-trials     90a5777  sign-off, 5 checks   +29.2,    0.0       +6.1,  0         n/a    6,221,
+                             (trial 16)           +31.9               +8.6                    6,498
+recovery            cf76de5  sign-off pass, both  +29.3,    0.0       +5.8,  0         0      6,211,
+                                                  +31.5               +6.6                    6,490
+release-1.1         f297631  release pass, both   +29.3,    0.0       +5.8,  0         0      6,211,
+                                                  +31.5               +6.6                    6,490
+==================  =======  ===================  ========  ========  =====  ========  =====  ==========
