@@ -5,7 +5,7 @@ FINAL_SRC ?= build/final-src
 FINAL_SOURCE_TREES := rtl tb tests models
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: final-source synth-final equivalence-final equivalence-synth-final equivalence-place-final place-final \
+.PHONY: final-source synth-final equivalence-final equivalence-synth-final equivalence-place-final place-final eco-final \
 	layout-final check-floorplan-frozen clock-report-final check-macros-final check-macros-final-bad \
 	bench-random-final signoff-final
 
@@ -63,6 +63,9 @@ layout-final: $(FINAL_LAYOUT_NETLIST) $(KIT_LIBS) $(FLOW_DIR)/1_floorplan.odb
 
 place-final: $(FINAL_LAYOUT_NETLIST) $(KIT_LIBS) $(FLOW_DIR)/1_floorplan.odb
 	$(call final_layout,global-place)
+
+eco-final: $(FINAL_LAYOUT_NETLIST) $(KIT_LIBS) $(FLOW_DIR)/1_floorplan.odb
+	$(call final_layout,eco)
 
 # FINAL REVISION EQUIVALENCE
 equivalence-final: equivalence-synth-final equivalence-place-final

@@ -3,7 +3,7 @@
 # it. HOLD_FLOW_DIR names another flow folder, for example that of the final revision. The targets read the
 # layouts as they stand and never start the flow.
 HOLD_FLOW_DIR ?= $(FLOW_DIR)
-HOLD_DEF ?= $(HOLD_FLOW_DIR)/10_eco.def
+HOLD_DEF ?= $(HOLD_FLOW_DIR)/11_metal_eco.def
 HOLD_STAGES ?= cts $(HOLD_FLOW_DIR)/7_cts.def global-route $(HOLD_FLOW_DIR)/8_global_route.def
 HOLD_LAST_STAGE ?= eco
 HOLD_PATTERN ?= hold[0-9]*
@@ -68,8 +68,8 @@ LINKS_RUN = THREADS=4 FLOW_SOURCES=$(FLOW_SOURCES) FLOW_DIR=$(HOLD_FLOW_DIR) PLA
 
 scan-links:
 	@mkdir -p $(HOLD_OUT)
-	@test -f $(HOLD_FLOW_DIR)/10_eco.odb || { echo "scan-links: no layout $(HOLD_FLOW_DIR)/10_eco.odb"; exit 1; }
-	LINKS_ODB=$(HOLD_FLOW_DIR)/10_eco.odb LINKS_CHAINS=$(HOLD_FLOW_DIR)/7_scan_chains.txt LINKS_TABLE=$(LINKS_STEM).tsv \
+	@test -f $(HOLD_FLOW_DIR)/11_metal_eco.odb || { echo "scan-links: no layout $(HOLD_FLOW_DIR)/11_metal_eco.odb"; exit 1; }
+	LINKS_ODB=$(HOLD_FLOW_DIR)/11_metal_eco.odb LINKS_CHAINS=$(HOLD_FLOW_DIR)/7_scan_chains.txt LINKS_TABLE=$(LINKS_STEM).tsv \
 		LINKS_REPORT=$(LINKS_STEM).rpt $(LINKS_RUN) > $(LINKS_STEM).log 2>&1 || { tail -5 $(LINKS_STEM).log; exit 1; }
 	@cat $(LINKS_STEM).rpt
 
@@ -78,7 +78,7 @@ scan-links-bad:
 	@mkdir -p $(HOLD_OUT)
 	sed '3s/\$$_DFF/_missing$$_DFF/' $(HOLD_FLOW_DIR)/7_scan_chains.txt > $(HOLD_OUT)/bad_chains.txt
 	@! cmp -s $(HOLD_OUT)/bad_chains.txt $(HOLD_FLOW_DIR)/7_scan_chains.txt || { echo "scan-links-bad: no name changed"; exit 1; }
-	@if LINKS_ODB=$(HOLD_FLOW_DIR)/10_eco.odb LINKS_CHAINS=$(HOLD_OUT)/bad_chains.txt LINKS_TABLE=$(HOLD_OUT)/bad_links.tsv \
+	@if LINKS_ODB=$(HOLD_FLOW_DIR)/11_metal_eco.odb LINKS_CHAINS=$(HOLD_OUT)/bad_chains.txt LINKS_TABLE=$(HOLD_OUT)/bad_links.tsv \
 		LINKS_REPORT=$(HOLD_OUT)/bad_links.rpt $(LINKS_RUN) > $(HOLD_OUT)/bad_links.log 2>&1; then \
 		echo "scan-links-bad: the renamed register passed"; exit 1; fi
 	@grep "^scan links: " $(HOLD_OUT)/bad_links.log
@@ -147,10 +147,10 @@ endef
 
 hold-correlation:
 	@mkdir -p $(CORRELATION_OUT)
-	@for file in $(CORRELATION_FLOW_DIR)/10_eco.odb $(CORRELATION_FLOW_DIR)/8_global_route.odb $(CORRELATION_SPEF) \
+	@for file in $(CORRELATION_FLOW_DIR)/11_metal_eco.odb $(CORRELATION_FLOW_DIR)/8_global_route.odb $(CORRELATION_SPEF) \
 		$(CORRELATION_FACTS) $(CORRELATION_SHIFT_FACTS); do test -f $$file || { echo "hold-correlation: no $$file"; exit 1; }; done
-	$(call correlation_session,extracted,$(CORRELATION_FLOW_DIR)/10_eco.odb)
-	$(call correlation_session,spef,$(CORRELATION_FLOW_DIR)/10_eco.odb)
+	$(call correlation_session,extracted,$(CORRELATION_FLOW_DIR)/11_metal_eco.odb)
+	$(call correlation_session,spef,$(CORRELATION_FLOW_DIR)/11_metal_eco.odb)
 	$(call correlation_session,estimate,$(CORRELATION_FLOW_DIR)/8_global_route.odb)
 	$(CORRELATION_COMPARE) --signoff $(CORRELATION_FACTS) --report $(CORRELATION_OUT)/hold_correlation.rpt
 	$(CORRELATION_COMPARE) --signoff $(CORRELATION_SHIFT_FACTS) --scene shift_fast \

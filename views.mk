@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
-# Every view comes from the routed database of the ECO stage and the final layout that make gds wrote. The views
+# Every view comes from the routed database of the metal-only ECO stage and the final layout that make gds wrote. The views
 # never start the layout flow themselves, so that they always show the database that was signed off, and each
 # reruns only when the content of its inputs changes.
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
 VIEW_CORNERS := slow typical fast
-VIEW_SOURCES = flow/setup.tcl flow/views.tcl $(FLOW_DIR)/10_eco.odb
+VIEW_SOURCES = flow/setup.tcl flow/views.tcl $(FLOW_DIR)/11_metal_eco.odb
 VIEW_RUN = THREADS=$(VIEWS_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 	SHIFT_SDC=$(SHIFT_SDC)
 VIEW_FILES := $(VIEWS_DIR)/fbc.gds $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)/fbc.def $(VIEWS_DIR)/fbc.odb $(VIEWS_DIR)/fbc.lef \
@@ -41,23 +41,23 @@ $(VIEWS_DIR)/fbc.gds $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)/fbc.def: $(VIEWS_DIR)/fbc.%
 
 # SIGNED-OFF DATABASE
 $(VIEWS_DIR)/odb.stamp: FORCE | $(VIEWS_DIR)
-	@scripts/stamp.sh $@ -- $(FLOW_DIR)/10_eco.odb
+	@scripts/stamp.sh $@ -- $(FLOW_DIR)/11_metal_eco.odb
 
 $(VIEWS_DIR)/fbc.odb: $(VIEWS_DIR)/odb.stamp
-	cp $(FLOW_DIR)/10_eco.odb $@
+	cp $(FLOW_DIR)/11_metal_eco.odb $@
 
 # ABSTRACT
 # The layout tool writes the pins and lists the supply straps, and the script then blocks M1 to M7 over the die
 # except a notch at each signal pin, leaves M8 and M9 open between the straps and makes the straps the supply pins.
 $(VIEWS_DIR)/lef.stamp: FORCE | $(VIEWS_DIR)
-	@scripts/stamp.sh $@ '$(LAYOUT_TOOL)' '$(VIEW_HEADER)' -- $(VIEW_SOURCES) $(FLOW_DIR)/10_eco.def \
+	@scripts/stamp.sh $@ '$(LAYOUT_TOOL)' '$(VIEW_HEADER)' -- $(VIEW_SOURCES) $(FLOW_DIR)/11_metal_eco.def \
 		scripts/abstract_obstructions.py $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 
 $(VIEWS_DIR)/fbc.lef: $(VIEWS_DIR)/lef.stamp
 	$(VIEW_RUN) VIEW=lef LIB_FILES="$(slow_VIEW_LIBS)" $(LAYOUT_TOOL) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/lef.log; exit 1; }
 	python3 scripts/abstract_obstructions.py --lef $(VIEWS_DIR)/abstract/fbc_raw.lef --straps $(VIEWS_DIR)/abstract/fbc_straps.txt \
-		--def $(FLOW_DIR)/10_eco.def --out $@.tmp
+		--def $(FLOW_DIR)/11_metal_eco.def --out $@.tmp
 	$(call replace_header,$@.tmp,^#,# $(VIEW_HEADER))
 	mv $@.tmp $@
 
@@ -113,11 +113,11 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 VIEW_CHECK = python3 scripts/check_views.py --rtl rtl/fbc.sv --def $(FINAL_DIR)/fbc.def --netlist $(VIEWS_DIR)/fbc.v \
 	--lib $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fbc_$(corner).lib)
 
-# The abstract and the models come from the ECO stage's database, the GDS and netlist from the final layout, so both
+# The abstract and the models come from the metal-only ECO stage's database, the GDS and netlist from the final layout, so both
 # must be the same layout.
 views-check: views $(VIEWS_DIR)/final.stamp
-	@cmp -s $(FLOW_DIR)/10_eco.def $(FINAL_DIR)/fbc.def || \
-		{ echo "views-check: $(FINAL_DIR)/fbc.def is not the layout of $(FLOW_DIR)/10_eco.odb"; exit 1; }
+	@cmp -s $(FLOW_DIR)/11_metal_eco.def $(FINAL_DIR)/fbc.def || \
+		{ echo "views-check: $(FINAL_DIR)/fbc.def is not the layout of $(FLOW_DIR)/11_metal_eco.odb"; exit 1; }
 	$(VIEW_CHECK) --lef $(VIEWS_DIR)/fbc.lef
 
 # The check must refuse an abstract that has lost one pin.
@@ -165,7 +165,7 @@ PIN_ACCESS_BAD_DIR ?= $(PIN_ACCESS_DIR)-bad
 views-pin-access-bad: $(VIEWS_DIR)/fbc.lef
 	@mkdir -p $(PIN_ACCESS_BAD_DIR)
 	python3 scripts/abstract_obstructions.py --lef $(VIEWS_DIR)/abstract/fbc_raw.lef \
-		--straps $(VIEWS_DIR)/abstract/fbc_straps.txt --def $(FLOW_DIR)/10_eco.def --notch-margin 0.05 \
+		--straps $(VIEWS_DIR)/abstract/fbc_straps.txt --def $(FLOW_DIR)/11_metal_eco.def --notch-margin 0.05 \
 		--out $(PIN_ACCESS_BAD_DIR)/fbc.lef
 	@if BLOCK_LEF=$(PIN_ACCESS_BAD_DIR)/fbc.lef PIN_ACCESS_DIR=$(PIN_ACCESS_BAD_DIR) $(PIN_ACCESS_RUN) \
 		> $(PIN_ACCESS_BAD_DIR)/run.log 2>&1; then \

@@ -59,8 +59,12 @@ if {$timing > 0 || $hold > 0 || $electrical > 0} {
   save_stage 10_eco
   write_verilog [file join $flow_dir 10_eco.v]
 } else {
-  file copy -force [file join $flow_dir 9_route.odb] [file join $flow_dir 10_eco.odb]
-  file copy -force [file join $flow_dir 9_route.def] [file join $flow_dir 10_eco.def]
+  # A copy keeps its source's date, which would leave the stage older than its inputs and rerun it.
+  foreach suffix {odb def} {
+    set copy [file join $flow_dir 10_eco.$suffix]
+    file copy -force [file join $flow_dir 9_route.$suffix] $copy
+    file mtime $copy [clock seconds]
+  }
   write_verilog [file join $flow_dir 10_eco.v]
 }
 

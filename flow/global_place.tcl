@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 3_scan
+load_stage 3_spares
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_constraints
@@ -10,6 +10,15 @@ check_setup -verbose > $report_file
 set report [open $report_file]
 set findings [string trim [read $report]]
 close $report
+
+# The spare flops have their clock pins on a tie cell until a change list takes them, so they alone may be
+# listed as unclocked.
+set spare_clocks [regexp -all -line {^\s+spare_\S+/CLK$} $findings]
+regsub -all -line {^\s+spare_\S+/CLK\n?} $findings {} findings
+if {[regexp {There are (\d+) unclocked register/latch pins\.} $findings -> unclocked] && $unclocked == $spare_clocks} {
+  regsub {Warning: There are \d+ unclocked register/latch pins\.\n?} $findings {} findings
+}
+set findings [string trim $findings]
 if {$findings ne {}} {
   puts $findings
   error "check_setup is not clean, see $report_file"

@@ -21,6 +21,9 @@ SHIFT_SDC ?= $(subst _func,_shift,$(SDC))
 FLOW_DIR ?= build/flow
 FINAL_DIR ?= build/final
 FLOW_SOURCES = flow
+# The change list of the metal-only ECO stage; its format is given in the design specification,
+# floorplan section.
+METAL_ECO_LIST ?= changes/scan_out.txt
 export FLOW_HOME
 LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(NETLIST) SDC=$(SDC) LEF_FILES="$(LAYOUT_LEFS)" \
@@ -53,13 +56,15 @@ endef
 $(eval $(call stage_stamp,1_floorplan,$(FLOW_SOURCES)/$(FLOORPLAN_SCRIPT).tcl,$(strip $(NETLIST) $(MACRO_LIBS) $(FLOORPLAN_INPUTS))))
 $(eval $(call stage_stamp,2_pdn,$(FLOW_SOURCES)/pdn.tcl,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage_stamp,3_scan,$(FLOW_SOURCES)/scan_insert.tcl,$(FLOW_DIR)/2_pdn.odb))
-$(eval $(call stage_stamp,4_global_place,$(FLOW_SOURCES)/global_place.tcl $(SDC),$(FLOW_DIR)/3_scan.odb))
+$(eval $(call stage_stamp,3_spares,$(FLOW_SOURCES)/spares.tcl,$(FLOW_DIR)/3_scan.odb))
+$(eval $(call stage_stamp,4_global_place,$(FLOW_SOURCES)/global_place.tcl $(SDC),$(FLOW_DIR)/3_spares.odb))
 $(eval $(call stage_stamp,5_stitched,$(FLOW_SOURCES)/scan_stitch.tcl,$(FLOW_DIR)/4_global_place.odb))
 $(eval $(call stage_stamp,6_detail_place,$(FLOW_SOURCES)/place.tcl $(FLOW_SOURCES)/path_classes.tcl $(SDC),$(FLOW_DIR)/5_stitched.odb))
 $(eval $(call stage_stamp,7_cts,$(strip $(FLOW_SOURCES)/cts.tcl $(FLOW_SOURCES)/scan_order.tcl $(SDC_FILES) $(PORT_CLOCK_TCL) $(MACRO_CLOCK_TCL)),$(FLOW_DIR)/6_detail_place.odb))
 $(eval $(call stage_stamp,8_global_route,$(FLOW_SOURCES)/global_route.tcl $(SDC_FILES),$(FLOW_DIR)/7_cts.odb))
 $(eval $(call stage_stamp,9_route,$(FLOW_SOURCES)/route.tcl $(SDC_FILES),$(FLOW_DIR)/8_global_route.odb))
 $(eval $(call stage_stamp,10_eco,$(FLOW_SOURCES)/eco.tcl $(SDC_FILES),$(FLOW_DIR)/9_route.odb))
+$(eval $(call stage_stamp,11_metal_eco,$(FLOW_SOURCES)/metal_eco.tcl $(METAL_ECO_LIST) $(SDC_FILES),$(FLOW_DIR)/10_eco.odb))
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -78,6 +83,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,$(FLOORPLAN_SCRIPT)))
 $(eval $(call layout_stage,2_pdn,pdn))
 $(eval $(call layout_stage,3_scan,scan_insert))
+$(eval $(call layout_stage,3_spares,spares))
 $(eval $(call layout_stage,4_global_place,global_place))
 $(eval $(call layout_stage,5_stitched,scan_stitch))
 $(eval $(call layout_stage,6_detail_place,place))
@@ -85,6 +91,15 @@ $(eval $(call layout_stage,7_cts,cts))
 $(eval $(call layout_stage,8_global_route,global_route))
 $(eval $(call layout_stage,9_route,route))
 $(eval $(call layout_stage,10_eco,eco))
+
+# The metal-only ECO stage reads its change list from METAL_ECO_LIST. It runs in every build: the
+# ECO round's layout is the base-layer layout, and the release is taken from this stage.
+$(FLOW_DIR)/11_metal_eco.odb: $(FLOW_DIR)/11_metal_eco.inputs
+	@echo "layout: 11_metal_eco from $(METAL_ECO_LIST)"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) METAL_ECO_LIST=$(METAL_ECO_LIST) $(LAYOUT_TOOL) $(FLOW_SOURCES)/metal_eco.tcl \
+		> $(FLOW_DIR)/11_metal_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/11_metal_eco.log; exit 1; }; \
+	echo "layout: 11_metal_eco took $$(( $$(date +%s) - start )) s"
 
 $(FLOW_DIR)/5_stitched.v $(FLOW_DIR)/5_stitched.def: $(FLOW_DIR)/5_stitched.odb
 $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/6_detail_place.def: $(FLOW_DIR)/6_detail_place.odb
@@ -96,6 +111,17 @@ cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_global_route.odb
 route: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
+metal-eco: $(FLOW_DIR)/11_metal_eco.odb
+
+# The stage must refuse a change list that takes a flop and leaves it held in reset. It stops before it writes
+# anything, so it runs on the flow folder itself.
+METAL_ECO_BAD_LIST ?= tests/metal_eco/flop_in_reset.txt
+metal-eco-bad: $(FLOW_DIR)/10_eco.odb
+	@if $(LAYOUT_ENV) METAL_ECO_LIST=$(METAL_ECO_BAD_LIST) $(LAYOUT_TOOL) $(FLOW_SOURCES)/metal_eco.tcl \
+		> $(FLOW_DIR)/metal_eco_bad.log 2>&1; then echo "metal-eco-bad: the stage took the list"; exit 1; fi
+	@grep "metal eco: .* keeps RESETN on its tie" $(FLOW_DIR)/metal_eco_bad.log || \
+		{ tail -5 $(FLOW_DIR)/metal_eco_bad.log; echo "metal-eco-bad: the stage failed for another reason"; exit 1; }
+	@echo "metal-eco-bad: the flop held in reset was refused"
 
 # FLOORPLAN CHECK
 CHECK_STAGE ?= 5_stitched
@@ -136,10 +162,10 @@ picture-routed: $(FINAL_DIR)/fbc.def
 	@test $$(stat -c %s $(ROUTED_PICTURE)) -lt 300000 || { echo "picture: $(ROUTED_PICTURE) is over 300 kB"; exit 1; }
 
 FORCE:
-.PHONY: picture-routed floorplan global-place place cts global-route route eco check-floorplan check-floorplan-bad ir-estimate picture FORCE
+.PHONY: picture-routed floorplan global-place place cts global-route route eco metal-eco metal-eco-bad check-floorplan check-floorplan-bad ir-estimate picture FORCE
 
 # FINAL VIEWS
-# The DEF, the database and the netlist are written by the ECO stage before any extraction. The
+# The DEF, the database and the netlist are written by the metal-only ECO stage before any extraction. The
 # GDS merges the kit's cell layouts into the DEF by KLayout; the fakeram macros have no layout in
 # the platform and stay empty cells.
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -148,8 +174,8 @@ GDS_TOOL ?= klayout -zz -r
 $(FINAL_DIR):
 	mkdir -p $@
 
-$(FINAL_DIR)/fbc.def $(FINAL_DIR)/fbc.v: $(FINAL_DIR)/fbc.%: $(FLOW_DIR)/10_eco.odb | $(FINAL_DIR)
-	cp $(FLOW_DIR)/10_eco.$* $@
+$(FINAL_DIR)/fbc.def $(FINAL_DIR)/fbc.v: $(FINAL_DIR)/fbc.%: $(FLOW_DIR)/11_metal_eco.odb | $(FINAL_DIR)
+	cp $(FLOW_DIR)/11_metal_eco.$* $@
 
 $(FINAL_DIR)/fbc.gds: $(FINAL_DIR)/fbc.def $(FLOW_SOURCES)/gds.py
 	GDS_DEF=$(FINAL_DIR)/fbc.def GDS_OUT=$@ LEF_FILES="$(LAYOUT_LEFS)" CELL_GDS_FILES="$(CELL_GDS)" \

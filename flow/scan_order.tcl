@@ -142,13 +142,14 @@ dict for {index names} $members {
 }
 close $order_file
 
-# Buffers that only fed the old scan links are left without loads and are removed.
+# Buffers that only fed the old scan links are left without loads and are removed. Spare buffers have no
+# load by design and stay.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set output [iterm_named $inst Y]

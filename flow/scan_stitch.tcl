@@ -67,10 +67,13 @@ foreach {port name} {clk_core core clk_fabric fabric} {
 
 # SCAN CELLS
 # A scan flop takes its scan input on SI; a flop with an asynchronous reset takes it on
-# input A2 of the scan mux in front of D.
+# input A2 of the scan mux in front of D. Spare flops stay out of the chains.
 set cells {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master_name]} {
     set scan_input [pin_of $inst SI]
     set data [pin_of $inst D]

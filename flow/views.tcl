@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db [file join $flow_dir 10_eco.odb]
+read_db [file join $flow_dir 11_metal_eco.odb]
 read_libraries
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)

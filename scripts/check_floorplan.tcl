@@ -563,7 +563,8 @@ if {$::env(CHECK_SCAN)} {
   }
   set missing 0
   foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|DFFASRHQN)} [[$inst getMaster] getName]] && ![dict exists $scanned [$inst getName]]} {
+    if {[regexp {^(SDF|DFFASRHQN)} [[$inst getMaster] getName]] && ![dict exists $scanned [$inst getName]] &&
+        ![string match spare_* [$inst getName]]} {
       incr missing
     }
   }
