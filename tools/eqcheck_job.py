@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--orders", required=True, type=int, help="N_ORDERS of the netlist")
     parser.add_argument("--hints", type=Path, help="the synthesis stages")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched chains")
+    parser.add_argument("--scan-out-gated", action="store_true",
+                        help="with --scan: scan_out is gated by scan_en, so it stays and is compared with scan_en at 0")
     parser.add_argument("--vt", nargs="+", default=["LVT", "SLVT"])
     parser.add_argument("--synthesis", default="gatesyn")
     parser.add_argument("--checker", default="eqcheck")
@@ -68,7 +70,8 @@ def main():
     command = [args.synthesis, "ref", "--top", "fbc", "-G", f"N_ORDERS={args.orders}", "--threads", str(args.threads),
                "-o", inputs / "reference.v", "--findings", work / "reference.findings"]
     command += [word for lib in libs for word in ("--lib", lib)]
-    if args.scan:
+    drop_scan_out = args.scan and not args.scan_out_gated
+    if drop_scan_out:
         command += ["--remove-port", "scan_out"]
     command += [os.path.realpath(path) for path in args.rtl]
     with open(work / "reference.log", "w") as log:
@@ -79,7 +82,7 @@ def main():
     loose = sorted(kinds & LOOSE_FINDINGS)
 
     # NETLIST
-    if args.scan:
+    if drop_scan_out:
         without_port(args.netlist, "scan_out", inputs / "netlist.v")
     else:
         shutil.copy(args.netlist, inputs / "netlist.v")
