@@ -46,6 +46,8 @@ include views.mk
 -include top.mk
 -include release.mk
 -include equivalence_routed.mk
+-include spares.mk
+-include base_layers.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place
@@ -132,7 +134,7 @@ early: $(PLACED_DEF)
 # that moves the main figures, SIGNOFF_RECORD=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_RECORD ?=
-OWN_CHECKS += clock-report check-floorplan-final
+OWN_CHECKS += clock-report check-floorplan-final check-floorplan-scan-bad metal-eco-bad
 # The hand-off views: pins, routing to every pin in a top, and a top of four blocks timed from them.
 OWN_CHECKS += views-check views-pin-access top-timing
 # The final revision's layout, its sign-off and its own checks, after the base's.
@@ -140,7 +142,7 @@ OWN_CHECKS += signoff-final
 
 .PHONY: signoff check-floorplan-final
 check-floorplan-final: $(FINAL_DIR)/fbc.def
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=10_eco CHECK_CHAINS=$(FINAL_CHAINS)
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=11_metal_eco CHECK_CHAINS=$(FINAL_CHAINS)
 
 signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT))

@@ -98,7 +98,7 @@ OWN_CHECKS_FINAL += check-floorplan-frozen clock-report-final check-macros-final
 OWN_CHECKS_FINAL += views-pin-access-final top-timing-final
 
 check-floorplan-frozen:
-	$(call final_layout,check-floorplan CHECK_STAGE=10_eco CHECK_CHAINS=$(FINAL_FLOW_DIR)/7_scan_chains.txt UTILIZATION_TARGET=52)
+	$(call final_layout,check-floorplan CHECK_STAGE=11_metal_eco CHECK_CHAINS=$(FINAL_FLOW_DIR)/7_scan_chains.txt UTILIZATION_TARGET=52)
 
 clock-report-final:
 	$(call final_layout,clock-report)
@@ -138,14 +138,22 @@ check-macros-final-bad:
 # The sign-off command on the final revision's layout, then the project's own checks on it. Each check runs even
 # after a failure, and the last line counts them. The sign-off command has a line of its own, without the
 # recursive make, so that make -n prints it and does not start it.
+# The final revision's metal-only ECO has a configuration of its own, since signoff/fbc_final.toml's [frozen] table
+# holds the layout to the base revision's pins and outline; both read the same layout.
 FINAL_SIGNOFF_CONFIG := signoff/fbc_final.toml
 FINAL_SIGNOFF_OUT := build/signoff/final
+FINAL_ECO_SIGNOFF_CONFIG := signoff/fbc_final_eco.toml
+FINAL_ECO_SIGNOFF_OUT := build/signoff/final_eco
 
 signoff-final: layout-final views-final
 	@mkdir -p $(dir $(FINAL_SIGNOFF_OUT))
 	@$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_SIGNOFF_OUT); echo $$? > $(FINAL_SIGNOFF_OUT).status
+	@$(SIGNOFF) $(FINAL_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_ECO_SIGNOFF_OUT); \
+		echo $$? > $(FINAL_ECO_SIGNOFF_OUT).status
 	@failed=0; \
 	test "$$(cat $(FINAL_SIGNOFF_OUT).status)" = 0 || { failed=1; echo "signoff-final: the sign-off command failed"; }; \
+	test "$$(cat $(FINAL_ECO_SIGNOFF_OUT).status)" = 0 || { failed=$$((failed + 1)); \
+		echo "signoff-final: the sign-off command failed on the metal-only ECO"; }; \
 	for check in $(OWN_CHECKS_FINAL); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff-final: $$check failed"; }; \
 	done; \

@@ -141,6 +141,18 @@ check-floorplan-bad: $(FLOW_DIR)/1_floorplan.odb
 	@grep "expected MY" $(FLOW_DIR)/bad_flipped.log
 	@echo "check-floorplan-bad: the flipped macro was refused"
 
+# The check must refuse a layout whose scan_out gate has lost its scan_en input: the gate of scan_out[0], named in
+# the metal-only ECO's record, has its B pin taken off the net.
+check-floorplan-scan-bad: $(FLOW_DIR)/11_metal_eco.odb
+	@gate=$$(awk '$$1 == "take" && $$2 == "so0" { print $$4 }' $(FLOW_DIR)/11_metal_eco.changes); \
+	test -n "$$gate" || { echo "check-floorplan-scan-bad: no gate of scan_out[0] in $(FLOW_DIR)/11_metal_eco.changes"; exit 1; }; \
+	sed "s/ ( $$gate B )//" $(FLOW_DIR)/11_metal_eco.def > $(FLOW_DIR)/bad_scan_gate.def; \
+	! cmp -s $(FLOW_DIR)/11_metal_eco.def $(FLOW_DIR)/bad_scan_gate.def || { echo "check-floorplan-scan-bad: no pin $$gate/B"; exit 1; }
+	@if CHECK_DEF=$(FLOW_DIR)/bad_scan_gate.def CHECK_SCAN=1 CHAIN_FILE=$(FLOW_DIR)/7_scan_chains.txt $(CHECK_RUN) \
+		> $(FLOW_DIR)/bad_scan_gate.log 2>&1; then echo "check-floorplan-scan-bad: the check passed an ungated scan_out"; exit 1; fi
+	@grep "which scan_en does not gate" $(FLOW_DIR)/bad_scan_gate.log
+	@echo "check-floorplan-scan-bad: the scan_out gate without scan_en was refused"
+
 # STATIC DROP ESTIMATE
 # Drop of each rail at the typical corner from the bump points, for sizing the grid before sign-off.
 ir-estimate: $(FLOW_DIR)/6_detail_place.odb
@@ -162,7 +174,7 @@ picture-routed: $(FINAL_DIR)/fbc.def
 	@test $$(stat -c %s $(ROUTED_PICTURE)) -lt 300000 || { echo "picture: $(ROUTED_PICTURE) is over 300 kB"; exit 1; }
 
 FORCE:
-.PHONY: picture-routed floorplan global-place place cts global-route route eco metal-eco metal-eco-bad check-floorplan check-floorplan-bad ir-estimate picture FORCE
+.PHONY: picture-routed floorplan global-place place cts global-route route eco metal-eco metal-eco-bad check-floorplan check-floorplan-bad check-floorplan-scan-bad ir-estimate picture FORCE
 
 # FINAL VIEWS
 # The DEF, the database and the netlist are written by the metal-only ECO stage before any extraction. The

@@ -486,6 +486,19 @@ if {$::env(CHECK_SCAN)} {
     set reached 0
     lassign [source_of [$scan_out getNet]] driver net passed
     incr inverters $passed
+    # From the metal-only ECO on, an AND of the chain's end and scan_en drives scan_out.
+    if {$driver ne "NULL" && [string match AND2* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set chain_input [mux_input $gate A B]
+      set enable_pin [expr {[[$chain_input getMTerm] getName] eq "A" ? "B" : "A"}]
+      if {![from_scan_enable [pin_of $gate $enable_pin]]} {
+        fault "scan_out\[$chain\] is driven by [$gate getName], which scan_en does not gate"
+        continue
+      }
+      pass "scan_out\[$chain\] gated by scan_en at [$gate getName]"
+      lassign [source_of [$chain_input getNet]] driver net passed
+      incr inverters $passed
+    }
     while {$driver ne "NULL"} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
