@@ -11,9 +11,9 @@ SIMULATION = tools/simulate.sh
 CELL_MODELS = scripts/cell_models.py --lib $(SLOW_CELL_LIBS) --cell-dir $(PLATFORM_DIR)/verilog/stdcell \
 	--have models/kit_cells.sv models/fakeram_256x64.sv models/fakeram_256x128.sv
 
-OWN_CHECKS += scan-shift reset-check reset-check-routed slvt-share
+OWN_CHECKS += scan-shift reset-check reset-check-routed reset-check-scan-bad slvt-share
 
-.PHONY: scan-shift scan-shift-bad reset-check reset-check-bad reset-check-routed reset-check-routed-bad slvt-share \
+.PHONY: scan-shift scan-shift-bad reset-check reset-check-bad reset-check-routed reset-check-routed-bad reset-check-scan-bad slvt-share \
 	slvt-share-bad
 
 # SCAN SHIFT
@@ -130,6 +130,20 @@ reset-check-routed-bad:
 	@cat $(RESET_ROUTED_BAD_DIR)/reset-routed/sim_*.log | grep -m 3 'm_axis_tlast is' || \
 		{ echo "reset-check-routed-bad: the failure does not name m_axis_tlast"; exit 1; }
 	@echo "reset-check-routed-bad: the unreset m_axis_tlast register was refused"
+
+# The netlist of the ECO round, before the metal-only change list, shows the last register of each chain on scan_out
+# in functional mode, so it must fail on scan_out.
+RESET_SCAN_BAD_DIR = $(CHECKS_DIR)/reset-scan-bad
+RESET_SCAN_BAD_NETLIST ?= $(FLOW_DIR)/10_eco.v
+reset-check-scan-bad:
+	@mkdir -p $(RESET_SCAN_BAD_DIR)
+	@test -f "$(RESET_SCAN_BAD_NETLIST)" || { echo "reset-check-scan-bad: no netlist $(RESET_SCAN_BAD_NETLIST)"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-check-routed CHECKS_DIR=$(RESET_SCAN_BAD_DIR) RESET_SEEDS=1 \
+		RESET_ROUTED_NETLIST=$(RESET_SCAN_BAD_NETLIST) > $(RESET_SCAN_BAD_DIR)/make.log 2>&1; then \
+		echo "reset-check-scan-bad: the check passed an ungated scan_out"; exit 1; fi
+	@cat $(RESET_SCAN_BAD_DIR)/reset-routed/sim_*.log | grep -m 3 'scan_out is' || \
+		{ echo "reset-check-scan-bad: the failure does not name scan_out"; exit 1; }
+	@echo "reset-check-scan-bad: the ungated scan_out was refused"
 
 # SLVT SHARE
 SLVT_LIMIT ?= 25

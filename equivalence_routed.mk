@@ -1,8 +1,10 @@
 # ROUTED EQUIVALENCE
-# The routed netlist differs from the placed one by the clock trees, hold and repair buffers and resized cells, so
-# it gets a proof of its own. As for the placed netlist, the job holds scan_en and drops scan_out.
-.PHONY: equivalence-routed equivalence-routed-final
-OWN_CHECKS += equivalence-routed
+# The routed netlist differs from the placed one by the clock trees, hold and repair buffers, resized cells and the
+# metal-only ECO, so it gets a proof of its own. As for the placed netlist, the job holds scan_en at 0; since the
+# metal-only ECO gates each scan_out pin with scan_en, the routed proof keeps scan_out and compares it with the
+# RTL's 0. The base-layer netlist, which lacks the change list, must therefore be refused.
+.PHONY: equivalence-routed equivalence-routed-final equivalence-routed-bad
+OWN_CHECKS += equivalence-routed equivalence-routed-bad
 OWN_CHECKS_FINAL += equivalence-routed-final
 
 ROUTED_NETLIST ?= $(FINAL_DIR)/fbc.v
@@ -15,8 +17,21 @@ $(ROUTED_EQ_DIR).stamp: $(ROUTED_NETLIST) FORCE
 
 $(ROUTED_EQ_DIR).pass: $(ROUTED_EQ_DIR).stamp
 	$(EQUIVALENCE) --work $(ROUTED_EQ_DIR) --netlist $(ROUTED_NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) \
-		--hints $(SYNTH_DIR)/stages --scan
+		--hints $(SYNTH_DIR)/stages --scan --scan-out-gated
 	@touch $@
+
+# The netlist of the ECO round, before the change list, shows the last register on scan_out.
+ROUTED_BAD_NETLIST ?= $(FLOW_DIR)/10_eco.v
+ROUTED_BAD_DIR ?= build/eq-routed-bad
+
+equivalence-routed-bad:
+	@test -f $(ROUTED_BAD_NETLIST) || { echo "equivalence-routed-bad: no netlist $(ROUTED_BAD_NETLIST)"; exit 1; }
+	@if $(EQUIVALENCE) --work $(ROUTED_BAD_DIR) --netlist $(ROUTED_BAD_NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) \
+		--hints $(SYNTH_DIR)/stages --scan --scan-out-gated > $(ROUTED_BAD_DIR).log 2>&1; then \
+		echo "equivalence-routed-bad: the netlist without the change list passed"; exit 1; fi
+	@grep -m3 "scan_out" $(ROUTED_BAD_DIR).log || { echo "equivalence-routed-bad: the proof failed on no scan_out pin"; \
+		tail -5 $(ROUTED_BAD_DIR).log; exit 1; }
+	@echo "equivalence-routed-bad: the netlist without the change list was refused"
 
 # FINAL REVISION
 FINAL_ROUTED_NETLIST ?= $(FINAL_REV_DIR)/fbc.v
@@ -33,5 +48,5 @@ $(FINAL_ROUTED_EQ_DIR).stamp: $(FINAL_ROUTED_LAYOUT) $(FINAL_SRC)/patches.txt FO
 
 $(FINAL_ROUTED_EQ_DIR).pass: $(FINAL_ROUTED_EQ_DIR).stamp
 	$(EQUIVALENCE) --work $(FINAL_ROUTED_EQ_DIR) --netlist $(FINAL_ROUTED_NETLIST) --rtl $(FINAL_RTL_FILES) \
-		--orders $(N_ORDERS) --hints $(FINAL_SYNTH_DIR)/stages --scan
+		--orders $(N_ORDERS) --hints $(FINAL_SYNTH_DIR)/stages --scan --scan-out-gated
 	@touch $@

@@ -72,12 +72,11 @@ module reset_check_tb;
 
   // CHECKS
   // Outputs are sampled mid-cycle, away from the edges that change them. m_axis_tdata is data, not control, so it is
-  // judged only on a presented beat, whose bits the packet format fixes. scan_out is a test output and is counted
-  // but not judged, because in functional mode a layout netlist shows there the last register of each chain, an
-  // unreset datapath register.
+  // judged only on a presented beat, whose bits the packet format fixes. scan_out is gated by scan_en in the layout,
+  // so in functional mode it must be 0 from the reset on, in the RTL and on a routed netlist alike.
   typedef enum int {PIX_READY, TVALID, TLAST, TDATA, SCAN_OUT} output_index;
   localparam string OUTPUT_NAME [5] = '{"pix_ready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tdata", "scan_out"};
-  localparam bit    JUDGED [5]      = '{1, 1, 1, 1, 0};
+  localparam bit    JUDGED [5]      = '{1, 1, 1, 1, 1};
 
   int unknown [5];
   int unknown_samples;
@@ -112,6 +111,10 @@ module reset_check_tb;
       note_unknown(TDATA, $sformatf("%h", m_axis_tdata), domain);
     if ($isunknown(scan_out))
       note_unknown(SCAN_OUT, $sformatf("%b", scan_out), domain);
+    else if (scan_out !== 8'd0) begin
+      reset_faults++;
+      report($sformatf("scan_out is %b in functional mode (%s sample)", scan_out, domain));
+    end
   endfunction
 
   always @(negedge clk_core) begin
@@ -205,7 +208,7 @@ module reset_check_tb;
     disable fork;
     repeat (40) @(posedge clk_fabric);
 
-    $display("RESET %0d samples, %0d beats and %0d packets taken, %0d unknown outputs, %0d outputs active in reset",
+    $display("RESET %0d samples, %0d beats and %0d packets taken, %0d unknown outputs, %0d outputs at a wrong level",
              samples, beats, packets, unknown_samples, reset_faults);
     foreach (unknown[index])
       $display("RESET %s unknown in %0d samples%s", OUTPUT_NAME[index], unknown[index],
@@ -213,7 +216,7 @@ module reset_check_tb;
     if (packets < 1)
       $error("RESET CHECK FAIL: no packet left the block after reset");
     else if (unknown_samples != 0 || reset_faults != 0)
-      $error("RESET CHECK FAIL: %0d unknown outputs, %0d outputs active in reset", unknown_samples, reset_faults);
+      $error("RESET CHECK FAIL: %0d unknown outputs, %0d outputs at a wrong level", unknown_samples, reset_faults);
     else
       $display("RESET CHECK PASS");
     $finish;
