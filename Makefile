@@ -48,6 +48,7 @@ include views.mk
 -include equivalence_routed.mk
 -include spares.mk
 -include base_layers.mk
+-include ports.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place

@@ -77,17 +77,37 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "scan mode takes the reset pins straight to the registers, and the tester holds them while it shifts"
 
-# RECOVERY TARGETS
-# Release 1.1 takes hold buffers off without giving margin away: setup at SS no lower, and standard-cell area and
-# workload power below release 1.0's sign-off figures.
+# RELEASE 1.2 TARGETS
+# The metal-only ECO keeps at least 20 ps of setup at SS. Standard-cell area and workload power stay within 1% of
+# release 1.1's sign-off figures once the spare cell array's own area (612 cells, 72.38 um2, the spare stage's
+# figure) and leakage at the typical corner (0.00076 mW, make spare-report) are taken out.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.003159
+min = 0.020
 
 [[goal]]
-figure = "cell_area_um2"
-max = 6462.03
+figure = "cell_area_without_spares_um2"
+value = "cell_area_um2 - 72.38"
+max = 6273.1
 
 [[goal]]
-figure = "power_mw"
-max = 44.666
+figure = "power_without_spares_mw"
+value = "power_mw - 0.00076"
+max = 44.386
+
+# Standard-cell area over the core area free of macros, with and without the spare array.
+[[goal]]
+figure = "free_area_utilization_without_spares_pct"
+value = "100.0 * (cell_area_um2 - 72.38) / (core_area_um2 - macro_area_um2)"
+
+[[goal]]
+figure = "free_area_utilization_pct"
+value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+
+# METAL-ONLY ECO
+# The layout of the ECO round is the base-layer layout of release 1.2; the metal-only ECO stage may change only
+# wires and the connections of spare cells, so every cell, filler and tap keeps its place.
+[frozen]
+start = "build/flow/10_eco.def"
+keep = ["placement", "base_layers"]
+reason = "the metal-only ECO stage makes its change list from spare cells and wires alone, so that a later fix needs no new base layers"

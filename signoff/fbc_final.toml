@@ -1,116 +1,7 @@
-include = "signoff/fbc.limits.toml"
-design = "design_final.json"
+include = "signoff/fbc_final.common.toml"
 
-[files]
-synth = "build/synth-final/fbc.v"
-def = "build/final-rev/fbc.def"
-gds = "build/final-rev/fbc.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/fbc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fbc_shift.sdc"]
-
-# MACROS
-# The kit has one typical view of each fakeram. Every corner reads the build's copy without internal power, so that
-# the specification's macro power is the whole dynamic power.
-[[macro]]
-name = "fakeram_256x64"
-lib = { slow = "build/kit/fakeram_256x64.lib", typical = "build/kit/fakeram_256x64.lib", fast = "build/kit/fakeram_256x64.lib" }
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
-model = ["models/fakeram_256x128.sv"]
-
-# POWER
-# The grid is rebuilt by the base's power grid script on the base's outline, so the bump points are the base's. The
-# layout writes them again to build/flow-final/bumps.toml, which must equal these.
-[power]
-sources.VDD = [["M9", 31.590, 12.640], ["M9", 31.590, 62.640], ["M9", 31.590, 112.640], ["M9", 80.190, 12.640], ["M9", 80.190, 62.640], ["M9", 80.190, 112.640], ["M9", 128.790, 12.640], ["M9", 128.790, 62.640], ["M9", 128.790, 112.640], ["M9", 182.790, 12.640], ["M9", 182.790, 62.640], ["M9", 182.790, 112.640]]
-sources.VSS = [["M9", 7.290, 12.640], ["M9", 7.290, 62.640], ["M9", 7.290, 112.640], ["M9", 55.890, 12.640], ["M9", 55.890, 62.640], ["M9", 55.890, 112.640], ["M9", 104.490, 12.640], ["M9", 104.490, 62.640], ["M9", 104.490, 112.640], ["M9", 158.490, 12.640], ["M9", 158.490, 62.640], ["M9", 158.490, 112.640]]
-
-# HAND-OFF VIEWS
-# The abstract and the timing models are committed for chip integration, so each must equal the one that make
-# builds from this layout.
-[[rebuilt]]
-committed = "views/final/fbc.lef"
-built = "build/views-final/fbc.lef"
-
-[[rebuilt]]
-committed = "views/final/fbc_*.lib"
-built = "build/views-final/fbc_*.lib"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps in scan flip-flops and stitches the chains, which shift only while scan_en is 1"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_out_cdc.write_gray", "u_out_cdc.read_gray", "u_out_cdc.read_hold"]
-reason = "the crossing FIFO's Gray pointers and the read side's hold flag each pass a sync_cell"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_out_cdc.mem*"]
-reason = "a crossing FIFO word is read only once the synchronized write pointer shows it written"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["func"]
-reason = "each pin clears its own domain's reset_sync and reaches the other domain through a sync_cell"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
-reason = "scan mode takes the reset pins straight to the registers, and the tester holds them while it shifts"
-
-# FROZEN OUTLINE
-# Both revisions ship, and the chip's four instances of the block take either one, so the final revision keeps the
-# base's die, core, pin shapes and pin order. The macro placement is held by the project's own comparison.
+# DROP-IN
 [frozen]
 start = "build/final/fbc.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the final revision must drop into the base's place on the chip, in the outline frozen at RTL freeze"
-
-# FINAL REVISION TARGETS
-# The final drop moves the header beat one cycle later, and the latency plan keeps at least 4 of the 48 cycles.
-[[goal]]
-figure = "bench_tile_latency_cycles"
-max = 44.0
-
-# Growth of the synthesized cells over the base revision's 29,162, expected near 1.08.
-[[goal]]
-figure = "synth_cell_growth"
-value = "synth_cells / 29162.0"
-
-# Standard-cell area over the core area free of macros, planned at 52% for this revision.
-[[goal]]
-figure = "free_area_utilization_pct"
-value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
-
-# RECOVERY TARGETS
-# Release 1.1 takes hold buffers off without giving margin away: setup at SS no lower, and standard-cell area and
-# workload power below release 1.0's sign-off figures.
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.021503
-
-[[goal]]
-figure = "cell_area_um2"
-max = 6648.80
-
-[[goal]]
-figure = "power_mw"
-max = 45.588

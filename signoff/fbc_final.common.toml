@@ -1,0 +1,121 @@
+# The final revision's configuration without its [frozen] table, which signoff/fbc_final.toml and
+# signoff/fbc_final_eco.toml each add, since a configuration holds one.
+include = "signoff/fbc.limits.toml"
+design = "design_final.json"
+
+[files]
+synth = "build/synth-final/fbc.v"
+def = "build/final-rev/fbc.def"
+gds = "build/final-rev/fbc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fbc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbc_shift.sdc"]
+
+# MACROS
+# The kit has one typical view of each fakeram. Every corner reads the build's copy without internal power, so that
+# the specification's macro power is the whole dynamic power.
+[[macro]]
+name = "fakeram_256x64"
+lib = { slow = "build/kit/fakeram_256x64.lib", typical = "build/kit/fakeram_256x64.lib", fast = "build/kit/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+# POWER
+# The grid is rebuilt by the base's power grid script on the base's outline, so the bump points are the base's. The
+# layout writes them again to build/flow-final/bumps.toml, which must equal these.
+[power]
+sources.VDD = [["M9", 31.590, 12.640], ["M9", 31.590, 62.640], ["M9", 31.590, 112.640], ["M9", 80.190, 12.640], ["M9", 80.190, 62.640], ["M9", 80.190, 112.640], ["M9", 128.790, 12.640], ["M9", 128.790, 62.640], ["M9", 128.790, 112.640], ["M9", 182.790, 12.640], ["M9", 182.790, 62.640], ["M9", 182.790, 112.640]]
+sources.VSS = [["M9", 7.290, 12.640], ["M9", 7.290, 62.640], ["M9", 7.290, 112.640], ["M9", 55.890, 12.640], ["M9", 55.890, 62.640], ["M9", 55.890, 112.640], ["M9", 104.490, 12.640], ["M9", 104.490, 62.640], ["M9", 104.490, 112.640], ["M9", 158.490, 12.640], ["M9", 158.490, 62.640], ["M9", 158.490, 112.640]]
+
+# HAND-OFF VIEWS
+# The abstract and the timing models are committed for chip integration, so each must equal the one that make
+# builds from this layout.
+[[rebuilt]]
+committed = "views/final/fbc.lef"
+built = "build/views-final/fbc.lef"
+
+[[rebuilt]]
+committed = "views/final/fbc_*.lib"
+built = "build/views-final/fbc_*.lib"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flip-flops and stitches the chains, which shift only while scan_en is 1"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_cdc.write_gray", "u_out_cdc.read_gray", "u_out_cdc.read_hold"]
+reason = "the crossing FIFO's Gray pointers and the read side's hold flag each pass a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_cdc.mem*"]
+reason = "a crossing FIFO word is read only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each pin clears its own domain's reset_sync and reaches the other domain through a sync_cell"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan mode takes the reset pins straight to the registers, and the tester holds them while it shifts"
+
+# FROZEN OUTLINE
+# Both revisions ship, and the chip's four instances of the block take either one, so the final revision keeps the
+# base's die, core, pin shapes and pin order. The macro placement is held by the project's own comparison.
+# FINAL REVISION TARGETS
+# The final drop moves the header beat one cycle later, and the latency plan keeps at least 4 of the 48 cycles.
+[[goal]]
+figure = "bench_tile_latency_cycles"
+max = 44.0
+
+# Growth of the synthesized cells over the base revision's 29,162, expected near 1.08.
+[[goal]]
+figure = "synth_cell_growth"
+value = "synth_cells / 29162.0"
+
+# Standard-cell area over the core area free of macros, planned at 52% for this revision.
+[[goal]]
+figure = "free_area_utilization_pct"
+value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+
+# RELEASE 1.2 TARGETS
+# The metal-only ECO keeps at least 20 ps of setup at SS. Standard-cell area and workload power stay within 1% of
+# release 1.1's sign-off figures once the spare cell array's own area (612 cells, 72.38 um2, the spare stage's
+# figure) and leakage at the typical corner (0.00076 mW, make spare-report) are taken out.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "cell_area_without_spares_um2"
+value = "cell_area_um2 - 72.38"
+max = 6554.80
+
+[[goal]]
+figure = "power_without_spares_mw"
+value = "power_mw - 0.00076"
+max = 45.250
+
+# Standard-cell area over the core area free of macros, with and without the spare array.
+[[goal]]
+figure = "free_area_utilization_without_spares_pct"
+value = "100.0 * (cell_area_um2 - 72.38) / (core_area_um2 - macro_area_um2)"
