@@ -104,3 +104,64 @@ F6    The sections fixed N = 10 (clamp 18, seven orders) without   low       The
       saying whether ``N_ORDERS`` stays a parameter.                         stays a parameter of the base revision, and the  elaboration of the final
                                                                              final sources refuse any other value.            sources in synthesis
 ====  ===========================================================  ========  ===============================================  ===========================
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+Before release 1.2 the plan for the spare cell array and the metal-only ECO stage (specification, sections Spare
+cells and Metal-only ECO stage) was reviewed against the requirements by a reviewer who had no part in it. The plan
+and a first build of the spare stage were worked through six given cases: a fix far from any spare group, a fix
+that needs a flop on ``clk_core`` or ``clk_fabric``, a fix that breaks hold at FF, a spare that the repair or the
+clock tree resized or moved, a spare in a scan chain, and a tie cell shared by many spares. The review ran sign-off's
+early check on the placed layout and one layout session on a copy of the spare stage's database to show its
+findings. The nine cases below held; each row gives the fix that went into the flow or the specification, and the
+check or run that covers it. Cases E5 and E6 have no fix in this release and stand as open items in the release
+notes.
+
+====  ===========================================================  ========  ===============================================  ===========================
+Case  Failing case                                                 Severity  Fix, or reason for none                          Covered by
+====  ===========================================================  ========  ===============================================  ===========================
+E1    A fix that needs a flop on clk_core or clk_fabric: the       high      Every input of a spare is tied, the clock and    make spare-report;
+      spare flops' CLK pins were on no net, since only signal                reset included. The spare check fails on any     sign-off's early check in
+      pins were tied, and sign-off's early check found 68                    input that is on no net.                         CI
+      register clock pins without a clock.
+E2    A taken flop whose RESETN stays on the group's tie low is    high      A change list names the flop's clock and its     make metal-eco-bad
+      held in reset by the flop's preset, and its domain was set             reset (one of the design's resets, or the
+      by its clock alone.                                                    group's tie high for none); the stage refuses a
+                                                                             taken flop whose CLK is on a tie or whose
+                                                                             RESETN is on the tie low.
+E3    A tie cell shared by many spares: the database refuses to    high      The stage clears the flag of the tie net for     11_metal_eco on
+      take a pin off a don't-touch net, so an edit that clears               each disconnection and sets it again. Only the   changes/scan_out.txt; make
+      only the spare's own flag stops.                                       pins that a line names leave the tie; every      spare-report
+                                                                             other input of a taken spare stays tied.
+E4    A fix far from any spare group: the whole array reaches      medium    The reach target holds for the array; the spare  make spare-report
+      every cell within 21.8 um, but the first list takes six                check also reports the reach of the free         (free-spare reach column)
+      AND2 cells near the scan ports, and the nearest free AND2              spares. AND3 with C tied high and AO21 with B
+      then lies 47.8 um (base) and 39.3 um (final) from some                 tied low serve as AND2, and both still reach
+      cells.                                                                 every cell within 21.8 um.
+E5    A fix that breaks hold at FF: a group holds one delay cell   medium    None in the array, which is held to its area     11_metal_eco timing gate
+      and one BUFx4, about 35 ps at FF, while the pixel inputs               share. The stage makes no repair of its own and  (fails on any miss)
+      and macro inputs needed about 150 ps of hold padding in the            fails on any hold miss; a list names delay and
+      layout.                                                                buffer spares of neighbouring groups, and a fix
+                                                                             that needs more takes new base layers.
+E6    A spare in a scan chain: a flop taken by a change list       low       None in this release: no list takes a flop. A    listed as open in the
+      stays off the chains, since the stitching and the chain                register added by a later list is not scanned    release notes
+      check skip every spare.                                                unless that list wires the group's AO22 as its
+                                                                             scan mux; the chain check would not report it.
+E7    A spare that the repair or the clock tree resized or moved:  medium    Spares are FIRM and don't-touch, their tie nets  make spare-report and make
+      nothing compared the spares after the flow with their                  don't-touch. The spare check compares every      spare-report-final
+      places from the spare stage.                                           spare's master, place and orientation with the
+                                                                             spare stage's DEF.
+E8    The base-layer comparison copied a check that sign-off       medium    Sign-off's frozen check (placement and base      sign-off frozen check of
+      makes, and the metal-only ECO had no sign-off configuration            layers against the ECO round's DEF) stands in    fbc and fbc_final_eco; make
+      with a [frozen] table.                                                 signoff/fbc.toml and, for the final revision,    base-layers, make
+                                                                             in signoff/fbc_final_eco.toml, since             base-layers-final
+                                                                             signoff/fbc_final.toml's table holds the
+                                                                             drop-in. The project's base-layer check
+                                                                             compares only the GDS layers below the first
+                                                                             metal.
+E9    The interface note (Test) still said that scan_out shows     low       Its Test section and the integration notes give  make reset-check-routed;
+      the end of its chain once the chains are stitched, in                  the gated scan_out; the reset check judges       make reset-check-scan-bad
+      functional mode too.                                                   scan_out as 0 after reset.
+====  ===========================================================  ========  ===============================================  ===========================
+

@@ -285,8 +285,15 @@ Test
 In test mode (``scan_mode`` = 1) the reset pins drive both domains' resets directly, bypassing the synchronizers. With
 ``scan_en`` = 1 every register shifts: eight chains, chains 0 to 6 holding the ``clk_core`` registers and chain 7 the
 ``clk_fabric`` registers, from ``scan_in[i]`` to ``scan_out[i]``. The chains invert, since the scan flip-flop has only
-an inverted output; the layout's chain list gives each chain's order and polarity. Until the chains are stitched in
-the layout, ``scan_out`` is 0.
+an inverted output; the layout's chain list gives each chain's order and polarity.
+
+``scan_out[i]`` is 0 whenever ``scan_en`` is 0, from the reset on and in every functional cycle, and the output of
+the last register of chain i whenever ``scan_en`` is 1. The RTL ties ``scan_out`` to 0, since the chains exist only
+in the layout; from release 1.2 the layout gates each pin with an AND of the chain's end and ``scan_en``, made from
+spare cells by the metal-only ECO (specification, section Metal-only ECO stage), so the layout matches the RTL in
+functional mode. In release 1.1 and before, the layout showed the chain's last register on ``scan_out`` in
+functional mode too, an unknown value after reset. A pattern sees the last register on ``scan_out[i]`` in the
+shift cycles as before; in a capture cycle, with ``scan_en`` at 0, ``scan_out`` is 0.
 
 Final revision
 --------------

@@ -452,6 +452,102 @@ The placement follows the data flow:
 
 Signals are routed on M1 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 both revisions carry an array of spare cells, so that a fix found after the base layers are
+frozen can be made in the metal layers alone. The mix is chosen from the fixes that this design is likely to need: a
+gate or inversion added on a control path, a signal held or gated by an enable, a term added to a comparison, a
+register added to a pipeline step, and a delay cell or buffer for the timing that such a fix disturbs. Each group
+holds 18 cells, all LVT, the design's usual threshold:
+
+==========  ===============  =====  ==============================================================
+Function    Cell             Count  Use
+==========  ===============  =====  ==============================================================
+tie low     ``TIELOx1``      1      ties the group's inputs; a fix takes a 0 from it
+tie high    ``TIEHIx1``      1      ties the flops' ``SETN``; a fix takes a 1 from it
+inv         ``INVx2``        2      inversion; one serves as the select inverter of the mux
+buf         ``BUFx4``        1      a buffer that can drive a long net or a port
+delay       ``HB1xp67``      1      hold repair, the cell that the flow's hold repair uses
+nand2       ``NAND2x1``      1      gates of two inputs
+nor2        ``NOR2x1``       1
+and2        ``AND2x2``       2      an enable or a gate on a control path
+or2         ``OR2x2``        1
+and3        ``AND3x1``       1      gates of three inputs, and a two-input gate with one input tied
+or3         ``OR3x1``        1
+ao21        ``AO21x1``       1      a term added to a condition
+xor2        ``XOR2x1``       1      a polarity or a comparison bit
+ao22        ``AO22x1``       1      with one of the inverters, a 2:1 mux
+flop        ``DFFASRHQNx1``  2      one register for each clock domain, with the design's
+                                    asynchronous reset
+==========  ===============  =====  ==============================================================
+
+The two flops are the design's reset flop. Which domain each serves is set by the clock net that a change list
+connects to it; the group keeps one for ``clk_core`` and one for ``clk_fabric``, since registers of both domains
+sit in every part of the core that holds a group.
+
+The groups stand on a square grid of 20 um pitch from the core's lower-left corner plus half a pitch, a grid of
+9 columns by 6 rows. A group is packed around the free site nearest its grid point, row by row; a grid point whose
+nearest free site lies more than 10 um away, which is the case inside the line-buffer and staging macros, gets no
+group. 34 groups remain, 612 cells of 72.38 um2, about 1.1% of the standard-cell area of either revision (the spare
+check states the figure of each layout). The grid pitch follows from the reach: the centre of a grid square lies
+within 20 um (Manhattan) of a corner group, which leaves 5 um of the 25 um target for a group's own spread and for
+groups moved aside by an obstruction. The spare check measures the reach on each routed layout.
+
+The stage that places them (``flow/spares.tcl``) runs after scan insertion and before global placement, from the
+same floorplan DEF in both revisions, so both get the same grid and the same groups. It finds the free sites by
+querying the database: the rows, the placed macros with their 2 um halo, the tap cells, the placement blockages
+and the region fences. Each spare is placed FIRM and marked don't-touch, and so are its group's two tie nets, so
+that the placer works around them and no repair, resizing or buffering touches them. Every input of a spare,
+the flops' clock and reset included, is tied through the group's own tie cells (``SETN`` high, every other input
+low), and every output is left open. The scan stitching, the clock tree, the scan order and the checks of the
+floorplan and the scan chains skip every cell whose name starts with ``spare_``. The cells are named
+``spare_c<column>_r<row>_<function>`` with ``_0`` and ``_1`` for the two cells of a pair, and the tie nets
+``spare_c<column>_r<row>_lo`` and ``_hi``.
+
+Utilization figures count the spares apart. On the metal-ECO layouts of release 1.2 the floorplan check measures
+46.9% for the base revision and 49.1% for the final revision with the spares (standard cells and taps), 46.4% and
+48.6% without their 72.38 um2. The final revision's figure against its 52% plan stays an open item; the spares
+were not sized to reach it, and their count follows from the reach and the mix alone.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+The layout after the ECO round (``10_eco``) is the base-layer layout. The last stage of the flow
+(``flow/metal_eco.tcl``, ``11_metal_eco``) reads one committed change list, by default ``changes/scan_out.txt``,
+and makes its changes from spare cells alone: it takes the free spare of each needed function nearest to the
+place of the change, moves the connections, removes the wires of every net that changed and routes those nets
+again by an incremental global route and the detailed router, and saves its own database, DEF and netlist. It adds,
+removes, moves, resizes and swaps no cell, and the only connections it takes off a spare are the spare's tie
+connections. It makes no timing repair of its own: it fails if the changed layout misses any timing or electrical
+check, and a change that needs a repair names the spares for it (``buf`` or ``delay``) in its list. The stage runs in
+every build, and the release layout, its GDS and the views come from its database.
+
+A change list holds one change a line, carried out in order; ``#`` starts a comment:
+
+================================================  ===============================================================
+Line                                              Meaning
+================================================  ===============================================================
+``spare <handle> <function> near <place>``        take the free spare of the function nearest to the place, and
+                                                  name it by the handle
+``insert <handle> <in> <out> before <place>``     the place leaves its net for a new net driven by the spare's
+                                                  pin ``<out>``, and the spare's pin ``<in>`` takes the old net
+``connect <handle>/<pin> <source>``               the spare's input pin leaves its tie for the source
+================================================  ===============================================================
+
+A place is ``port:<name>``, which stands for the input of the port's own output buffer (or the port where it has
+none), or ``pin:<instance>/<pin>``. A source is ``signal:<port>``, the net of an input port or the copy made by its
+buffers that is nearest to the pin, ``net:<name>``, or ``spare:<handle>/<pin>``, a pin of a spare taken earlier in
+the list. A spare is free while its output is open and every input is on its group's tie nets. The stage writes
+``11_metal_eco.changes``, which names the spare that each handle took, its distance from the place and every net
+that was routed again. A later fix adds its lines to the list, and the stage always starts from the base-layer
+layout.
+
+Two checks hold the stage. Sign-off's frozen-layout check compares the base revision's release layout with its
+base-layer layout, and the project's base-layer check (``make base-layers``, ``make base-layers-final``) compares
+every instance, fillers and taps included, with its master, location, orientation and status, and the GDS layers
+below the first metal, in both revisions.
+
 Power grid
 ----------
 

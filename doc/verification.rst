@@ -205,9 +205,11 @@ The reset check starts from unknown in every register, pulls both pins low for 2
 that a packet leaves the block. From the fall of the pins on, ``pix_ready``, ``m_axis_tvalid`` and ``m_axis_tlast``
 must be known at every mid-cycle sample, ``pix_ready`` must be low while the core domain is in reset and
 ``m_axis_tvalid`` while the fabric domain is. ``m_axis_tdata`` is data, not control, so it is judged only on a
-presented beat. ``scan_out`` is a test output and is counted but not judged, because in functional mode it shows
-the last register of each chain, which in the layout is an unreset datapath register. Each of the four seeds
-starts ``clk_fabric`` at another phase.
+presented beat. From release 1.2 ``scan_out`` is judged too: it must be known and 0 at every sample from the fall
+of the pins on, since the layout gates it with ``scan_en`` (interface note, section Test). Until release 1.1 it was
+counted but not judged, because in functional mode the layout showed there the last register of each chain, an
+unreset datapath register. ``reset-check-scan-bad`` runs the routed check on the ECO round's netlist, which lacks
+the gates, and must fail on ``scan_out``. Each of the four seeds starts ``clk_fabric`` at another phase.
 
 On commit 2ac1bd7 ``reset-check`` passed its four seeds on the RTL in under a second, and ``reset-check-routed``
 passed them on the base's routed netlist in 7 s, the cell models included. On the netlist ``scan_out`` was unknown
@@ -406,8 +408,11 @@ Equivalence
 
 Every netlist of both revisions is proved equal to its RTL by a make target of its own. The job proves every output
 and every input pin of the ten macros from any power-up state of the netlist, with the registers free rather than
-paired one to one. Where the chains are stitched, ``scan_en`` is held at 0 and ``scan_out`` is left out, and the
-scan shift simulation covers shifting. Only exit code 0 is a pass.
+paired one to one. Where the chains are stitched, ``scan_en`` is held at 0, and the scan shift simulation covers
+shifting. The placed netlist leaves ``scan_out`` out, since it still shows the chains; the routed netlists keep it
+and prove it equal to the RTL's 0, since the metal-only ECO gates it with ``scan_en``, and
+``equivalence-routed-bad`` shows the proof refusing the ECO round's netlist, which lacks the gates, at
+``scan_out``. Only exit code 0 is a pass.
 
 ==========================  =========================================================  ============================
 Target (base)               Netlist                                                    Final revision
@@ -415,7 +420,7 @@ Target (base)               Netlist                                             
 ``equivalence-synth``       synthesized, ``build/synth/fbc.v``                         ``equivalence-synth-final``
 ``equivalence-place``       after global placement and chain stitching,                ``equivalence-place-final``
                             ``build/flow/5_stitched.v``
-``equivalence-routed``      after the ECO stage, ``build/final/fbc.v``                 ``equivalence-routed-final``
+``equivalence-routed``      after the metal-only ECO, ``build/final/fbc.v``            ``equivalence-routed-final``
 ==========================  =========================================================  ============================
 
 ``make equivalence`` runs the first two, and CI runs it. The routed targets stand in ``equivalence_routed.mk`` and
@@ -491,6 +496,35 @@ difference, and the final revision's proves every point. In run release-1.1 ``eq
 ``equivalence-routed-final`` proved both routed netlists equal to the RTL with exit code 0, among the project's
 checks of ``make release`` (``runs/release-1.1.rst``).
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.2 adds these checks of the spare cell array and the metal-only ECO stage (specification, sections Spare
+cells and Metal-only ECO stage). Each was seen to fail on its bad input.
+
+============================  ====================================================  ==============================
+Target                        What it checks                                        Bad input (target)
+============================  ====================================================  ==============================
+``spare-report``              the spares of the metal-ECO layout: every group       all xor2 spares but one
+(``-final``)                  holds the mix, every input is on a net, the places    removed
+                              and masters equal the spare stage's, the area lies    (``spare-report-bad``)
+                              between 1% and 3% of the standard cells, and every
+                              cell lies within 25 um of a spare of each function
+``base-layers`` (``-final``)  an XOR of every GDS layer below the first metal of    one cell moved by a site, one
+                              the ECO round's layout and the metal-ECO layout       INVx1 made an INVxp67
+                                                                                    (``base-layers-bad``)
+``metal-eco-bad``             the stage refuses a change list that takes a flop     a list that leaves the flop's
+                              and leaves it in reset                                RESETN on its tie low
+``check-floorplan-final``     each chain traced from ``scan_out`` through its gate  the gate of ``scan_out[0]``
+(``check-floorplan-frozen``)  to ``scan_in``; the gate's other input must come      without its ``scan_en`` input
+                              from ``scan_en``                                      (``check-floorplan-scan-bad``)
+============================  ====================================================  ==============================
+
+Sign-off's frozen check compares the cells, their places and the fill of each revision's metal-ECO layout with its
+ECO round's layout (``signoff/fbc.toml``, ``signoff/fbc_final_eco.toml``), so the project's base-layer check
+compares only the drawn layers of the two GDS files. The metal-only ECO stage itself fails on any timing or
+electrical miss of the changed layout, on a line of the list that it cannot read, and on a spare that is not free.
+
 Continuous integration
 ----------------------
 
@@ -524,9 +558,8 @@ Known weaknesses
   6b79134 and 20 minutes on one of commit 304e23f, so it sits at its 20-minute aim with no room left.
 - The unit bench of the back end (``tests/unit/back_end_tb.sv``) and the model's self-test pass in the four-state
   simulator but have no make target, and CI does not run them.
-- After reset in functional mode ``scan_out`` is unknown on the layout netlist, since each chain ends on an unreset
-  datapath register. The reset check counts it without judging it, so a receiver that samples ``scan_out`` outside
-  test mode sees X in simulation.
+- Until release 1.1, ``scan_out`` was unknown on the layout netlist after reset in functional mode. Release 1.2
+  gates it with ``scan_en`` by the metal-only ECO, and the reset check and the routed proof now judge it.
 - A Verilator build of the RTL that starts every register at a random value stops at time 0 on the ``fifo_bound``
   assertion of ``tile_asm``, before any reset has acted. Sign-off's bench starts from zeros and its gate-level runs
   have no assertions, and the four-state runs from random starts pass, so no check fails on it. It was seen while
