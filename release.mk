@@ -1,7 +1,7 @@
 # RELEASE
 # Run from a clean checkout with an empty build folder: both revisions to GDS with their views, the sign-off
-# command's release bars on the three configurations side by side (the final revision's layout has two, one for
-# the drop-in and one for its metal-only ECO), and then the project's own checks of both
+# command's release bars on the three configurations (the final revision's layout has two, one for the drop-in and
+# one for its metal-only ECO), and then the project's own checks of both
 # revisions on those runs. The release bars run every check of a plain run and compare the main figures with
 # runs/signoff.csv, so a change that moves them is recorded first (make signoff SIGNOFF_RECORD=--record).
 # Each release run has a folder and a log of its own, and the last line counts the failures.
@@ -41,12 +41,18 @@ check-kept-bad:
 	@grep FAILED build/kept-bad/check.log
 	@echo "check-kept-bad: the changed digest was refused"
 
+# The runs go two at a time, as each builds its coverage simulation in several GB of memory: the base revision and
+# then the final revision's metal-only ECO in one line, the final revision in the other.
+RELEASE_LINES := $(SIGNOFF_CONFIG),$(FINAL_ECO_SIGNOFF_CONFIG) $(FINAL_SIGNOFF_CONFIG)
+
 define release_runs
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
-	@for config in $(RELEASE_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    { $(RELEASE_SIGNOFF) $$config --release --out $(RELEASE_DIR)/$$name > $(RELEASE_DIR)/$$name.log 2>&1; \
-	      echo $$? > $(RELEASE_DIR)/$$name.status; } & \
+	@for line in $(RELEASE_LINES); do \
+	    { for config in $$(echo $$line | tr , ' '); do \
+	        name=$$(basename $$config .toml); \
+	        $(RELEASE_SIGNOFF) $$config --release --out $(RELEASE_DIR)/$$name > $(RELEASE_DIR)/$$name.log 2>&1; \
+	        echo $$? > $(RELEASE_DIR)/$$name.status; \
+	      done; } & \
 	done; \
 	wait
 endef

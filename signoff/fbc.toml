@@ -48,9 +48,11 @@ committed = "views/base/fbc_*.lib"
 built = "build/views/fbc_*.lib"
 
 # SCAN
+# From release 1.2 the metal-only ECO gates scan_out with scan_en, so with scan_en held at 0 the layout's scan_out
+# equals the RTL's 0 and is compared; only the scan inputs are new to the layout.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
 reason = "the layout swaps in scan flip-flops and stitches the chains, which shift only while scan_en is 1"
 
