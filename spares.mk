@@ -9,7 +9,7 @@ SPARE_RUN = python3 scripts/spare_report.py $(SPARE_DEF) --lef $(LAYOUT_LEFS) --
 	--groups $(FLOW_DIR)/spare_groups.txt --placed $(FLOW_DIR)/3_spares.def --power $(SPARES_DIR)/$(SPARE_NAME).power \
 	--out $(SPARES_DIR)/$(SPARE_NAME).rpt --reach-limit $(SPARE_REACH_LIMIT)
 
-OWN_CHECKS += spare-report
+OWN_CHECKS += spare-report spare-report-bad
 OWN_CHECKS_FINAL += spare-report-final
 
 .PHONY: spare-report spare-report-final spare-report-bad
@@ -39,3 +39,12 @@ spare-report-bad:
 	@grep '^FAIL xor2 reach' $(SPARES_DIR)/bad.log || { tail -5 $(SPARES_DIR)/bad.log; \
 		echo "spare-report-bad: the failure does not name the xor2 reach"; exit 1; }
 	@echo "spare-report-bad: the single xor2 spare was refused"
+
+# PICTURE
+# The routed base revision with its spare groups in red, for the README.
+SPARE_PICTURE ?= doc/layout_base_1.2.png
+.PHONY: picture-spares
+picture-spares: $(FINAL_DIR)/fbc.gds
+	LEF_FILES="$(LAYOUT_LEFS)" PICTURE_GDS=$(FINAL_DIR)/fbc.gds PICTURE_DEF=$(FINAL_DIR)/fbc.def \
+		PICTURE_PNG=$(SPARE_PICTURE) PICTURE_WIDTH=700 $(GDS_TOOL) scripts/spare_picture.py
+	@test $$(stat -c %s $(SPARE_PICTURE)) -lt 300000 || { echo "picture-spares: $(SPARE_PICTURE) is over 300 kB"; exit 1; }
