@@ -1,33 +1,60 @@
 name,figure,value
 fbc,bench_tile_cycles,16
 fbc,bench_tile_latency_cycles,41.23
-fbc,cell_area_um2,6211.31
+fbc,cell_area_um2,6271.56
+fbc,cell_area_without_spares_um2,6199.18
 fbc,core_area_um2,21947
 fbc,die_area_um2,23542.6
 fbc,excepted_endpoints,1250
 fbc,exceptions,12
-fbc,hold_slack_ns,0.005796
+fbc,free_area_utilization_pct,46.3869
+fbc,free_area_utilization_without_spares_pct,45.8516
+fbc,hold_slack_ns,0.006787
 fbc,max_delays_ns,5.909
 fbc,period_ns,0.909
-fbc,power_mw,43.9465
-fbc,setup_slack_ns,0.029283
+fbc,power_mw,44.0006
+fbc,power_without_spares_mw,43.9998
+fbc,setup_slack_ns,0.032996
 fbc,synth_cells,29162
-fbc,timed_endpoints,43823
-fbc,wire_length_um,295639
+fbc,timed_endpoints,43815
+fbc,wire_length_um,298667
 fbc_final,bench_tile_cycles,16
 fbc_final,bench_tile_latency_cycles,42.24
-fbc_final,cell_area_um2,6489.91
+fbc_final,cell_area_um2,6577.2
+fbc_final,cell_area_without_spares_um2,6504.82
 fbc_final,core_area_um2,21947
 fbc_final,die_area_um2,23542.6
 fbc_final,excepted_endpoints,1282
 fbc_final,exceptions,12
-fbc_final,free_area_utilization_pct,48.0019
-fbc_final,hold_slack_ns,0.006634
+fbc_final,free_area_utilization_pct,48.6475
+fbc_final,free_area_utilization_without_spares_pct,48.1122
+fbc_final,hold_slack_ns,0.004913
 fbc_final,max_delays_ns,5.909
 fbc_final,period_ns,0.909
-fbc_final,power_mw,44.8022
-fbc_final,setup_slack_ns,0.031516
+fbc_final,power_mw,44.8616
+fbc_final,power_without_spares_mw,44.8609
+fbc_final,setup_slack_ns,0.022243
 fbc_final,synth_cell_growth,1.06406
 fbc_final,synth_cells,31030
-fbc_final,timed_endpoints,45329
-fbc_final,wire_length_um,303586
+fbc_final,timed_endpoints,45321
+fbc_final,wire_length_um,309825
+fbc_final_eco,bench_tile_cycles,16
+fbc_final_eco,bench_tile_latency_cycles,42.24
+fbc_final_eco,cell_area_um2,6577.2
+fbc_final_eco,cell_area_without_spares_um2,6504.82
+fbc_final_eco,core_area_um2,21947
+fbc_final_eco,die_area_um2,23542.6
+fbc_final_eco,excepted_endpoints,1282
+fbc_final_eco,exceptions,12
+fbc_final_eco,free_area_utilization_pct,48.6475
+fbc_final_eco,free_area_utilization_without_spares_pct,48.1122
+fbc_final_eco,hold_slack_ns,0.004913
+fbc_final_eco,max_delays_ns,5.909
+fbc_final_eco,period_ns,0.909
+fbc_final_eco,power_mw,44.8616
+fbc_final_eco,power_without_spares_mw,44.8609
+fbc_final_eco,setup_slack_ns,0.022243
+fbc_final_eco,synth_cell_growth,1.06406
+fbc_final_eco,synth_cells,31030
+fbc_final_eco,timed_endpoints,45321
+fbc_final_eco,wire_length_um,309825
