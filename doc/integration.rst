@@ -169,9 +169,11 @@ port, ``scan_in[7]`` and ``scan_out[7]`` to ``clk_fabric`` alone. Only the reset
 times the block from these models must add:
 
 * a maximum delay from each reset pin to each clock, with ``-ignore_clock_latency``, of one core period less 0.95
-  of that clock's latest insertion in the block. With the models of release 1.1 this is, at SS, 909 - 0.95 x
-  195.6 = 723.2 ps to ``clk_core`` and 909 - 0.95 x 70.8 = 841.7 ps to ``clk_fabric`` for the base revision, and
-  725.6 ps and 839.0 ps for the final revision (737.5, 842.6, 728.1 and 842.3 ps in release 1.0). The models'
+  of that clock's latest insertion in the block. With the models of release 1.2 this is, at SS, 909 - 0.95 x
+  188.7 = 729.8 ps to ``clk_core`` and 909 - 0.95 x 73.7 = 839.0 ps to ``clk_fabric`` for the base revision, and
+  720.0 ps and 843.4 ps for the final revision (723.2, 841.7, 725.6 and 839.0 ps in release 1.1; 737.5, 842.6,
+  728.1 and 842.3 ps in release 1.0). The final revision's bound to ``clk_core`` is 5.6 ps tighter than in
+  release 1.1. The figures are the four-block top's own reading of the models (``scripts/top_four.py``). The models'
   reset arcs hold the block's bound without its ``-ignore_clock_latency``, so each already credits the capturing
   tree.
 * a hold cut from the reset pins, as in the block. The models carry no hold arc for them.
@@ -313,11 +315,54 @@ Chain    Clock           Base revision     Final revision
 A tester needs 1,482 shift cycles per pattern on the base revision and 1,534 on the final revision. ``make
 scan-shift`` (and ``scan-shift-final``) shifts a pattern through every chain of the layout's netlist.
 
+From release 1.2 each ``scan_out[i]`` is gated: an AND of the chain's last register and ``scan_en`` drives the pin,
+so ``scan_out`` is 0 whenever ``scan_en`` is 0, after reset and in every functional cycle, as the RTL has it, and
+shows the chain while ``scan_en`` is 1. A tester strobes ``scan_out`` only while ``scan_en`` is 1, as before. In
+release 1.1 the pins showed the last register in functional mode too, an unknown value after reset. The gates are
+spare AND2 cells taken by the metal-only ECO (section Spare cells); the chains, their order and their lengths are
+those of the layout's chain list as before. In shift mode the gate and its wires take 36 ps (base) and 32 ps
+(final) of the worst shift slack at SS, which the layout timer puts at 4,599 and 4,590 ps after the change.
+
+Spare cells
+-----------
+
+From release 1.2 both revisions hold the same array of spare cells, so that a fix found after the base layers are
+frozen can be made in the metal layers alone, without new placement. There are 34 groups of 18 LVT cells, 612
+cells and 72.38 um2, about 1.1% of the standard-cell area, with 0.76 uW of leakage at TT (``make spare-report``).
+Each group holds a tie-low and a tie-high cell, two ``INVx2``, a ``BUFx4``, an ``HB1xp67`` delay cell, ``NAND2x1``,
+``NOR2x1``, two ``AND2x2``, ``OR2x2``, ``AND3x1``, ``OR3x1``, ``AO21x1``, ``XOR2x1``, ``AO22x1`` (a 2:1 mux with one
+of the inverters) and two ``DFFASRHQNx1`` reset flops, one for each clock domain. Every input is tied through the
+group's own tie cells and every output is open, so an unused spare draws leakage only.
+
+The groups stand on a 20 um grid from the core's lower-left corner plus 10 um; the group in column c and row r is
+named ``spare_c<c>_r<r>`` and its cells ``spare_c<c>_r<r>_<function>``:
+
+========================  ===============================  ===========================================
+Columns (x, um)           Rows (y, um)                     Where
+========================  ===============================  ===========================================
+0 to 3 (13 to 73)         2 and 3 (52 and 72)              between the two line-buffer rows
+4 to 6 (93 to 133)        0 to 5 (12 to 112)               the centre of the core
+7 (153)                   0 and 1 (12 and 32)              below the staging macros
+8 (173)                   0 to 5 (12 to 112)               the east strip beside ``out_cdc`` and ``axis_out``
+========================  ===============================  ===========================================
+
+The other grid points lie inside the macros and hold no group. Every standard cell lies within 21.8 um (Manhattan)
+of a spare of each function. A change list names a spare by its function and a place, and the metal-only ECO stage
+takes the free spare of that function nearest to the place (specification, section Metal-only ECO stage); a list
+that must use a given group names a place beside it. The stage runs in every build and writes which spare each
+change took. A chip team sees no pin, keep-out or supply change from the spares; their area is inside the block's
+standard-cell area figures, which the sign-off goals also state without them.
+
+The first change list gates ``scan_out`` (section Test). It took eight of the 68 ``AND2x2`` cells, in the groups
+nearest the scan ports on the south edge, so the nearest free ``AND2x2`` now lies up to 47.8 um (base) and 39.3 um
+(final) from a cell; an ``AND3x1`` with one input tied high or an ``AO21x1`` with one input tied low, both still
+within 21.8 um of every cell, serves in its place.
+
 Differences between the revisions
 ---------------------------------
 
-The slack, hold buffer, power and drop figures below are those of release 1.1. The section Changes from release 1.0
-gives release 1.0's.
+The figures below are sign-off's on the metal-ECO layouts of release 1.2, with the hold buffers of ``make
+hold-buffers`` and the utilization of the floorplan check. The section Changes from release 1.1 gives release 1.1's.
 
 =================================  =============================  =============================
 Figure                             Base revision                  Final revision
@@ -329,11 +374,11 @@ Header bits 81:72                  0                              code bit of ea
 Latency, tile to last beat         41.23 cycles                   42.24 cycles
 Throughput                         16.00 cycles per tile          16.00 cycles per tile
 Synthesized cells                  29,162                         31,030
-Utilization (floorplan check)      48.3%                          49.7%
-Setup slack at SS, ``clk_core``    +29.3 ps                       +31.5 ps
-Hold slack at FF                   +5.8 ps                        +6.6 ps
-Hold buffers                       775                            721
-Total power at TT                  43.9 mW                        44.8 mW
+Utilization (floorplan check)      46.9% (46.4% without spares)   49.1% (48.6% without spares)
+Setup slack at SS, ``clk_core``    +33.0 ps                       +22.2 ps
+Hold slack at FF                   +6.8 ps                        +4.9 ps
+Hold buffers                       598                            671
+Total power at TT                  44.0 mW                        44.9 mW
 Static drop                        0.88%                          0.87%
 Scan chain length                  1,482                          1,534
 =================================  =============================  =============================
@@ -341,6 +386,47 @@ Scan chain length                  1,482                          1,534
 The final revision's header, size bound and raw fallback are in the interface note (section Final revision). Its
 order fields are where the base revision has them, so a decoder for the final revision also reads the base
 revision's packets, whose code bits are 0, if it accepts exponential-Golomb orders up to 15.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 keeps release 1.1's RTL, the final revision's patches, both synthesized netlists, the floorplan DEF, the
+pins, their order and the macro placement. It adds the spare cell array (section Spare cells) after the floorplan
+and the power grid, so both revisions are placed, clocked and routed again around the spares, and the metal-only
+ECO then gates ``scan_out`` (section Test). The abstract is unchanged: the pins, their layers and positions, the
+keep-outs, the supply straps and the bump points stay as they were, and so do the port budgets and the block's
+constraints. A chip team must:
+
+* read the six new timing models in ``views/base`` and ``views/final`` and time its top again, because every arc
+  moved with the new placement. The document Port changes from release 1.1 to release 1.2 gives every port
+  group's arcs and pin capacitances in the models of both releases, per revision and corner; it is written by
+  ``make port-changes-doc`` from the committed models.
+* take ``scan_out`` as a test output that is 0 outside shift: the models carry no functional-mode arc on it any
+  more, since it is a constant with ``scan_en`` at 0. A top that checked ``scan_out`` timing in functional mode
+  loses nothing, since it only shows a chain there.
+* load ``scan_en``, ``scan_mode`` and the clocks with the new pin capacitances. ``scan_en`` goes from 12.4 to 0.8 fF
+  on the base revision and from 0.9 to 10.3 fF on the final revision at SS, as the layout buffers it differently;
+  ``clk_core`` is 2.7 fF heavier on the base revision and 1.2 fF heavier on the final one.
+* derive the reset bounds again from the new models' latest insertion (section Timing models).
+* take the scan order from the new chain lists and generate its patterns again. Each chain keeps its length, clock
+  and polarity.
+
+The table gives the sign-off figures of both releases. The release 1.2 figures are those of the release build of
+the metal-ECO layouts; area and power are given with the spares and, in brackets, without their 72.38 um2 and
+0.76 uW.
+
+===============================  ============  =====================  ============  =====================
+Figure (sign-off)                Base, 1.1     Base, 1.2              Final, 1.1    Final, 1.2
+===============================  ============  =====================  ============  =====================
+Setup slack at SS, ``clk_core``  +29.3 ps      +33.0 ps               +31.5 ps      +22.2 ps
+Hold slack at FF                 +5.8 ps       +6.8 ps                +6.6 ps       +4.9 ps
+Port skew, ``clk_core`` at SS    32.4 ps       36.0 ps                31.8 ps       32.1 ps
+Hold buffers                     775           598                    721           671
+Standard-cell area               6,211 um2     6,272 (6,199) um2      6,490 um2     6,577 (6,505) um2
+Total power at TT                43.95 mW      44.00 (44.00) mW       44.80 mW      44.86 (44.86) mW
+Static drop                      0.88%         0.88%                  0.87%         0.87%
+SLVT share                       7.0%          5.7%                   6.3%          7.0%
+===============================  ============  =====================  ============  =====================
 
 Changes from release 1.0
 ------------------------
