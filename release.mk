@@ -42,19 +42,20 @@ check-kept-bad:
 	@echo "check-kept-bad: the changed digest was refused"
 
 # The runs go two at a time, as each builds its coverage simulation in several GB of memory: the base revision and
-# then the final revision's metal-only ECO in one line, the final revision in the other.
-RELEASE_LINES := $(SIGNOFF_CONFIG),$(FINAL_ECO_SIGNOFF_CONFIG) $(FINAL_SIGNOFF_CONFIG)
+# the final revision side by side, then the final revision's metal-only ECO alone. A run of the ECO configuration
+# beside the final revision's lost its coverage build to the memory limit in run release-1.2.
+RELEASE_PHASES := $(SIGNOFF_CONFIG),$(FINAL_SIGNOFF_CONFIG) $(FINAL_ECO_SIGNOFF_CONFIG)
 
 define release_runs
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
-	@for line in $(RELEASE_LINES); do \
-	    { for config in $$(echo $$line | tr , ' '); do \
+	@for phase in $(RELEASE_PHASES); do \
+	    for config in $$(echo $$phase | tr , ' '); do \
 	        name=$$(basename $$config .toml); \
-	        $(RELEASE_SIGNOFF) $$config --release --out $(RELEASE_DIR)/$$name > $(RELEASE_DIR)/$$name.log 2>&1; \
-	        echo $$? > $(RELEASE_DIR)/$$name.status; \
-	      done; } & \
-	done; \
-	wait
+	        { $(RELEASE_SIGNOFF) $$config --release --out $(RELEASE_DIR)/$$name > $(RELEASE_DIR)/$$name.log 2>&1; \
+	          echo $$? > $(RELEASE_DIR)/$$name.status; } & \
+	    done; \
+	    wait; \
+	done
 endef
 
 define release_verdict
