@@ -10,8 +10,9 @@ TOP_THREADS ?= 4
 TOP_SESSION = THREADS=$(TOP_THREADS) TOP_LEFS="$(TOP_LEFS)" TOP_NETLIST=$(TOP_OUT)/fbc_four.v TOP_SDC=scripts/top_four.sdc
 
 # A scan input whose chain starts at a scan mux rather than a scan flop has no functional path while scan_en is
-# held at 0, and the two test enables have none at all.
-TOP_UNTIMED := scan_en scan_mode scan_in[0] scan_in[7]
+# held at 0, and the two test enables have none at all. From release 1.2 the scan outputs are gated by scan_en, so
+# they are constant in functional mode and have no path either.
+TOP_UNTIMED := scan_en scan_mode scan_in[0] scan_in[7] $(foreach index,0 1 2 3 4 5 6 7,scan_out[$(index)])
 # The reset pins have no hold check, because the block cuts it and the models carry no hold arc for them.
 TOP_UNTIMED_HOLD := rst_core_n rst_fabric_n
 
