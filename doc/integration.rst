@@ -678,7 +678,8 @@ Open
 * The four-block comparison takes the block's value of an input port from sign-off's report of path ends, which is
   an upper bound of the port's slack. A per-port reference from the layout tool's timer was tried and not adopted,
   because it does not reproduce sign-off on port paths.
-* In release 1.1 the base revision's ``m_axis_tdata[92]`` reads 3.97 ps more hold slack at the top than at its
-  sign-off, 0.03 ps inside the comparison's tolerance, and we have not found why.
+* In release 1.2 the base revision's ``m_axis_tdata[79]`` reads 4.56 ps more hold slack at FF at the top than at
+  its sign-off (132.78 against 128.22 ps), 0.56 ps past the comparison's tolerance, so ``make top-timing`` fails;
+  in release 1.1 ``m_axis_tdata[92]`` read 3.97 ps more. We have not found why.
 * The port arc tables of the section Changes from release 1.0 are read at one slew and one load. A top whose slews
   or loads differ sees other values, and must take them from the models.
