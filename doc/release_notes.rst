@@ -1,6 +1,83 @@
 Krennerite-FBC release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 puts a designed array of spare cells into both revisions and ends the flow with a scripted metal-only
+ECO stage, and proves both on one real fix: each ``scan_out`` pin is now gated by ``scan_en``, so it is 0 outside
+shift, as the RTL has it, where release 1.1 showed the last register of its chain, an unknown value after reset.
+The RTL (frozen at 2cec4d7), the final revision's patches, both synthesized netlists, the floorplan DEF, the pins,
+their order and the macro placement are release 1.1's. Both revisions were rebuilt from commit 9c4dae4 on a clean
+checkout with an empty build folder (run record ``runs/release-1.2.rst``). The base revision passed the release bars
+in that run. The final revision's two sign-off runs, side by side, lost compiler processes to the machine's memory,
+and the ECO configuration was run again alone on the same build and passed. The final revision's configuration
+passed 26 checks, the drop-in frozen check among them, and lost power and IR; those passed in the ECO
+configuration's run on the same layout, and its own release-bar pass is open. Release 1.1 rebuilds from commit f297631 and release 1.0
+from commit 6719a35.
+
+What changed, in both revisions (``runs/spares-1.2.rst``):
+
+* A spare stage after scan insertion places 34 groups of 18 LVT cells (tie cells, inverters, a buffer, a delay
+  cell, gates of two and three inputs, an XOR, an AO22 mux and two reset flops) on a 20 um grid, 612 cells and
+  72.38 um2, before global placement, fixed and don't-touch, with every input tied through the group's own tie
+  cells. Every standard cell lies within 21.8 um of a spare of each function. The placement, the clock trees and
+  the routing that follow are new.
+* The metal-only ECO stage reads ``changes/scan_out.txt``, takes eight ``AND2x2`` spares, reroutes only the changed
+  nets and adds, moves and resizes no cell. Sign-off's frozen check (``signoff/fbc.toml`` and the new
+  ``signoff/fbc_final_eco.toml``) and the project's base-layer check of the GDS layers below the first metal show
+  the base layers unchanged.
+* The routed equivalence proofs now include ``scan_out`` with ``scan_en`` at 0 and refuse the ECO round's netlist,
+  which lacks the change; the routed reset check judges ``scan_out``; sign-off's equivalence compares it too.
+* ``make release`` runs three sign-off configurations: from 5a92a5b the base and the final revision side by side,
+  then the final revision's ECO configuration alone.
+
+====================================  ==================  =======================  ==================  =======================
+Figure (sign-off)                     Base, 1.1           Base, 1.2                Final, 1.1          Final, 1.2
+====================================  ==================  =======================  ==================  =======================
+setup at SS, hold at FF               +29.3, +5.8 ps      +33.0, +6.8 ps           +31.5, +6.6 ps      +22.2, +4.9 ps
+hold buffers                          775                 598                      721                 671
+standard-cell area (without spares)   6,211 um2           6,272 (6,199) um2        6,490 um2           6,577 (6,505) um2
+power at TT (without spares)          43.95 mW            44.00 (44.00) mW         44.80 mW            44.86 (44.86) mW
+port skew on ``clk_core`` at SS       32.4 ps             36.0 ps                  31.8 ps             32.1 ps
+static drop                           0.88%               0.88%                    0.87%               0.87%
+SLVT share                            7.0%                5.7%                     6.3%                7.0%
+====================================  ==================  =======================  ==================  =======================
+
+Power is in mW and includes the fakeram's specified 35.3 mW; the spares' leakage at TT is 0.76 uW. Both revisions
+still code one tile per 16 cycles, with a latency of 41.23 and 42.24 cycles, and keep their scan chains of 1,482
+and 1,534 registers. The timing models in ``views/`` are new and the abstracts unchanged; the integration notes (section Changes from
+release 1.1) and the document Port changes from release 1.1 to release 1.2 list what a chip team sees change at the
+ports.
+The chains' order changed, so scan patterns must be generated again.
+
+Signed off
+~~~~~~~~~~
+
+================================  ========================================================================
+Configuration                     Result
+================================  ========================================================================
+``signoff/fbc.toml``              ``SIGNOFF PASS`` with the release bars, 30 checks, in the release run
+``signoff/fbc_final.toml``        26 passed; power and IR lost to memory, so goals and record failed; open
+``signoff/fbc_final_eco.toml``    ``SIGNOFF PASS`` with the release bars, 30 checks, run again alone
+project checks                    37 of 39 passed; the four-block top timing failed in both revisions
+================================  ========================================================================
+
+Open
+~~~~
+
+* ``signoff/fbc_final.toml`` has no release-bar pass of its own on the release build (see above).
+* The four-block top timing fails in both revisions at 9c4dae4, since it still expected functional arcs on the
+  gated ``scan_out``; with those counted as untimed (0a8d5b7) the final revision has no miss and the base revision
+  4, ``m_axis_tdata[79]`` hold at FF 0.56 ps past the 4 ps tolerance, cause not traced.
+* The final revision's setup slack at SS fell to +22.2 ps with the new placement, 2.2 ps above the release's
+  target of +20 ps.
+* The spare array can pad about 35 ps of hold at FF near a fix; a fix that needs more takes new base layers. A spare
+  flop taken by a later list is not scanned unless the list wires a scan multiplexer for it.
+* The nearest free ``AND2x2`` lies up to 47.8 um from some cells after the first list; ``AND3x1`` and ``AO21x1``
+  spares serve within 21.8 um.
+* The open items of release 1.1 stand as before, except the unknown ``scan_out``. The README lists every open item.
+
 Release 1.1
 -----------
 

@@ -4,8 +4,9 @@ Runs
 Each run that decided something, with its record. Slack is at SS in functional mode, hold at FF. The synthesis rows give
 the synthesis estimate at 10 orders, before any layout. The runs from hold-buffers on are recorded in
 ``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst``, ``final-route.rst``, ``top-views.rst``,
-``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials, recovery)
-and ``release-1.1.rst`` (release-1.1). Rows with two figures give the base revision first and the final revision second.
+``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials, recovery),
+``release-1.1.rst`` (release-1.1), ``spares-1.2.rst`` (spares) and ``release-1.2.rst`` (release-1.2). Rows with two
+figures give the base revision first and the final revision second.
 A sign-off row with a count of checks ran only those checks (``--only``), and gives an area only where the placement
 check was among them. The hold-buffers run is the base revision's netlist with the pixel port branch.
 
@@ -34,4 +35,9 @@ recovery            cf76de5  sign-off pass, both  +29.3,    0.0       +5.8,  0  
                                                   +31.5               +6.6                    6,490
 release-1.1         f297631  release pass, both   +29.3,    0.0       +5.8,  0         0      6,211,
                                                   +31.5               +6.6                    6,490
+spares              e2e1401  sign-off, all but    +33.0,    0.0       +6.8,  0         0      6,272,
+                             record, both         +22.2               +4.9                    6,577
+release-1.2         9c4dae4  release: base and    +33.0,    0.0       +6.8,  0         0      6,272,
+                             final ECO pass,      +22.2               +4.9                    6,577
+                             final 26 of 30
 ==================  =======  ===================  ========  ========  =====  ========  =====  ==========
