@@ -2,6 +2,13 @@ include tools/tools.mk
 
 N_ORDERS ?= $(shell sed -n 's/^ *parameter int N_ORDERS = \([0-9]*\).*/\1/p' rtl/fbc.sv)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# BASE-LAYER SOURCES
+# From release 1.3 the layout keeps release 1.2's base layers: it is synthesized from rtl/ with the files of
+# rtl-1.2/ in place of their namesakes, and the metal-only ECO stage carries the change. The RTL of rtl/ is
+# synthesized only as the reference of the routed netlist's proofs and of sign-off.
+FROZEN_RTL := $(wildcard rtl-1.2/*.sv)
+LAYOUT_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(filter rtl-1.2/$(notdir $(file)),$(FROZEN_RTL)),$(file)))
 SDC := constraints/fbc_func.sdc
 SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc
 SIGNOFF_CONFIG := signoff/fbc.toml
@@ -30,11 +37,27 @@ NETLIST := $(SYNTH_DIR)/fbc.v
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.stamp: $(KIT_LIBS) FORCE
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_LIBS)
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(LAYOUT_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_LIBS)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
-	$(SYNTH) $(SYNTH_DIR) $(N_ORDERS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH) $(SYNTH_DIR) $(N_ORDERS) $(LAYOUT_RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
+
+# REFERENCE SYNTHESIS
+# The RTL of rtl/ by the same script, read by sign-off as its synthesized netlist.
+REF_SYNTH_DIR := build/synth-ref
+REF_NETLIST := $(REF_SYNTH_DIR)/fbc.v
+
+.PHONY: synth-ref
+synth-ref: $(REF_NETLIST)
+
+$(REF_SYNTH_DIR)/inputs.stamp: $(KIT_LIBS) FORCE
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_LIBS)
+
+$(REF_NETLIST): $(REF_SYNTH_DIR)/inputs.stamp
+	$(SYNTH) $(REF_SYNTH_DIR) $(N_ORDERS) $(RTL_FILES) > $(REF_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(REF_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(REF_SYNTH_DIR)/summary.txt
 
 # LAYOUT
 include flow/layout.mk
@@ -56,10 +79,10 @@ equivalence: equivalence-synth equivalence-place
 equivalence-synth: build/eq-synth.pass
 
 build/eq-synth.stamp: $(NETLIST) FORCE
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(NETLIST) $(RTL_FILES) $(wildcard tools/*)
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(NETLIST) $(LAYOUT_RTL_FILES) $(wildcard tools/*)
 
 build/eq-synth.pass: build/eq-synth.stamp
-	$(EQUIVALENCE) --work build/eq-synth --netlist $(NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages
+	$(EQUIVALENCE) --work build/eq-synth --netlist $(NETLIST) --rtl $(LAYOUT_RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages
 	@touch $@
 
 # The placed netlist has stitched chains, so the job holds scan_en and drops scan_out.
@@ -67,10 +90,10 @@ equivalence-place: build/eq-place.pass
 
 build/eq-place.stamp: $(PLACED_NETLIST) FORCE
 	@test -n "$(PLACED_NETLIST)" || { echo "flow/layout.mk names no PLACED_NETLIST"; exit 1; }
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(PLACED_NETLIST) $(RTL_FILES) $(wildcard tools/*)
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(PLACED_NETLIST) $(LAYOUT_RTL_FILES) $(wildcard tools/*)
 
 build/eq-place.pass: build/eq-place.stamp
-	$(EQUIVALENCE) --work build/eq-place --netlist $(PLACED_NETLIST) --rtl $(RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages --scan
+	$(EQUIVALENCE) --work build/eq-place --netlist $(PLACED_NETLIST) --rtl $(LAYOUT_RTL_FILES) --orders $(N_ORDERS) --hints $(SYNTH_DIR)/stages --scan
 	@touch $@
 
 # SIGN-OFF CHECKS
@@ -145,7 +168,7 @@ OWN_CHECKS += signoff-final
 check-floorplan-final: $(FINAL_DIR)/fbc.def
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=11_metal_eco CHECK_CHAINS=$(FINAL_CHAINS)
 
-signoff: gds views
+signoff: gds views synth-ref
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=0; \
 	$(SIGNOFF) $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || { failed=1; echo "signoff: the sign-off command failed"; }; \

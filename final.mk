@@ -26,23 +26,55 @@ $(FINAL_SRC)/patches.txt: $(FINAL_SRC).stamp
 	@printf '%s\n' $(ECO_PATCHES) > $@
 	@echo "final-source: $(words $(ECO_PATCHES)) patches applied in $(FINAL_SRC)"
 
+# The final revision's base layers are built from the same copy made with the files of rtl-1.2/ in place of their
+# namesakes under rtl/ before the patches.
+FINAL_LAYOUT_SRC ?= build/final-layout-src
+
+$(FINAL_LAYOUT_SRC).stamp: FORCE
+	@scripts/stamp.sh $@ -- $(shell find $(FINAL_SOURCE_TREES) rtl-1.2 -type f | LC_ALL=C sort) $(ECO_PATCHES)
+
+$(FINAL_LAYOUT_SRC)/patches.txt: $(FINAL_LAYOUT_SRC).stamp
+	rm -rf $(FINAL_LAYOUT_SRC)
+	mkdir -p $(FINAL_LAYOUT_SRC)
+	cp -R $(FINAL_SOURCE_TREES) $(FINAL_LAYOUT_SRC)/
+	cp $(FROZEN_RTL) $(FINAL_LAYOUT_SRC)/rtl/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(FINAL_LAYOUT_SRC) -i $(CURDIR)/$$patch \
+	        > /dev/null || { echo "final-source: $$patch does not apply to the base-layer sources"; exit 1; }; \
+	done
+	@printf '%s\n' $(ECO_PATCHES) > $@
+
 # Until the final revision has its own design file, its RTL is the base's file list in the patched copy.
 FINAL_DESIGN ?= design_final.json
 FINAL_RTL_FILES ?= $(if $(wildcard $(FINAL_DESIGN)),$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FINAL_DESIGN)),$(addprefix $(FINAL_SRC)/,$(RTL_FILES)))
 
+FINAL_LAYOUT_RTL_FILES = $(patsubst $(FINAL_SRC)/%,$(FINAL_LAYOUT_SRC)/%,$(FINAL_RTL_FILES))
+
 # FINAL REVISION SYNTHESIS
+# The base-layer sources go to the layout, and the final revision's RTL to the reference for sign-off.
 FINAL_SYNTH_DIR := build/synth-final
+FINAL_REF_SYNTH_DIR := build/synth-ref-final
 
+.PHONY: synth-ref-final
 synth-final: $(FINAL_SYNTH_DIR)/fbc.v
+synth-ref-final: $(FINAL_REF_SYNTH_DIR)/fbc.v
 
-$(FINAL_SYNTH_DIR)/inputs.stamp: $(FINAL_SRC)/patches.txt $(KIT_LIBS) FORCE
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(FINAL_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_LIBS)
+$(FINAL_SYNTH_DIR)/inputs.stamp: $(FINAL_LAYOUT_SRC)/patches.txt $(KIT_LIBS) FORCE
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(FINAL_LAYOUT_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_LIBS)
 
 $(FINAL_SYNTH_DIR)/fbc.v: $(FINAL_SYNTH_DIR)/inputs.stamp
-	$(SYNTH) $(FINAL_SYNTH_DIR) $(N_ORDERS) $(FINAL_RTL_FILES) > $(FINAL_SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(FINAL_SYNTH_DIR) $(N_ORDERS) $(FINAL_LAYOUT_RTL_FILES) > $(FINAL_SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(FINAL_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(FINAL_SYNTH_DIR)/summary.txt
+
+$(FINAL_REF_SYNTH_DIR)/inputs.stamp: $(FINAL_SRC)/patches.txt $(KIT_LIBS) FORCE
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(FINAL_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(KIT_LIBS)
+
+$(FINAL_REF_SYNTH_DIR)/fbc.v: $(FINAL_REF_SYNTH_DIR)/inputs.stamp
+	$(SYNTH) $(FINAL_REF_SYNTH_DIR) $(N_ORDERS) $(FINAL_RTL_FILES) > $(FINAL_REF_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(FINAL_REF_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(FINAL_REF_SYNTH_DIR)/summary.txt
 
 # FINAL REVISION LAYOUT
 # The layout stages of the base run again in a folder of their own, but the first stage takes the die, rows,
@@ -52,11 +84,13 @@ FINAL_FLOW_DIR ?= build/flow-final
 FINAL_REV_DIR ?= build/final-rev
 FINAL_LAYOUT_NETLIST ?= $(FINAL_SYNTH_DIR)/fbc.v
 FROZEN_FLOORPLAN := $(FLOW_DIR)/1_floorplan.def
+# The final revision's own netlist names its cells, so the raw decision has a change list of its own.
+FINAL_METAL_ECO_LIST ?= changes/scan_out.txt changes/raw_at_640_final.txt
 
 final_layout = $(MAKE) --no-print-directory --eval=.DELETE_ON_ERROR: -f tools/tools.mk -f flow/layout.mk \
 	FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) NETLIST=$(FINAL_LAYOUT_NETLIST) \
 	SDC=$(SDC) SDC_FILES="$(SDC_FILES)" KIT_LIBS="$(KIT_LIBS)" \
-	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) $(1)
+	FLOORPLAN_SCRIPT=floorplan_frozen FLOORPLAN_INPUTS=$(FROZEN_FLOORPLAN) METAL_ECO_LIST="$(FINAL_METAL_ECO_LIST)" $(1)
 
 layout-final: $(FINAL_LAYOUT_NETLIST) $(KIT_LIBS) $(FLOW_DIR)/1_floorplan.odb
 	$(call final_layout,gds)
@@ -73,20 +107,20 @@ equivalence-final: equivalence-synth-final equivalence-place-final
 equivalence-synth-final: build/eq-synth-final.pass
 
 build/eq-synth-final.stamp: $(FINAL_SYNTH_DIR)/fbc.v FORCE
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(FINAL_SYNTH_DIR)/fbc.v $(FINAL_RTL_FILES) $(wildcard tools/*)
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(FINAL_SYNTH_DIR)/fbc.v $(FINAL_LAYOUT_RTL_FILES) $(wildcard tools/*)
 
 build/eq-synth-final.pass: build/eq-synth-final.stamp
-	$(EQUIVALENCE) --work build/eq-synth-final --netlist $(FINAL_SYNTH_DIR)/fbc.v --rtl $(FINAL_RTL_FILES) \
+	$(EQUIVALENCE) --work build/eq-synth-final --netlist $(FINAL_SYNTH_DIR)/fbc.v --rtl $(FINAL_LAYOUT_RTL_FILES) \
 		--orders $(N_ORDERS) --hints $(FINAL_SYNTH_DIR)/stages
 	@touch $@
 
 equivalence-place-final: build/eq-place-final.pass
 
 build/eq-place-final.stamp: place-final FORCE
-	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(FINAL_FLOW_DIR)/5_stitched.v $(FINAL_RTL_FILES) $(wildcard tools/*)
+	@scripts/stamp.sh $@ N_ORDERS=$(N_ORDERS) -- $(FINAL_FLOW_DIR)/5_stitched.v $(FINAL_LAYOUT_RTL_FILES) $(wildcard tools/*)
 
 build/eq-place-final.pass: build/eq-place-final.stamp
-	$(EQUIVALENCE) --work build/eq-place-final --netlist $(FINAL_FLOW_DIR)/5_stitched.v --rtl $(FINAL_RTL_FILES) \
+	$(EQUIVALENCE) --work build/eq-place-final --netlist $(FINAL_FLOW_DIR)/5_stitched.v --rtl $(FINAL_LAYOUT_RTL_FILES) \
 		--orders $(N_ORDERS) --hints $(FINAL_SYNTH_DIR)/stages --scan
 	@touch $@
 
@@ -145,7 +179,7 @@ FINAL_SIGNOFF_OUT := build/signoff/final
 FINAL_ECO_SIGNOFF_CONFIG := signoff/fbc_final_eco.toml
 FINAL_ECO_SIGNOFF_OUT := build/signoff/final_eco
 
-signoff-final: layout-final views-final
+signoff-final: layout-final views-final synth-ref-final
 	@mkdir -p $(dir $(FINAL_SIGNOFF_OUT))
 	@$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_SIGNOFF_OUT); echo $$? > $(FINAL_SIGNOFF_OUT).status
 	@$(SIGNOFF) $(FINAL_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_ECO_SIGNOFF_OUT); \

@@ -165,7 +165,9 @@ The coded size S of a tile is the sum of the ten smallest sums. It is at least 6
 longer than 23 bits it can never pass 1,472 bits. The window of ten orders keeps the real maximum well below that
 bound: the largest size that a search over worst-case tiles found with the reference model is 789 bits.
 
-The tile is sent raw when ``fallback_en`` of its stripe is 1 and S > 640. A raw tile carries the 64 samples in
+The tile is sent raw when ``fallback_en`` of its stripe is 1 and S >= 640. A tile of exactly 640 bits would save no
+bandwidth coded and costs the receiver a decode, so it goes raw (up to release 1.2 it was sent coded, since the
+rule was S > 640). With ``fallback_en`` at 0 every tile is coded. A raw tile carries the 64 samples in
 raster order (r, then c), 10 bits each, most significant bit first, 640 bits in all. A coded tile carries the 64
 codewords in band order. The orders are chosen and the previous orders updated in both cases.
 
@@ -379,8 +381,8 @@ to 21. The search is a hill climb on the samples (and on the previous candidates
 self-test, 24 restarts of 12,000 steps for each case. Three longer runs with other seeds, 30 restarts of 20,000
 steps each, found the same 1,094 bits in both cases.
 
-The raw fallback rule and the raw tile format are unchanged, so the tile is sent raw when ``fallback_en`` of its
-stripe is 1 and S > 640. The candidates are chosen and the previous candidates updated in both cases.
+The raw fallback rule and the raw tile format are the base revision's, so the tile is sent raw when ``fallback_en``
+of its stripe is 1 and S >= 640 (S > 640 up to release 1.2). The candidates are chosen and the previous candidates updated in both cases.
 
 Header beat
 ~~~~~~~~~~~

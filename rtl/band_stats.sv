@@ -334,7 +334,7 @@ module band_stats #(
 
   assign coded_size = partial_size + 11'(single_min[0]) + 11'(single_min[1]) + 11'(single_min[2])
                     + 11'(single_min[3]);
-  assign tile_raw = header_attr[18] && coded_size > RAW_SIZE;
+  assign tile_raw = header_attr[18] && coded_size >= RAW_SIZE;
 
   always_ff @(posedge clk) begin
     if (tile_done) begin

@@ -1,8 +1,10 @@
 include = "signoff/fbc.limits.toml"
 design = "design.json"
 
+# The layout is built from release 1.2's synthesized netlist and changed by the metal-only ECO stage, so the
+# synthesized netlist that sign-off proves it against is the current RTL's, by the same synthesis script.
 [files]
-synth = "build/synth/fbc.v"
+synth = "build/synth-ref/fbc.v"
 def = "build/final/fbc.def"
 gds = "build/final/fbc.gds"
 

@@ -3,8 +3,9 @@
 include = "signoff/fbc.limits.toml"
 design = "design_final.json"
 
+# As in the base revision, sign-off proves the layout against the current RTL's synthesized netlist.
 [files]
-synth = "build/synth-final/fbc.v"
+synth = "build/synth-ref-final/fbc.v"
 def = "build/final-rev/fbc.def"
 gds = "build/final-rev/fbc.gds"
 
