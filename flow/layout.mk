@@ -21,9 +21,9 @@ SHIFT_SDC ?= $(subst _func,_shift,$(SDC))
 FLOW_DIR ?= build/flow
 FINAL_DIR ?= build/final
 FLOW_SOURCES = flow
-# The change list of the metal-only ECO stage; its format is given in the design specification,
-# floorplan section.
-METAL_ECO_LIST ?= changes/scan_out.txt
+# The change lists of the metal-only ECO stage, carried out in this order; their format is given in the
+# design specification, floorplan section.
+METAL_ECO_LIST ?= changes/scan_out.txt changes/raw_at_640.txt
 export FLOW_HOME
 LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(NETLIST) SDC=$(SDC) LEF_FILES="$(LAYOUT_LEFS)" \
@@ -92,12 +92,12 @@ $(eval $(call layout_stage,8_global_route,global_route))
 $(eval $(call layout_stage,9_route,route))
 $(eval $(call layout_stage,10_eco,eco))
 
-# The metal-only ECO stage reads its change list from METAL_ECO_LIST. It runs in every build: the
+# The metal-only ECO stage reads its change lists from METAL_ECO_LIST. It runs in every build: the
 # ECO round's layout is the base-layer layout, and the release is taken from this stage.
 $(FLOW_DIR)/11_metal_eco.odb: $(FLOW_DIR)/11_metal_eco.inputs
 	@echo "layout: 11_metal_eco from $(METAL_ECO_LIST)"
 	@start=$$(date +%s); \
-	$(LAYOUT_ENV) METAL_ECO_LIST=$(METAL_ECO_LIST) $(LAYOUT_TOOL) $(FLOW_SOURCES)/metal_eco.tcl \
+	$(LAYOUT_ENV) METAL_ECO_LIST="$(METAL_ECO_LIST)" $(LAYOUT_TOOL) $(FLOW_SOURCES)/metal_eco.tcl \
 		> $(FLOW_DIR)/11_metal_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/11_metal_eco.log; exit 1; }; \
 	echo "layout: 11_metal_eco took $$(( $$(date +%s) - start )) s"
 

@@ -21,9 +21,12 @@ set functions {
   or3 OR3x1 ao21 AO21x1 xor2 XOR2x1 ao22 AO22x1 flop DFFASRHQNx1
 }
 
-set list_file $::env(METAL_ECO_LIST)
-if {![file readable $list_file]} {
-  error "metal eco: no change list $list_file"
+# The lists run in the order given.
+set list_files $::env(METAL_ECO_LIST)
+foreach list_file $list_files {
+  if {![file readable $list_file]} {
+    error "metal eco: no change list $list_file"
+  }
 }
 
 proc fail {message} {
@@ -320,31 +323,80 @@ proc connect_spare {handle pin source} {
   lappend ::report_lines "connect $handle/$pin [$net getName] from $source"
 }
 
-# READ THE LIST
-# The whole list is read before anything changes, so that a line it cannot read changes nothing.
-set commands {}
-set handle_file [open $list_file]
-set line_number 0
-while {[gets $handle_file line] >= 0} {
-  incr line_number
-  set line [string trim [regsub {#.*$} $line {}]]
-  if {$line eq {}} {
-    continue
+# tie: the sink leaves its net for the tie net of that level in the nearest spare group, whose tie cell then
+# drives one more pin. The old net keeps its driver and loses this load.
+proc tie_sink {place level} {
+  set sink [sink_of $place]
+  lassign $sink kind object
+  if {$kind ne "iterm" || ![$object isInputSignal]} {
+    fail "$place is no cell input"
   }
-  if {[regexp {^spare\s+(\S+)\s+(\S+)\s+near\s+(\S+)$} $line -> handle function place]} {
-    lappend commands [list take_spare $handle $function $place]
-  } elseif {[regexp {^insert\s+(\S+)\s+(\S+)\s+(\S+)\s+before\s+(\S+)$} $line -> handle input output place]} {
-    lappend commands [list insert_spare $handle $input $output $place]
-  } elseif {[regexp {^connect\s+(\S+)/(\S+)\s+(\S+)$} $line -> handle pin source]} {
-    lappend commands [list connect_spare $handle $pin $source]
-  } else {
-    close $handle_file
-    fail "$list_file:$line_number: cannot read: $line"
+  set net [sink_net $sink]
+  if {$net eq "NULL"} {
+    fail "[sink_name $sink] is not connected"
   }
+  set master [dict get {high TIEHIx1_ASAP7_75t_L low TIELOx1_ASAP7_75t_L} $level]
+  lassign [sink_location $sink] x y
+  set best {}
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    lassign [center_of $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  if {$best eq {}} {
+    fail "no spare tie cell $master"
+  }
+  lassign $best tie distance
+  set tie_net [[iterm_of $tie [dict get {high H low L} $level]] getNet]
+  if {$tie_net eq "NULL" || [$tie_net getName] ne "[group_of $tie]_[dict get {high hi low lo} $level]"} {
+    fail "[$tie getName] does not drive its group's tie net"
+  }
+  $object disconnect
+  $tie_net setDoNotTouch 0
+  $object connect $tie_net
+  $tie_net setDoNotTouch 1
+  note_net $net
+  note_net $tie_net
+  lappend ::report_lines [format "tie %s %s to %s of %s %.2f um away" [sink_name $sink] [$net getName] \
+    [$tie_net getName] [$tie getName] [expr {$distance / double($::dbu)}]]
 }
-close $handle_file
-if {$commands eq {}} {
-  fail "$list_file holds no change"
+
+# READ THE LISTS
+# Every list is read before anything changes, so that a line that cannot be read changes nothing.
+set commands {}
+foreach list_file $list_files {
+  set handle_file [open $list_file]
+  set line_number 0
+  set list_commands 0
+  while {[gets $handle_file line] >= 0} {
+    incr line_number
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line eq {}} {
+      continue
+    }
+    if {[regexp {^spare\s+(\S+)\s+(\S+)\s+near\s+(\S+)$} $line -> handle function place]} {
+      lappend commands [list take_spare $handle $function $place]
+    } elseif {[regexp {^insert\s+(\S+)\s+(\S+)\s+(\S+)\s+before\s+(\S+)$} $line -> handle input output place]} {
+      lappend commands [list insert_spare $handle $input $output $place]
+    } elseif {[regexp {^connect\s+(\S+)/(\S+)\s+(\S+)$} $line -> handle pin source]} {
+      lappend commands [list connect_spare $handle $pin $source]
+    } elseif {[regexp {^tie\s+(\S+)\s+(high|low)$} $line -> place level]} {
+      lappend commands [list tie_sink $place $level]
+    } else {
+      close $handle_file
+      fail "$list_file:$line_number: cannot read: $line"
+    }
+    incr list_commands
+  }
+  close $handle_file
+  if {$list_commands == 0} {
+    fail "$list_file holds no change"
+  }
 }
 
 # A taken spare must drive something, and a taken flop must have a clock and must not keep its reset on the
@@ -409,7 +461,7 @@ save_stage 11_metal_eco
 write_verilog [file join $flow_dir 11_metal_eco.v]
 
 set report [open [file join $flow_dir 11_metal_eco.changes] w]
-puts $report "# changes made from [file tail $list_file]"
+puts $report "# changes made from [join [lmap list_file $list_files {file tail $list_file}] {, }]"
 foreach line $report_lines {
   puts $report $line
   puts "metal eco: $line"
