@@ -12,39 +12,45 @@ RELEASE_CHECKS = $(filter-out signoff-final,$(OWN_CHECKS)) $(OWN_CHECKS_FINAL)
 RELEASE_OUTS = SIGNOFF_OUT=$(RELEASE_DIR)/fbc FINAL_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_final \
 	FINAL_ECO_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_final_eco
 
-.PHONY: release release-runs release-checks check-kept check-kept-bad
+.PHONY: release release-lock release-runs release-checks check-kept check-kept-bad
 
 # KEPT FILES
 # Release 1.1 changed the layouts from the clock tree on. Release 1.2 places the spare cell array before global
 # placement, so the placed netlists and placed DEFs of release 1.0 (5_stitched.v, 6_detail_place.def) no longer
 # apply: the spares are in them and the placer works around them. The synthesized netlists and the floorplan DEFs
-# of both revisions must still be those of release 1.0, byte for byte.
-KEPT_FILES := runs/release-1.0.sha256
+# of both revisions must still be those of release 1.0, byte for byte. From release 1.3 the ECO round's DEF of
+# each revision, which holds every cell, place and wire of the base layers, must be that of release 1.2.
+KEPT_FILES := runs/release-1.0.sha256 runs/release-1.2.sha256
 KEPT_DROPPED := 5_stitched.v 6_detail_place.def
-KEPT_COUNT := 4
-OWN_CHECKS += check-kept
+KEPT_COUNT := 6
+OWN_CHECKS += check-kept check-kept-bad
 
-kept_list = grep -v '^\#' $(KEPT_FILES) $(foreach name,$(KEPT_DROPPED),| grep -v '/$(name)$$')
+kept_list = grep -hv '^\#' $(KEPT_FILES) $(foreach name,$(KEPT_DROPPED),| grep -v '/$(name)$$')
 
 check-kept:
 	@mkdir -p build/kept
 	@$(kept_list) > build/kept/kept.sha256
 	@test $$(wc -l < build/kept/kept.sha256) -eq $(KEPT_COUNT) || \
-		{ echo "check-kept: $(KEPT_FILES) holds not $(KEPT_COUNT) kept files"; exit 1; }
+		{ echo "check-kept: $(KEPT_FILES) hold not $(KEPT_COUNT) kept files"; exit 1; }
 	@sha256sum --check --strict build/kept/kept.sha256
 
-check-kept-bad:
-	@mkdir -p build/kept-bad
-	@$(kept_list) | sed '1s/^./0/; 1s/^00/11/' > build/kept-bad/release.sha256
-	@if sha256sum --check --strict build/kept-bad/release.sha256 > build/kept-bad/check.log 2>&1; then \
-		echo "check-kept-bad: a changed digest passed"; exit 1; fi
+# A copy of the base revision's ECO-round DEF with one cell moved by one site must fail its digest.
+check-kept-bad: $(FLOW_DIR)/10_eco.odb
+	@mkdir -p build/kept-bad/$(FLOW_DIR)
+	awk '$$1 == "ROW" && !step { step = $$12 } \
+		!done && $$1 == "-" && $$4 == "+" && $$5 == "PLACED" && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ \
+		{ $$7 += step; done = 1 } { print }' $(FLOW_DIR)/10_eco.def > build/kept-bad/$(FLOW_DIR)/10_eco.def
+	@! cmp -s $(FLOW_DIR)/10_eco.def build/kept-bad/$(FLOW_DIR)/10_eco.def || { echo "check-kept-bad: no cell to move"; exit 1; }
+	@grep -h ' $(FLOW_DIR)/10_eco.def$$' $(KEPT_FILES) > build/kept-bad/release.sha256
+	@test $$(wc -l < build/kept-bad/release.sha256) -eq 1 || { echo "check-kept-bad: no digest of $(FLOW_DIR)/10_eco.def"; exit 1; }
+	@if (cd build/kept-bad && sha256sum --check --strict release.sha256) > build/kept-bad/check.log 2>&1; then \
+		echo "check-kept-bad: the moved cell passed"; exit 1; fi
 	@grep FAILED build/kept-bad/check.log
-	@echo "check-kept-bad: the changed digest was refused"
+	@echo "check-kept-bad: the ECO-round DEF with a moved cell was refused"
 
-# The runs go two at a time, as each builds its coverage simulation in several GB of memory: the base revision and
-# the final revision side by side, then the final revision's metal-only ECO alone. A run of the ECO configuration
-# beside the final revision's lost its coverage build to the memory limit in run release-1.2.
-RELEASE_PHASES := $(SIGNOFF_CONFIG),$(FINAL_SIGNOFF_CONFIG) $(FINAL_ECO_SIGNOFF_CONFIG)
+# The runs go one at a time. Each builds its gate-level and coverage simulations with several compiler jobs of up
+# to about 10 GB each, and in run release-1.2 two runs side by side lost compiler processes to the machine's 47 GB.
+RELEASE_PHASES := $(SIGNOFF_CONFIG) $(FINAL_SIGNOFF_CONFIG) $(FINAL_ECO_SIGNOFF_CONFIG)
 
 define release_runs
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
@@ -57,6 +63,16 @@ define release_runs
 	    wait; \
 	done
 endef
+
+# The release compares the project with its lock, so the checkout must stand where the sign-off command finds it.
+# This is checked before anything is built.
+RELEASE_LOCK ?= signoff lock
+
+release-lock:
+	@mkdir -p build
+	@$(RELEASE_LOCK) > build/release-lock.log 2>&1; tail -n 1 build/release-lock.log
+	@tail -n 1 build/release-lock.log | grep -q '^LOCK PASS' || \
+		{ echo "release: the lock was not compared, so this checkout cannot be released"; exit 1; }
 
 define release_verdict
 	@failed=0; \
@@ -82,7 +98,7 @@ define release_checks
 	echo $$failed > $(RELEASE_DIR)/checks.status
 endef
 
-release: gds views layout-final views-final
+release: release-lock gds views synth-ref layout-final views-final synth-ref-final
 	$(release_runs)
 	$(release_checks)
 	$(call release_verdict,checks)
