@@ -170,3 +170,28 @@ hold-correlation-bad:
 		> $(CORRELATION_OUT)/bad_renamed.log 2>&1; then echo "hold-correlation-bad: the renamed endpoint passed"; exit 1; fi
 	@cat $(CORRELATION_OUT)/bad_renamed.log
 	@echo "hold-correlation-bad: both reports were refused"
+
+# CHANGED ENDPOINTS
+# Timing through the gates of the raw decision and into its registers, with the routed length of the nets that
+# the change list moved, on a metal-ECO layout. Run on release 1.2's layout of the same revision as well, it gives
+# the figures before and after the change.
+ENDPOINT_FLOW_DIR ?= $(FLOW_DIR)
+ENDPOINT_OUT ?= build/changed-endpoints
+ENDPOINT_LABEL ?= base
+ENDPOINT_NETS ?= _16003_ spare_c6_r1_hi _16008_
+ENDPOINT_GATES ?= _36509_ _36514_
+ENDPOINT_REGISTERS ?= u_band_stats.result_raw$$_DFFE_PP_ u_band_stats.result_size[7]$$_DFFE_PP_ \
+	u_band_stats.result_size[9]$$_DFFE_PP_ u_band_stats.result_size[10]$$_DFFE_PP_
+
+.PHONY: changed-endpoints changed-endpoints-final
+changed-endpoints:
+	@mkdir -p $(ENDPOINT_OUT)
+	$(LAYOUT_ENV) ENDPOINT_DB=$(ENDPOINT_FLOW_DIR)/11_metal_eco.odb ENDPOINT_OUTPUT=$(ENDPOINT_OUT)/$(ENDPOINT_LABEL).rpt \
+		ENDPOINT_NETS="$(ENDPOINT_NETS)" ENDPOINT_GATES="$(ENDPOINT_GATES)" ENDPOINT_REGISTERS='$(ENDPOINT_REGISTERS)' \
+		$(LAYOUT_TOOL) scripts/changed_endpoints.tcl > $(ENDPOINT_OUT)/$(ENDPOINT_LABEL).log 2>&1 \
+		|| { tail -5 $(ENDPOINT_OUT)/$(ENDPOINT_LABEL).log; exit 1; }
+	@cat $(ENDPOINT_OUT)/$(ENDPOINT_LABEL).rpt
+
+changed-endpoints-final:
+	$(call final_layout,-f layout_reports.mk changed-endpoints ENDPOINT_LABEL=final ENDPOINT_NETS="_16422_ spare_c7_r1_hi _16423_" \
+		ENDPOINT_GATES="_38458_ _38459_")

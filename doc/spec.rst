@@ -192,7 +192,7 @@ Unit            Decision
 ``band_stats``  One selector serves bands 0 to 5, and one each serves bands 6 to 9. A selector compares every
                 pair of sums at once and takes b + j through its one-hot result.
 ``band_stats``  The tile size is the running size of bands 0 to 5 plus the smallest sums of bands 6 to 9. It is
-                formed in c26 and registered with the raw decision at c27.
+                formed in c26 and registered with the raw decision (S >= 640 with fallback enabled) at c27.
 ``eg_coder``    The coder copies the orders at c28 rather than at c27. The last code cycle (c43) is coded at
                 c44, and by then the next tile's result has been out since c43.
 ``eg_coder``    The length is L = 2 floor(log2 m) - k + 1. A raw tile gives its sample as the value and 10 as
@@ -514,8 +514,9 @@ Metal-only ECO stage
 ~~~~~~~~~~~~~~~~~~~~
 
 The layout after the ECO round (``10_eco``) is the base-layer layout. The last stage of the flow
-(``flow/metal_eco.tcl``, ``11_metal_eco``) reads one committed change list, by default ``changes/scan_out.txt``,
-and makes its changes from spare cells alone: it takes the free spare of each needed function nearest to the
+(``flow/metal_eco.tcl``, ``11_metal_eco``) reads the committed change lists, ``changes/scan_out.txt`` and then the
+revision's list of the raw decision (``changes/raw_at_640.txt`` in the base, ``changes/raw_at_640_final.txt`` in the
+final revision), and makes their changes from spare cells alone: it takes the free spare of each needed function nearest to the
 place of the change, moves the connections, removes the wires of every net that changed and routes those nets
 again by an incremental global route and the detailed router, and saves its own database, DEF and netlist. It adds,
 removes, moves, resizes and swaps no cell, and the only connections it takes off a spare are the spare's tie
@@ -533,6 +534,8 @@ Line                                              Meaning
 ``insert <handle> <in> <out> before <place>``     the place leaves its net for a new net driven by the spare's
                                                   pin ``<out>``, and the spare's pin ``<in>`` takes the old net
 ``connect <handle>/<pin> <source>``               the spare's input pin leaves its tie for the source
+``tie <place> high|low``                          the place, a cell input, leaves its net for the tie net of that
+                                                  level in the nearest spare group
 ================================================  ===============================================================
 
 A place is ``port:<name>``, which stands for the input of the port's own output buffer (or the port where it has
@@ -540,13 +543,35 @@ none), or ``pin:<instance>/<pin>``. A source is ``signal:<port>``, the net of an
 buffers that is nearest to the pin, ``net:<name>``, or ``spare:<handle>/<pin>``, a pin of a spare taken earlier in
 the list. A spare is free while its output is open and every input is on its group's tie nets. The stage writes
 ``11_metal_eco.changes``, which names the spare that each handle took, its distance from the place and every net
-that was routed again. A later fix adds its lines to the list, and the stage always starts from the base-layer
-layout.
+that was routed again, and each tie with the tie cell and its distance. A later fix adds a list after the others,
+and the stage always starts from the base-layer layout.
 
-Two checks hold the stage. Sign-off's frozen-layout check compares the base revision's release layout with its
-base-layer layout, and the project's base-layer check (``make base-layers``, ``make base-layers-final``) compares
-every instance, fillers and taps included, with its master, location, orientation and status, and the GDS layers
-below the first metal, in both revisions.
+Three checks hold the stage. Sign-off's frozen-layout check compares every instance, fillers and taps included,
+with its master, location, orientation and status, and the base layers of the release layout with those of the
+base-layer layout (``signoff/fbc.toml`` and ``signoff/fbc_final_eco.toml``). The project's base-layer check
+(``make base-layers``, ``make base-layers-final``) compares the GDS layers below the first metal of both layouts.
+``make check-kept`` compares the base-layer layout's DEF of each revision with the digest of release 1.2.
+
+Base-layer sources
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the RTL and the base layers part. The base layers of both revisions stay those of release 1.2, so
+the layout is synthesized from release 1.2's RTL: ``rtl/`` with the files of ``rtl-1.2/`` in place of their
+namesakes, and for the final revision the same sources with the patches of ``eco/`` applied
+(``build/final-layout-src``). The synthesized netlists and the floorplan DEFs still equal release 1.0's, and the
+ECO round's DEFs equal release 1.2's (``make check-kept``). ``rtl/`` and ``eco/`` hold the current RTL, which the
+metal-only ECO stage's lists bring the layout to. It is synthesized by the same script into ``build/synth-ref`` and
+``build/synth-ref-final`` only as the reference that sign-off reads; the project's proof of the routed netlist
+(``make equivalence-routed``, ``make equivalence-routed-final``) reads the RTL itself.
+
+===========  ==========================================  ===================================================
+Release      RTL change                                  Change list
+===========  ==========================================  ===================================================
+1.2          none (``scan_out`` was already 0 outside    ``changes/scan_out.txt``: each ``scan_out`` gated
+             shift in the RTL)                           by ``scan_en`` with an ``AND2x2`` spare
+1.3          ``band_stats``: a tile goes raw when        ``changes/raw_at_640.txt``, ``raw_at_640_final.txt``:
+             S >= 640 with fallback enabled              one input of the size comparison tied high
+===========  ==========================================  ===================================================
 
 Power grid
 ----------
