@@ -87,19 +87,37 @@ $(MODEL_SDC_DIR)/fbc_func.sdc: $(SDC_FILES) views.mk | $(VIEWS_DIR)
 		&& grep -q '^set_timing_derate -late 1.05$$' $(MODEL_SDC_DIR)/fbc_common.sdc \
 		|| { echo "views: the model constraints did not lose exactly the driving cell, or lost a derate"; exit 1; }
 
-# TIMING MODELS AND PARASITICS
+# PARASITICS
+# The models and the SPEF files take OpenROAD's extraction with the kit's rules and via resistances, which is how
+# sign-off extracts the layout. The layout tool's own extraction put 0.7 fF more on the 1.2 kOhm net behind
+# m_axis_tdata[79], and the four-block top read that port's hold 2.7 ps better than sign-off. The kit's rules hold
+# one model, so one extraction serves every corner.
+VIEW_EXTRACTOR ?= openroad -no_splash -exit
+
+$(VIEWS_DIR)/rc.stamp: FORCE | $(VIEWS_DIR)
+	@scripts/stamp.sh $@ '$(VIEW_EXTRACTOR)' -- flow/extract.tcl $(FLOW_DIR)/11_metal_eco.def $(LAYOUT_LEFS) \
+		$(SLOW_CELL_LIBS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(VIEWS_DIR)/fbc.spef: $(VIEWS_DIR)/rc.stamp
+	LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(SLOW_CELL_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		EXTRACT_DEF=$(FLOW_DIR)/11_metal_eco.def EXTRACT_SPEF=$@.tmp $(VIEW_EXTRACTOR) flow/extract.tcl \
+		> $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+# TIMING MODELS
 # Each corner runs in a session of its own.
 define corner_views
 $(VIEWS_DIR)/$(1).stamp: FORCE | $(VIEWS_DIR)
 	@scripts/stamp.sh $$@ '$$(LAYOUT_TOOL)' '$$(VIEW_HEADER)' -- $$(VIEW_SOURCES) $$(MODEL_SDC_DIR)/fbc_func.sdc \
-		$$(MODEL_SDC_DIR)/fbc_common.sdc $$($(1)_VIEW_LIBS) $$(PLATFORM_DIR)/rcx_patterns.rules
+		$$(MODEL_SDC_DIR)/fbc_common.sdc $$($(1)_VIEW_LIBS) $$(VIEWS_DIR)/fbc.spef
 
-$(VIEWS_DIR)/$(1).stamp: $(MODEL_SDC_DIR)/fbc_func.sdc
+$(VIEWS_DIR)/$(1).stamp: $(MODEL_SDC_DIR)/fbc_func.sdc $(VIEWS_DIR)/fbc.spef
 
 $(VIEWS_DIR)/fbc_$(1).lib $(VIEWS_DIR)/fbc_$(1).spef &: $(VIEWS_DIR)/$(1).stamp
 	@echo "views: $(1) corner"
 	@start=$$$$(date +%s); \
 	$$(VIEW_RUN) VIEW=model VIEW_CORNER=$(1) SDC=$$(MODEL_SDC_DIR)/fbc_func.sdc LIB_FILES="$$($(1)_VIEW_LIBS)" \
+		VIEW_SPEF=$$(VIEWS_DIR)/fbc.spef \
 		$$(LAYOUT_TOOL) flow/views.tcl > $$(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $$(VIEWS_DIR)/$(1).log; exit 1; }; \
 	echo "views: $(1) corner took $$$$(( $$$$(date +%s) - start )) s"
 	$$(call replace_header,$$(VIEWS_DIR)/fbc_$(1).lib,^/\*.*\*/$$$$,/* $$(VIEW_HEADER) */)

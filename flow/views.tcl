@@ -43,12 +43,12 @@ if {$view eq "sdc"} {
 }
 
 # PARASITICS
-# One corner is loaded in this session, because with several the fast model takes the slow clock-to-output.
+# One corner is loaded in this session, because with several the fast model takes the slow clock-to-output. The
+# parasitics come from the extraction of the views' own step, which extracts as sign-off does.
 set corner $::env(VIEW_CORNER)
 read_strict $::env(SDC)
 set spef [file join $views_dir fbc_$corner.spef]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $spef
+file copy -force $::env(VIEW_SPEF) $spef
 read_spef $spef
 
 # TIMING MODEL
