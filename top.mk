@@ -16,9 +16,11 @@ TOP_UNTIMED := scan_en scan_mode scan_in[0] scan_in[7] $(foreach index,0 1 2 3 4
 # The reset pins have no hold check, because the block cuts it and the models carry no hold arc for them.
 TOP_UNTIMED_HOLD := rst_core_n rst_fabric_n
 
-# The top may read up to 4 ps more slack than the block's sign-off. The models' parasitics differ from sign-off's
-# own extraction by up to 1.3 ps on a port path, and the models' tables, read between their index points, moved
-# a port by up to 2.7 ps against a flat run on the same parasitics.
+# The top may read up to 4 ps more slack than the block's sign-off. The models carry sign-off's own extraction,
+# so only their own error is left. The driving cell on each clock pin sees the block's port wire as one load, and
+# the model then adds that wire's delay from an ideal edge, so every register is clocked 1.6 to 2.1 ps later than
+# at sign-off. The model writer's timer carries each arc's own slew where sign-off carries the gate's worst one,
+# which read pix_valid 1.4 ps faster, and the tables, read between their index points, move a port by 0.1 ps.
 TOP_TOLERANCE ?= 4.0
 TOP_SLOW_MODEL ?= $(TOP_VIEWS)/fbc_slow.lib
 TOP_FAST_MODEL ?= $(TOP_VIEWS)/fbc_fast.lib

@@ -60,9 +60,10 @@ on M1 to M7, no obstruction on M8 or M9 and no obstruction over a signal pin. ``
 copy of the abstract without ``pix_valid``, which it must refuse.
 
 The three SPEF files come from one extraction with the kit's rules, which hold a single RC model, so they differ
-only in their header date. Sign-off also uses one extraction for all corners. On the base revision's layout of run
-``route-2`` we timed the routed database with the views' SPEF and with sign-off's own extraction: setup of
-``clk_core`` at SS read +2.2 ps and +3.1 ps, hold at FF +9.5 ps and +9.4 ps.
+only in their header date. Sign-off also uses one extraction for all corners. From release 1.3 the views are
+extracted as sign-off extracts the layout, by OpenROAD with the kit's rules and the via resistances of its
+correlation file, and the SPEF equals sign-off's own below the header. Until release 1.2 they came from the layout
+tool's extraction, which put up to 0.7 fF more on a long net and read a port up to 2.7 ps better than sign-off.
 
 The fakeram macros have no layout in the kit, so they stay empty cells (``fakeram_256x64`` and
 ``fakeram_256x128``) in the GDS. The chip's GDS must supply the memories' layouts under those names.
@@ -153,7 +154,7 @@ Timing models
 
 Each model is written in a session with only its own corner loaded, because with several corners loaded the fast
 model takes the slow clock-to-output. The models are functional mode only, with propagated clocks and the
-parasitics of the same session's extraction. They are written from a copy of the functional constraints without
+parasitics of the views' extraction. They are written from a copy of the functional constraints without
 the driving cell on the inputs, which would otherwise add its delay to every arc from the clock pins. The fakeram
 derate of 10% each way stays in the models, because the macros are inside the block.
 
@@ -195,9 +196,12 @@ session of its own. Both clocks, both resets, ``scan_en`` and ``scan_mode`` are 
 top port per instance. The top's constraints are the port budgets above, with the driving cell on every input (the
 clock ports too, each clock net loaded as one block's clock pin) and 10 fF on every output. It compares every port
 of every instance with the slack of that port at the block's own sign-off, and fails if a port is missing, a slack
-is negative, or the top reads more than 4 ps more slack than the block. The 4 ps cover the models' own error of up
-to 2.7 ps against a flat run of the routed block, and the difference of up to 1.3 ps between the views' extraction
-and sign-off's, both measured on the base revision. ``make top-timing-bad`` must refuse a model whose ``pix_valid``
+is negative, or the top reads more than 4 ps more slack than the block. The models carry sign-off's extraction, so
+the 4 ps cover the models' own error, measured on the base revision of release 1.3. The driving cell on a clock
+pin sees the block's port wire as one load, and the model adds that wire's delay from an ideal edge, so the top
+clocks every register 1.6 to 2.1 ps later than sign-off. The model writer's timer carries each arc's own slew
+where sign-off carries the worst slew of the gate, 1.4 ps on ``pix_valid``, and the tables, read between their
+index points, move a port by about 0.1 ps. ``make top-timing-bad`` must refuse a model whose ``pix_valid``
 setup arc is 50 ps short.
 
 All 1,536 port checks of each revision passed in both releases. For release 1.0 the checks ran in run
@@ -671,7 +675,6 @@ Open
 
 * No chip floorplan has placed the block. The routing test and the four-block top are this project's own, and
   neither has a top clock tree, top wires with parasitics or a flat timing run of a top with four block netlists.
-* The SPEF files come from the router's extraction with the kit's rules and not from sign-off's extraction.
 * The models are functional mode only, and shift mode was not modelled. The typical model was not timed at the top,
   nor setup at FF or hold at SS.
 * The reset bound of the top was compared with sign-off pin by pin, not register by register.
@@ -680,6 +683,8 @@ Open
   because it does not reproduce sign-off on port paths.
 * In release 1.2 the base revision's ``m_axis_tdata[79]`` reads 4.56 ps more hold slack at FF at the top than at
   its sign-off (132.78 against 128.22 ps), 0.56 ps past the comparison's tolerance, so ``make top-timing`` fails;
-  in release 1.1 ``m_axis_tdata[92]`` read 3.97 ps more. We have not found why.
+  in release 1.1 ``m_axis_tdata[92]`` read 3.97 ps more. The views' extraction put more load on the port's
+  output nets than sign-off's, 2.7 ps of the excess, and the clock pin's port wire another 1.9 ps (run record
+  Four-block top on release 1.3). From release 1.3 the views are extracted as sign-off extracts.
 * The port arc tables of the section Changes from release 1.0 are read at one slew and one load. A top whose slews
   or loads differ sees other values, and must take them from the models.
