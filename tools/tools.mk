@@ -5,6 +5,8 @@ SYNTH = $(GATESYN) tools/synth.tcl
 # EQUIVALENCE
 EQCHECK := eqcheck
 EQUIVALENCE = python3 tools/eqcheck_job.py --synthesis $(GATESYN) --checker $(EQCHECK) --threads 4
+# The registers at the compare points that a refused job left undecided, which must be the given ones.
+EQUIVALENCE_UNDECIDED = python3 tools/eqcheck_undecided.py
 
 # SIMULATION
 POPPY := poppy
