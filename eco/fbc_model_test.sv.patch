@@ -333,20 +333,21 @@
  
      // RAW DECISION
      // A noise tile codes to well over 640 bits, so it goes raw with fallback enabled.
-@@ -108,14 +377,56 @@
+@@ -108,14 +377,57 @@
      check(packet.raw && packet.size == 640 && packet.beats == 6, "noise tile is not raw");
      check(packet.beat[1][127:118] == 10'(tile.sample[0]), "raw sample 0 is not first");
  
-+    // From the top window a tile of 641 coded bits goes raw with fallback enabled, and one of 640 bits does not.
-+    // The raw tile keeps the orders and code bits of its chosen candidates.
-+    for (int target = 640; target <= 641; target++) begin
++    // From the top window tiles of 640 and 641 coded bits go raw with fallback enabled, and one of 639 bits does
++    // not. The raw tile keeps the orders and code bits of its chosen candidates.
++    for (int target = 639; target <= 641; target++) begin
 +      tile = tile_of_size(coder, target, CANDIDATES - 1);
 +      tile.fallback_en = 0;
 +      coded = encode_from(coder, tile, CANDIDATES - 1);
 +      tile.fallback_en = 1;
 +      packet = encode_from(coder, tile, CANDIDATES - 1);
 +      check(coded.size == target, $sformatf("no tile of %0d coded bits found, closest %0d", target, coded.size));
-+      check(packet.raw == (target > 640) && packet.size == 640 && packet.beats == 6,
++      check(packet.raw == (target >= RAW_BITS) && packet.size == (packet.raw ? RAW_BITS : target) &&
++            packet.beats == 6,
 +            $sformatf("tile of %0d coded bits: raw %0d, size %0d", coded.size, packet.raw, packet.size));
 +      check(packet.beat[0][81:32] == coded.beat[0][81:32],
 +            $sformatf("tile of %0d coded bits: orders or code bits differ from the coded packet", coded.size));
@@ -390,7 +391,7 @@
        for (int i = 0; i < TILE_SAMPLES; i++)
          check(tile.coef[i] >= -2046 && tile.coef[i] <= 2046, "coefficient out of range");
        decoder.beats = packet.beats;
-@@ -142,6 +453,67 @@
+@@ -142,6 +454,67 @@
      end
      $display("MODEL coded sizes: %0d up to 128, %0d up to 640, %0d up to 1024, %0d above; largest %0d, largest first of stripe %0d",
               sizes[0], sizes[1], sizes[2], sizes[3], largest, largest_first);

@@ -702,8 +702,8 @@
 +    distance = final_size(samples) - target;
 +    if (distance < 0)
 +      distance = -distance;
-+    if (base_coded && base_size(samples) > 640)
-+      distance += base_size(samples) - 640;
++    if (base_coded && base_size(samples) >= 640)
++      distance += base_size(samples) - 639;
 +    return distance;
 +  endfunction
 +
@@ -742,8 +742,8 @@
 +  endfunction
 +
 +  // The fallback run, then tiles coded to 639, 640, 641 and 642 bits and one of 641 bits that the base revision's
-+  // lengths would code in 640 or fewer, each sent with fallback disabled and enabled. The headers must give the size
-+  // with fallback disabled, and raw exactly when the size is over 640 with fallback enabled.
++  // lengths would code in 639 or fewer, each sent with fallback disabled and enabled. The headers must give the size
++  // with fallback disabled, and raw exactly when the size is 640 or more with fallback enabled.
 +  task automatic run_fallback_final();
 +    int targets[5];
 +    bit base_coded[5];
@@ -781,7 +781,7 @@
 +          fail($sformatf("tile of %0d bits with fallback disabled has header size %0d, raw %0d", sizes[t],
 +                         header[10:0], header[11]));
 +        header = recorded_headers[2 * t + 1];
-+        want_raw = sizes[t] > 640;
++        want_raw = sizes[t] >= 640;
 +        if (header[11] !== want_raw || header[10:0] != 11'(want_raw ? 640 : sizes[t]))
 +          fail($sformatf("tile of %0d bits with fallback enabled has header size %0d, raw %0d", sizes[t],
 +                         header[10:0], header[11]));

@@ -297,7 +297,7 @@ package fbc_model_pkg;
         total += best_sum;
       end
 
-      packet.raw = tile.fallback_en && total > RAW_BITS;
+      packet.raw = tile.fallback_en && total >= RAW_BITS;
       packet.size = packet.raw ? RAW_BITS : total;
       packet.beats = 1 + (packet.size + 127) / 128;
 
