@@ -65,7 +65,8 @@
       "+test=backpressure +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_fabric +seed=10",
-      "+test=reset_both +seed=11"
+      "+test=reset_both +seed=11",
+      "+test=raw_edge +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -230,7 +230,7 @@
    expected_packet expected_queue[$];
    expected_packet lost_queue[$];              // sent before a core reset, may still leave
    longint lost_deadline_ps = 0;
-@@ -484,8 +665,18 @@
+@@ -498,8 +679,16 @@
    int timed_headers = 0;
    int order_changes = 0;
    int tiles_without_order_change = 0;
@@ -245,12 +245,10 @@
 +  int escape_chosen[9][4];                    // Golomb-Rice order and lane of an escape in a coded tile
 +  int escape_slot_six[9][4];                  // the same, with the candidate in window slot 6
 +  int seen_candidate[BANDS];
-+  bit record_headers = 0;
-+  logic [127:0] recorded_headers[$];
+   bit record_headers = 0;
+   logic [127:0] recorded_headers[$];
    longint stripe_first_ps[int];
-   longint stripe_last_ps[int];
-   int stripe_headers[int];
-@@ -516,9 +707,9 @@
+@@ -532,9 +721,9 @@
      logic [127:0] want;
      want = entry.packet.beat[0];
      if (data !== want)
@@ -262,7 +260,7 @@
    endfunction
  
    function automatic void finish_packet();
-@@ -547,6 +738,34 @@
+@@ -563,6 +752,34 @@
            break;
          end
  
@@ -297,7 +295,7 @@
      // statistics
      if (packet.raw)
        raw_packets++;
-@@ -558,9 +777,9 @@
+@@ -574,9 +791,9 @@
        longest_packet = packet.beats;
      changed = 0;
      for (int b = 0; b < BANDS; b++) begin
@@ -309,7 +307,7 @@
      end
      if (have_previous_orders) begin
        order_changes += changed;
-@@ -568,6 +787,32 @@
+@@ -584,6 +801,32 @@
          tiles_without_order_change++;
      end
      have_previous_orders = 1;
@@ -342,25 +340,14 @@
    endfunction
  
    function automatic void take_output(logic [127:0] data, logic last);
-@@ -596,6 +841,8 @@
-       end
-       check_header(open_entry, data);
-       received[0] = data;
-+      if (record_headers)
-+        recorded_headers.push_back(data);
-       open = 1;
-       padding = 0;
-       open_index = 1;
-@@ -1052,6 +1299,297 @@
-       fail("no long coded tile with fallback disabled");
+@@ -1253,6 +1496,295 @@
+       fail("some size lacks a tile with fallback disabled or enabled, alone and beside a change");
    endtask
  
 +  // LADDER TILES
 +  // A ladder tile carries one band and zeros elsewhere, so that the band's candidate can be steered from tile to
 +  // tile. A random walk on the band's values reaches a target candidate from the band's previous one, where the
 +  // code allows it.
-+  typedef int tile_samples_t[TILE_SAMPLES];
-+
 +  int ladder_value[16];                       // zigzag values of the band
 +  int ladder_sample[TILE_SAMPLES];
 +  int ladder_previous;                        // the band's candidate after the tiles built so far
@@ -649,7 +636,7 @@
    task automatic run_orders();
      plain_start();
      push_config(128, 16, 0, 1'b1);
-@@ -1114,6 +1652,141 @@
+@@ -1315,6 +1847,144 @@
      wait_sent(100000);
    endtask
  
@@ -743,7 +730,8 @@
 +
 +  // The fallback run, then tiles coded to 639, 640, 641 and 642 bits and one of 641 bits that the base revision's
 +  // lengths would code in 639 or fewer, each sent with fallback disabled and enabled. The headers must give the size
-+  // with fallback disabled, and raw exactly when the size is 640 or more with fallback enabled.
++  // with fallback disabled, and raw exactly when the size is 640 or more with fallback enabled. The changes of
++  // fallback between stripes of such tiles follow.
 +  task automatic run_fallback_final();
 +    int targets[5];
 +    bit base_coded[5];
@@ -786,24 +774,26 @@
 +          fail($sformatf("tile of %0d bits with fallback enabled has header size %0d, raw %0d", sizes[t],
 +                         header[10:0], header[11]));
 +      end
++
++    edge_fallback_changes("fallback_final");
 +  endtask
 +
    // One tile pair per step, reset at a later phase of its transfer in each step.
    task automatic sweep_resets(int pins, int steps);
      longint start;
-@@ -1336,6 +2009,8 @@
-     framer = new();
+@@ -1538,6 +2208,8 @@
      coder = new();
      decoder = new();
+     edge_coder = new();
 +    own = new();
 +    search_coder = new();
      $display("BENCH test %s, seed %0d, clk_core %0d ps, clk_fabric %0d ps", test_name, seed, core_period_ps,
               fabric_period_ps);
  
-@@ -1345,6 +2020,9 @@
-       "narrowing": run_narrowing();
+@@ -1548,6 +2220,9 @@
        "config": run_config();
        "fallback": run_fallback();
+       "raw_edge": run_raw_edge();
 +      "fallback_final": run_fallback_final();
 +      "escape": run_escape();
 +      "mixed": run_mixed();

@@ -339,6 +339,18 @@ module fbc_tb;
     end
   endfunction
 
+  // Tiles of the stripe before that the reader has not started when a stripe's first beat is taken, by stripe
+  int boundary_tiles[int];
+
+  function automatic void note_stripe_start();
+    int count;
+    count = 0;
+    foreach (expected_queue[i])
+      if (expected_queue[i].stripe == framer.stripes - 1 && expected_queue[i].c0_ps > core_edge_ps)
+        count++;
+    boundary_tiles[framer.stripes] = count;
+  endfunction
+
   function automatic void reset_model(bit clear_config);
     framer.reset(clear_config);
     coder.reset();
@@ -413,6 +425,8 @@ module fbc_tb;
           framer.accept(current.kind, current.data, current.first, current.last, core_edges);
       end else begin
         framer.accept(current.kind, current.data, current.first, current.last, core_edges);
+        if (current.kind == 2'd0 && current.first)
+          note_stripe_start();
         schedule_tiles(core_edges);
       end
       offering = 0;
@@ -486,6 +500,8 @@ module fbc_tb;
   int tiles_without_order_change = 0;
   int previous_orders[BANDS];
   bit have_previous_orders = 0;
+  bit record_headers = 0;
+  logic [127:0] recorded_headers[$];
   longint stripe_first_ps[int];
   longint stripe_last_ps[int];
   int stripe_headers[int];
@@ -596,6 +612,8 @@ module fbc_tb;
       end
       check_header(open_entry, data);
       received[0] = data;
+      if (record_headers)
+        recorded_headers.push_back(data);
       open = 1;
       padding = 0;
       open_index = 1;
@@ -1052,6 +1070,189 @@ module fbc_tb;
       fail("no long coded tile with fallback disabled");
   endtask
 
+  // RAW LIMIT TILES
+  // A random walk on the samples reaches an exact coded size, since one sample moves the size by a few bits. A tile
+  // after the first of its stripe is searched from the previous orders that the tiles before it leave.
+  typedef int tile_samples_t[TILE_SAMPLES];
+
+  typedef struct {
+    int size;                                 // coded size with fallback disabled
+    bit fallback_en;
+  } edge_tile_t;
+
+  fbc_coder edge_coder;
+  int edge_previous[BANDS];
+  int edge_sample[TILE_SAMPLES];
+  int edge_found_size = 0;
+  tile_samples_t edge_row[$];
+  edge_tile_t edge_sent[$];                   // in tile order
+  int edge_checked[3][2];                     // headers of sizes 639 to 641 by fallback enable
+
+  function automatic int edge_size(int samples[TILE_SAMPLES], bit first);
+    fbc_tile tile;
+    fbc_packet packet;
+    tile = new();
+    tile.sample = samples;
+    tile.first_of_stripe = first;
+    tile.fallback_en = 0;
+    edge_coder.previous = edge_previous;
+    packet = edge_coder.encode(tile);
+    return packet.size;
+  endfunction
+
+  function automatic int edge_distance(int samples[TILE_SAMPLES], bit first, int target);
+    int distance;
+    distance = edge_size(samples, first) - target;
+    return (distance < 0) ? -distance : distance;
+  endfunction
+
+  // Finds a tile of the target size to follow the row so far, and takes its orders as the previous ones.
+  function automatic void edge_find(int target);
+    int trial[TILE_SAMPLES];
+    int distance;
+    int trial_distance;
+    int index;
+    int value;
+    bit first;
+    first = (edge_row.size() == 0);
+    for (int i = 0; i < TILE_SAMPLES; i++)
+      edge_sample[i] = 452 + random_below(121);
+    distance = edge_distance(edge_sample, first, target);
+    for (int step = 0; step < 20000 && distance > 0; step++) begin
+      trial = edge_sample;
+      index = random_below(TILE_SAMPLES);
+      value = (random_below(2) == 0) ? trial[index] + random_below(9) - 4 : random_below(1024);
+      if (value < 0 || value > 1023)
+        continue;
+      trial[index] = value;
+      trial_distance = edge_distance(trial, first, target);
+      if (trial_distance <= distance) begin
+        edge_sample = trial;
+        distance = trial_distance;
+      end
+    end
+    edge_found_size = edge_size(edge_sample, first);
+    edge_previous = edge_coder.previous;
+    if (distance != 0)
+      fail($sformatf("no tile of %0d bits was found, closest %0d", target, edge_found_size));
+  endfunction
+
+  function automatic void edge_keep(bit fallback_en);
+    edge_tile_t sent;
+    sent.size = edge_found_size;
+    sent.fallback_en = fallback_en;
+    edge_sent.push_back(sent);
+    edge_row.push_back(edge_sample);
+  endfunction
+
+  // The row goes out as one stripe of eight lines. The next stripe's configuration follows line config_line, so 7
+  // puts it between the stripes and -1 leaves it out.
+  function automatic void push_edge_row(int config_line, int next_width, int next_plane, bit next_fallback);
+    logic [39:0] data;
+    int width;
+    width = 8 * edge_row.size();
+    stripe_count++;
+    for (int line = 0; line < 8; line++) begin
+      for (int x = 0; x < width; x += 4) begin
+        for (int i = 0; i < 4; i++)
+          data[10 * i +: 10] = 10'(edge_row[(x + i) / 8][8 * line + (x + i) % 8]);
+        push_beat(2'd0, data, line == 0 && x == 0, 1'b0);
+      end
+      if (line == config_line)
+        push_config(next_width, 8, next_plane, next_fallback);
+    end
+    edge_row.delete();
+  endfunction
+
+  // Each header must carry the coded size with fallback disabled or below 640 bits, and 640 with the raw bit
+  // otherwise.
+  function automatic void check_edge_headers(string label);
+    logic [127:0] header;
+    bit want_raw;
+    if (recorded_headers.size() != edge_sent.size()) begin
+      fail($sformatf("%s: %0d headers for %0d tiles", label, recorded_headers.size(), edge_sent.size()));
+      return;
+    end
+    foreach (edge_sent[t]) begin
+      header = recorded_headers[t];
+      want_raw = edge_sent[t].fallback_en && edge_sent[t].size >= RAW_BITS;
+      if (header[11] !== want_raw || header[10:0] != 11'(want_raw ? RAW_BITS : edge_sent[t].size))
+        fail($sformatf("%s: tile %0d of %0d bits with fallback %0d has header size %0d, raw %0d", label, t,
+                       edge_sent[t].size, edge_sent[t].fallback_en, header[10:0], header[11]));
+      if (edge_sent[t].size >= 639 && edge_sent[t].size <= 641)
+        edge_checked[edge_sent[t].size - 639][edge_sent[t].fallback_en]++;
+    end
+    recorded_headers.delete();
+    edge_sent.delete();
+  endfunction
+
+  // Stripes of three tiles at 639 to 641 bits, back to back at full rate, with fallback enabled and disabled in
+  // turn. Each change falls between two tiles of 640 or 641 bits, and the tiles of the stripe before are still to
+  // be read when the next stripe's first beat makes its configuration active. The second configuration beat comes
+  // between the stripes, the others inside the stripe before.
+  task automatic edge_fallback_changes(string label);
+    int sizes[4][3];
+    int first_stripe;
+    bit fallback_en;
+    sizes = '{'{639, 641, 640}, '{640, 639, 641}, '{641, 639, 640}, '{640, 641, 639}};
+    wait_sent(20000);
+    first_stripe = framer.stripes + 1;
+    recorded_headers.delete();
+    record_headers = 1;
+    push_config(24, 8, 0, 1'b1);
+    for (int s = 0; s < 4; s++) begin
+      fallback_en = (s % 2 == 0);
+      for (int t = 0; t < 3; t++) begin
+        edge_find(sizes[s][t]);
+        edge_keep(fallback_en);
+      end
+      push_edge_row((s == 3) ? -1 : (s == 1) ? 7 : 3, 24, (s + 1) % 4, !fallback_en);
+    end
+    wait_sent(20000);
+    record_headers = 0;
+    check_edge_headers(label);
+    for (int s = first_stripe + 1; s < first_stripe + 4; s++) begin
+      if (!boundary_tiles.exists(s)) begin
+        fail($sformatf("%s: stripe %0d did not start", label, s));
+        continue;
+      end
+      $display("BENCH %s: fallback %0d to %0d with %0d tiles of the stripe before not yet read", label,
+               (s - first_stripe) % 2 == 1, (s - first_stripe) % 2 == 0, boundary_tiles[s]);
+      if (boundary_tiles[s] == 0)
+        fail($sformatf("%s: no tile in flight at the change of fallback", label));
+    end
+  endtask
+
+  // Single tiles of 639, 640 and 641 bits, each as its own stripe with fallback disabled and then enabled, then
+  // the changes of fallback between stripes.
+  task automatic run_raw_edge();
+    int missing;
+    plain_start();
+    record_headers = 1;
+    for (int t = 0; t < 3; t++) begin
+      push_config(8, 8, t, 1'b0);
+      edge_find(639 + t);
+      edge_keep(1'b0);
+      push_edge_row(7, 8, t, 1'b1);
+      edge_keep(1'b1);
+      push_edge_row(-1, 0, 0, 1'b0);
+    end
+    wait_sent(20000);
+    record_headers = 0;
+    check_edge_headers("raw_edge");
+
+    edge_fallback_changes("raw_edge");
+    missing = 0;
+    for (int size = 639; size <= 641; size++) begin
+      $display("BENCH raw_edge: %0d bits: %0d tiles with fallback disabled, %0d enabled", size,
+               edge_checked[size - 639][0], edge_checked[size - 639][1]);
+      if (edge_checked[size - 639][0] < 3 || edge_checked[size - 639][1] < 3)
+        missing++;
+    end
+    if (missing > 0)
+      fail("some size lacks a tile with fallback disabled or enabled, alone and beside a change");
+  endtask
+
   task automatic run_orders();
     plain_start();
     push_config(128, 16, 0, 1'b1);
@@ -1336,6 +1537,7 @@ module fbc_tb;
     framer = new();
     coder = new();
     decoder = new();
+    edge_coder = new();
     $display("BENCH test %s, seed %0d, clk_core %0d ps, clk_fabric %0d ps", test_name, seed, core_period_ps,
              fabric_period_ps);
 
@@ -1345,6 +1547,7 @@ module fbc_tb;
       "narrowing": run_narrowing();
       "config": run_config();
       "fallback": run_fallback();
+      "raw_edge": run_raw_edge();
       "orders": run_orders();
       "gaps": run_gaps();
       "backpressure": run_backpressure();
