@@ -72,6 +72,7 @@ include views.mk
 -include spares.mk
 -include base_layers.mk
 -include ports.mk
+-include bench_raw.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place
