@@ -44,7 +44,8 @@ bench-raw:
 bench-raw-bad:
 	@mkdir -p $(RAW_DIR)
 	sed 's|^rtl/band_stats.sv$$|$(RAW_OLD_BAND_STATS)|' $(BENCH_LIST) > $(RAW_DIR)/bench-1.2.f
-	@grep -qx '$(RAW_OLD_BAND_STATS)' $(RAW_DIR)/bench-1.2.f || { echo "bench-raw-bad: band_stats is not in the list"; exit 1; }
+	@grep -qx '$(RAW_OLD_BAND_STATS)' $(RAW_DIR)/bench-1.2.f \
+		|| { echo "bench-raw-bad: band_stats is not in the list"; exit 1; }
 	$(call raw_run_bad,bench-raw-bad,$(RAW_DIR)/bench-1.2.f,$(RAW_RUN),$(RAW_DIR)/raw_edge-1.2.log)
 
 bench-raw-final: $(FINAL_SRC)/patches.txt
