@@ -66,3 +66,6 @@ bench-raw-bad-final:
 		|| { echo "bench-raw-bad-final: the patched band_stats lost release 1.2's rule"; exit 1; }
 	sed 's|^|$(RAW_OLD_FINAL_SRC)/|' $(RAW_OLD_FINAL_SRC)/tb/bench.f > $(RAW_DIR)/bench-final-1.2.f
 	$(call raw_run_bad,bench-raw-bad-final,$(RAW_DIR)/bench-final-1.2.f,$(RAW_RUN_FINAL),$(RAW_DIR)/fallback_final-1.2.log)
+
+OWN_CHECKS += bench-raw bench-raw-bad
+OWN_CHECKS_FINAL += bench-raw-final bench-raw-bad-final

@@ -81,10 +81,11 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "scan mode takes the reset pins straight to the registers, and the tester holds them while it shifts"
 
-# RELEASE 1.2 TARGETS
-# The metal-only ECO keeps at least 20 ps of setup at SS. Standard-cell area and workload power stay within 1% of
-# release 1.1's sign-off figures once the spare cell array's own area (612 cells, 72.38 um2, the spare stage's
-# figure) and leakage at the typical corner (0.00076 mW, make spare-report) are taken out.
+# RELEASE 1.3 TARGETS
+# The metal-only ECO keeps at least 20 ps of setup at SS. The base layers of release 1.2 fix the standard cells, so
+# their area without the spare array (612 cells, 72.38 um2, the spare stage's figure) stays release 1.2's
+# 6199.18 um2, and workload power without the spares' leakage at the typical corner (0.00076 mW, make
+# spare-report) stays within 1% of release 1.2's 43.9998 mW.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.020
@@ -92,12 +93,14 @@ min = 0.020
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 72.38"
-max = 6273.1
+min = 6199.17
+max = 6199.19
 
 [[goal]]
 figure = "power_without_spares_mw"
 value = "power_mw - 0.00076"
-max = 44.386
+min = 43.560
+max = 44.440
 
 # Standard-cell area over the core area free of macros, with and without the spare array.
 [[goal]]

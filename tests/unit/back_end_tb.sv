@@ -249,7 +249,7 @@ module back_end_tb;
       previous_order[band] = order[band];
       size += best_sum;
     end
-    raw = tile.attr[18] && size > 640;
+    raw = tile.attr[18] && size >= 640;
     if (raw)
       size = 640;
 
