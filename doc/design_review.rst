@@ -165,3 +165,62 @@ E9    The interface note (Test) still said that scan_out shows     low       Its
       functional mode too.                                                   scan_out as 0 after reset.
 ====  ===========================================================  ========  ===============================================  ===========================
 
+
+Review of the raw decision change
+---------------------------------
+
+Before release 1.3 the plan of the raw decision's change lists was reviewed against the requirements by a reviewer
+who had no part in it. The plan ties the input of the size comparison that says the seven low bits of S are not
+all zero to a spare group's tie-high net, in each revision, so that the same gates compute S >= 640. The reviewer
+worked the given cases through the plan on copies of the ECO round's and the metal-ECO layouts of both revisions
+(timing sessions at SS and FF, a SAT proof of the raw bit's and the size register's next-state cones cut at the
+registers, equivalence jobs and four-state bench runs) and reported the faults below. Each row gives the fix and the
+check or run that covers it.
+
+====  ===========================================================  ========  ===============================================  ===========================
+Case  Failing case                                                 Severity  Fix, or reason for none                          Covered by
+====  ===========================================================  ========  ===============================================  ===========================
+G1    The model, the final bench's limit tiles and the model's     high      The model, both benches, the model's self-test   runs ``fallback_final``
+      self-test still sent a 640-bit tile coded, so the final                and the back end's unit bench take S >= 640.     and ``raw_edge``; model
+      bench's ``fallback_final`` failed on the changed RTL with 7                                                             self-test
+      errors (header size 640, raw 0 expected).
+G2    No run of the base bench built a tile of exactly 640 bits:   medium    New run ``raw_edge`` (seed 13): tiles of 639,    run ``raw_edge``; make
+      all 11 runs passed on release 1.2's ``band_stats`` too, so             640 and 641 coded bits with fallback disabled    bench-raw-bad and
+      a mutant back to ``>`` would survive.                                  and enabled, and changes of fallback between     bench-raw-bad-final
+                                                                             stripes of such tiles with the stripe before
+                                                                             still in flight. ``fallback_final`` makes the
+                                                                             same changes in the final revision.
+G3    The final revision's routed proof ended without an answer    medium    The routed proofs take the reference             make
+      (exit 2, no relation between the registers) once the list              synthesis's stages of the current RTL as         equivalence-routed-final
+      had changed the comparison, so it could not stand for the              hints; the final revision's proof then passes.
+      change.
+====  ===========================================================  ========  ===============================================  ===========================
+
+The other cases showed no fault:
+
+- The tap on a path with little setup slack. The tied term lies off the final revision's worst path. Through the
+  changed gate the setup slack at SS went from 130.2 to 130.4 ps in the base and from 155.9 to 176.1 ps in the
+  final revision, and into ``result_raw`` from 148.1 to 148.3 and 157.8 to 157.9 ps. The block's worst slack is
+  unchanged (``make changed-endpoints``, the metal-only ECO stage's timing gate, sign-off).
+- The fallback bit of a stripe that changes with the previous stripe's tiles in flight. ``header_attr`` is captured
+  for each tile and the change touches neither it nor its capture. The reviewer's own run and ``raw_edge`` send a
+  fallback-disabled 640-bit tile and a fallback-enabled one in back-to-back stripes, and each goes by its own
+  stripe's bit.
+- The last tile of a stripe. The size and raw stage has no notion of a stripe's end, and ``raw_edge`` sends
+  one-tile stripes whose tile is first and last.
+- Scan shift through ``result_raw``. The list moves no scan enable, scan input or clock pin, and shift does not use
+  the D input (``make scan-shift``, the chain checks).
+- Hold at FF on the new nets. The tie net is constant and the old net has no load; hold into ``result_raw`` went
+  from 49.4 to 49.5 ps in the base and stayed 44.6 ps in the final revision.
+- Spares far from the tap. No logic spare is taken, so the reach of the free ``AND2x2`` does not apply. The tie
+  cells are 11.77 um (base) and 10.01 um (final) from the tied pins, with nets of 12.84 and 11.23 um.
+- A proof that would still pass against release 1.2's RTL. The reviewer's cone proof gives S > 640 for the ECO
+  round's netlists and S >= 640 for the metal-ECO ones, each refuted against the other rule, with the size
+  register equal in both. The project's routed proof against release 1.2's RTL is refused with the raw bit's
+  register as the one undecided compare point (``make equivalence-routed-rule-bad``, ``-final``).
+- The OR3 and OR5 gates that formed the low-bit term are left driving nothing, with no input open; the electrical
+  report is empty and the antenna check finds nothing. The tie-high net of the group that serves the tie now also
+  feeds a logic input, and a later list can take only spare pins off a tie net.
+- Testability. A stuck-at-1 fault on the tied pin and about 20 pin faults of the dead gates can no longer be
+  tested; the stuck-at-0 fault of the tied pin can. The specification sets no fault coverage target, so this is
+  recorded only.
