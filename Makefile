@@ -181,7 +181,7 @@ signoff: gds views synth-ref
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := verify bench-random bench-random-final synth equivalence early check-floorplan
+CI_STEPS := verify bench-random bench-random-final bench-raw-bad bench-raw-bad-final synth equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
