@@ -192,6 +192,9 @@ changed-endpoints:
 		|| { tail -5 $(ENDPOINT_OUT)/$(ENDPOINT_LABEL).log; exit 1; }
 	@cat $(ENDPOINT_OUT)/$(ENDPOINT_LABEL).rpt
 
+FINAL_ENDPOINT_FLOW_DIR ?= $(FINAL_FLOW_DIR)
+FINAL_ENDPOINT_LABEL ?= final
+
 changed-endpoints-final:
-	$(call final_layout,-f layout_reports.mk changed-endpoints ENDPOINT_LABEL=final ENDPOINT_NETS="_16422_ spare_c7_r1_hi _16423_" \
-		ENDPOINT_GATES="_38458_ _38459_")
+	$(call final_layout,-f layout_reports.mk changed-endpoints ENDPOINT_FLOW_DIR=$(FINAL_ENDPOINT_FLOW_DIR) \
+		ENDPOINT_LABEL=$(FINAL_ENDPOINT_LABEL) ENDPOINT_NETS="_16422_ spare_c7_r1_hi _16423_" ENDPOINT_GATES="_38458_ _38459_")
