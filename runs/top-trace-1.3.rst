@@ -84,13 +84,19 @@ With the same parasitics on both sides, every group is now centred on the clock 
 so inputs read more setup and less hold slack, and outputs the reverse. ``make top-timing-bad`` still refuses the
 short ``pix_valid`` arc, on exactly the four instances.
 
+Models renewed
+--------------
+
+``make views views-update`` and ``make views-final views-update-final`` then renewed the committed models of both
+revisions from the release 1.3 layouts (commit a20e049). ``make top-timing`` against the base's sign-off run above,
+and ``make top-timing-final`` against the final revision's run of the same checks on ``signoff/fbc_final_eco.toml``
+(verdict PARTIAL, 13 checks that ran passed), each compared 1,472 port checks with 0 misses. The release record
+gives the figures of the release run.
+
 Not done
 --------
 
-* The committed models in ``views/base`` and ``views/final`` were not renewed. Sign-off's comparison of rebuilt
-  views fails until ``make views views-update`` and the final revision's ``make views-final views-update-final``
-  run on the released layouts.
-* The final revision was not traced: there was no release 1.3 sign-off run of it.
+* The final revision was not traced term by term; its comparison has no miss.
 * The clock port term was not fixed. A model cannot show a driver into a resistive wire, and a root buffer beside
   each clock pin would change the tree of a frozen layout. Writing the models with the driving cell on the clock
   pins would put a cell into every arc that a chip's own tree does not have.
