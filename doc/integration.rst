@@ -12,13 +12,14 @@ final revision adds Golomb-Rice orders and keeps the base's die, pins, pin order
 a chip floorplanned for one takes the other. These notes hold for both, and the section Differences between the
 revisions lists what changes.
 
-These notes describe release 1.1, which lays out both revisions again from the clock tree on. Its RTL, synthesized
-netlists, pins, floorplan and abstract are those of release 1.0, and the section Changes from release 1.0 gives
-what a chip sees change. Figures for release 1.1 come from run ``recovery`` (run record Hold buffer, area and
-power recovery for release 1.1), which built both revisions' 1.1 layouts and views and signed them off. Run
-``release-1.1`` (commit f297631, a clean clone) built the same layouts and views byte for byte and gave the same
-sign-off figures. Figures for release 1.0 come from run ``release-1.0`` (commit
-6719a35), which rebuilt both revisions and their views from a clean clone, and whose layouts equal those of the runs
+These notes describe release 1.3. It keeps the base layers of release 1.2 in both revisions and changes the raw
+decision by metal only, so that a tile of exactly 640 coded bits goes out raw (section Changes from release 1.2).
+Release 1.2 kept release 1.1's RTL, netlists, pins and floorplan and added the spare cell array, and release 1.1
+laid out release 1.0's netlists again from the clock tree on; the sections Changes from release 1.1 and Changes from
+release 1.0 give what a chip saw change then. Figures for release 1.3 come from run ``release-1.3`` (run record
+Release 1.3), and those of earlier releases from their release runs: ``release-1.2`` (commit 9c4dae4),
+``release-1.1`` (commit f297631), whose layouts equal those of run ``recovery`` (run record Hold buffer, area and
+power recovery for release 1.1), and ``release-1.0`` (commit 6719a35), whose layouts equal those of the runs
 ``route-2`` (base) and ``final-route`` (final revision). Each table of layout figures names its release. A figure
 that the layout cannot change (latency, throughput, synthesis, floorplan, pins and the abstract), and every other
 figure that names neither a release nor a run, comes from run ``release-1.0``. Every figure that rests on a path
@@ -362,6 +363,11 @@ nearest the scan ports on the south edge, so the nearest free ``AND2x2`` now lie
 (final) from a cell; an ``AND3x1`` with one input tied high or an ``AO21x1`` with one input tied low, both still
 within 21.8 um of every cell, serves in its place.
 
+The second list, of release 1.3, takes no spare cell. It connects one logic input in each revision to the tie-high
+net of the nearest group (``spare_c6_r1`` in the base, 11.8 um away, and ``spare_c7_r1`` in the final revision,
+10.0 um away), whose spare flops keep their set pins on the same net. The reach of every free spare function is
+therefore as after the first list.
+
 Differences between the revisions
 ---------------------------------
 
@@ -390,6 +396,28 @@ Scan chain length                  1,482                          1,534
 The final revision's header, size bound and raw fallback are in the interface note (section Final revision). Its
 order fields are where the base revision has them, so a decoder for the final revision also reads the base
 revision's packets, whose code bits are 0, if it accepts exponential-Golomb orders up to 15.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 changes one rule of the format. With fallback enabled a tile now goes raw when its coded size S is at
+least 640 bits, where release 1.2 asked for more than 640, so a tile of exactly 640 coded bits, which saved no
+bandwidth coded, goes out as a raw tile: a header with size 640 and the raw bit set, then five payload beats of
+samples. With fallback disabled nothing changes, and so does no other packet. A raw tile was already legal in
+release 1.2 and before, with the same header and payload, so a receiver of the release 1.2 format decodes release
+1.3 packets as they are. That is shown as far as the bench goes: its decoder, whose code is release 1.2's in both
+revisions, decodes every packet of the runs ``raw_edge`` (base) and ``fallback_final`` (final revision), the raw
+tiles of 640 bits among them, back to the input samples. No other receiver was tried.
+
+The change is made by the metal-only ECO stage on release 1.2's base layers: each revision ties one input of its
+size comparison to a spare group's tie-high net, and adds, moves and resizes no cell (run record Raw tiles at 640
+bits). The pins, their layers and positions, the keep-outs, the supply straps, the bump points and the abstract are
+those of release 1.2, and so are the port budgets and the constraints. A chip team must:
+
+* read the six new timing models in ``views/base`` and ``views/final``. Their parasitics now come from sign-off's
+  own extraction rather than the layout tool's, which moved port arcs by up to about 4 ps; the document Port
+  changes of releases 1.2 and 1.3 gives every port group's arcs and pin capacitances per revision and corner.
+* send a 640-bit tile raw in any model or checker of the stream that predicts the packets.
 
 Changes from release 1.1
 ------------------------
@@ -681,10 +709,11 @@ Open
 * The four-block comparison takes the block's value of an input port from sign-off's report of path ends, which is
   an upper bound of the port's slack. A per-port reference from the layout tool's timer was tried and not adopted,
   because it does not reproduce sign-off on port paths.
-* In release 1.2 the base revision's ``m_axis_tdata[79]`` reads 4.56 ps more hold slack at FF at the top than at
-  its sign-off (132.78 against 128.22 ps), 0.56 ps past the comparison's tolerance, so ``make top-timing`` fails;
-  in release 1.1 ``m_axis_tdata[92]`` read 3.97 ps more. The views' extraction put more load on the port's
-  output nets than sign-off's, 2.7 ps of the excess, and the clock pin's port wire another 1.9 ps (run record
-  Four-block top on release 1.3). From release 1.3 the views are extracted as sign-off extracts.
+* In release 1.2 the base revision's ``m_axis_tdata[79]`` read 4.56 ps more hold slack at FF at the top than at
+  its sign-off, 0.56 ps past the comparison's tolerance. The views' extraction had put more load on the port's
+  output nets than sign-off's, 2.7 ps of the excess, and the clock pin's port wire gave another 1.9 ps (run record
+  Four-block top on release 1.3). From release 1.3 the views are extracted as sign-off extracts, and both revisions'
+  comparisons have no miss. The clock pin's port wire still clocks every register about 2 ps later at the top than
+  at sign-off, because a model cannot show a driver into a resistive wire.
 * The port arc tables of the section Changes from release 1.0 are read at one slew and one load. A top whose slews
   or loads differ sees other values, and must take them from the models.
