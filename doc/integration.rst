@@ -430,7 +430,7 @@ keep-outs, the supply straps and the bump points stay as they were, and so do th
 constraints. A chip team must:
 
 * read the six new timing models in ``views/base`` and ``views/final`` and time its top again, because every arc
-  moved with the new placement. The document Port changes from release 1.1 to release 1.2 gives every port
+  moved with the new placement. The document Port changes of releases 1.2 and 1.3 (section From release 1.1 to release 1.2) gives every port
   group's arcs and pin capacitances in the models of both releases, per revision and corner; it is written by
   ``make port-changes-doc`` from the committed models.
 * take ``scan_out`` as a test output that is 0 outside shift: the models carry no functional-mode arc on it any

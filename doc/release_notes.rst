@@ -47,7 +47,7 @@ SLVT share                            7.0%                5.7%                  
 Power is in mW and includes the fakeram's specified 35.3 mW; the spares' leakage at TT is 0.76 uW. Both revisions
 still code one tile per 16 cycles, with a latency of 41.23 and 42.24 cycles, and keep their scan chains of 1,482
 and 1,534 registers. The timing models in ``views/`` are new and the abstracts unchanged; the integration notes (section Changes from
-release 1.1) and the document Port changes from release 1.1 to release 1.2 list what a chip team sees change at the
+release 1.1) and the document Port changes of releases 1.2 and 1.3 (section From release 1.1 to release 1.2) list what a chip team sees change at the
 ports.
 The chains' order changed, so scan patterns must be generated again.
 
