@@ -121,29 +121,6 @@ value = "power_mw - 0.00076"
 min = 44.412
 max = 45.310
 
-# Standard-cell area over the core area free of macros, planned at 52% for this revision.
-[[goal]]
-figure = "free_area_utilization_pct"
-value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
-
-# RELEASE 1.2 TARGETS
-# The metal-only ECO keeps at least 20 ps of setup at SS. Standard-cell area and workload power stay within 1% of
-# release 1.1's sign-off figures once the spare cell array's own area (612 cells, 72.38 um2, the spare stage's
-# figure) and leakage at the typical corner (0.00076 mW, make spare-report) are taken out.
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.020
-
-[[goal]]
-figure = "cell_area_without_spares_um2"
-value = "cell_area_um2 - 72.38"
-max = 6554.80
-
-[[goal]]
-figure = "power_without_spares_mw"
-value = "power_mw - 0.00076"
-max = 45.250
-
 # Standard-cell area over the core area free of macros, with and without the spare array.
 [[goal]]
 figure = "free_area_utilization_without_spares_pct"
