@@ -62,8 +62,8 @@ c0 exactly only without back-pressure.
 Runs
 ~~~~
 
-The design file lists eleven runs, of the twelve that sign-off allows. In the sign-off run below they took 0.82 s
-together in Verilator.
+The design file lists twelve runs, all that sign-off allows. In the sign-off run of release 1.3 below they took
+0.74 s together in Verilator.
 
 ==================  ====  ==============================================================================
 Run (``+test``)     Seed  Stimulus and what it checks
@@ -94,12 +94,42 @@ Run (``+test``)     Seed  Stimulus and what it checks
                           alone; the configuration kept and beats discarded up to ``pix_first``,
                           ``pix_first`` offered as the reset ends, then 44 resets in mid-traffic
 ``reset_both``      11    both pins in mid-traffic, then 44 resets of both in mid-traffic
+``raw_edge``        13    tiles coded to 639, 640 and 641 bits, alone with fallback disabled and enabled,
+                          then changes of fallback between stripes of such tiles (see Raw limit below)
 ==================  ====  ==============================================================================
 
 In each of the 44 mid-traffic resets a band of two tiles is sent and the pins fall 22 ``clk_core`` cycles after the
 first tile's c0 plus 937 ps for each earlier step. Over the 44 steps the fall moves through every phase of both
 clocks and through the transfer of the tiles between them. Each reset is 25 ns plus 0 to 6 times 113 ps, and the
 first beat after it, with ``pix_first``, waits on the pins as the reset ends.
+
+Raw limit
+~~~~~~~~~
+
+From release 1.3 a tile goes raw when fallback is enabled and its coded size S is 640 bits or more. Release 1.2
+sent it raw only above 640 bits. The size field of such a tile stays 640, and the raw bit becomes 1. With fallback
+disabled nothing changed. The eleven earlier runs pass on either rule, because none of their tiles codes to exactly
+640 bits with fallback enabled, so ``raw_edge`` was added for the limit.
+
+The run builds its tiles by a random walk on the samples, scored with the model's coder, until a tile codes to
+exactly the target size. A tile after the first of its stripe is searched from the previous orders that the tiles
+before it leave. The run sends:
+
+- each of 639, 640 and 641 bits as a stripe of one tile, first with fallback disabled and then the same samples
+  with fallback enabled
+- four stripes 24 samples wide and one band tall, back to back at full rate, each of three tiles of 639, 640 and
+  641 bits, with fallback enabled and disabled in turn
+
+Every change of fallback falls between two tiles of 640 or 641 bits. The configuration beat of the next stripe
+comes inside the stripe before, or for the second change between the two stripes, so the new enable becomes active
+with the next stripe's first beat while the three tiles of the stripe before still wait for the reader. The bench
+counts those tiles at each change from the reader rule.
+
+Besides the scoreboard, the run checks every header of these tiles against the rule. The size must be S and the raw
+bit 0 with fallback disabled or S below 640, and the size 640 and the raw bit 1 otherwise. The run fails when no
+tile of a target size is found, when a size with either setting of fallback occurs fewer than three times, or when
+a change of fallback meets no tile of the stripe before still to be read. With seed 13 each size was sent three
+times with each setting, and each of the three changes met the three tiles of the stripe before unread.
 
 Design review findings
 ----------------------
@@ -110,9 +140,9 @@ First review and Second review). The reset runs above are those of cases R4, R6,
 Coverage and mutants
 --------------------
 
-Sign-off measures both on the RTL with the eleven runs. The figures below come from one sign-off run of lock,
-design, bench, mutants and coverage (the checks of ``make verify``) on commit f8142e1, which passed all five. A run
-of the mutants on the bench before its power-up change gave the same catches and the same six survivors.
+Sign-off measures both on the RTL with the design file's runs. The figures below come from one sign-off run of
+lock, design, bench, mutants and coverage (the checks of ``make verify``) on commit f8142e1, which passed all five. A
+run of the mutants on the bench before its power-up change gave the same catches and the same six survivors.
 
 =====================  ==========  ======================================================
 Item                   Bar         Result
@@ -122,6 +152,34 @@ branch coverage        90%         100% (216 of 216)
 mutants, all           26 of 30    27 of 30 caught, 1 proved equivalent, 1 set aside
 mutants, control       14 of 20    17 of 20 caught
 =====================  ==========  ======================================================
+
+For release 1.3 we ran the same five checks (``signoff run signoff/fbc.toml --only
+lock,design,bench,mutants,coverage``) on commit 3660471, with the twelve runs. All five passed with the figures of
+the table: 644 of 644 lines, 216 of 216 branches, 27 of 30 mutants caught with 1 proved equivalent and 1 set
+aside, and 17 of 20 in control logic. The draw, the verdicts and the six survivors are those of release 1.2,
+mutant for mutant, which a mutant check of release 1.2's sources (commit ad623aa) in the same sign-off version
+showed.
+
+Neither draw holds a mutant of the raw comparison in ``band_stats`` (``tile_raw``). The only drawn mutant of the
+raw decision is number 106, the copy ``u_eg_coder.tile_raw`` stuck at 0, which the runs catch. The text of the
+comparison changed, but the draw did not move onto it, and sign-off gives no way to choose a mutant. We therefore
+mutated the comparison by hand in scratch copies of ``band_stats`` and ran ``raw_edge`` and ``fallback`` on each in
+the four-state simulator:
+
+=============================================  ==============  ==============
+Mutant of ``tile_raw``                         ``raw_edge``    ``fallback``
+=============================================  ==============  ==============
+``>`` in place of ``>=`` (release 1.2)         failed          passed
+comparison stuck at 0, stuck at 1, inverted    failed          failed
+``header_attr[18]`` stuck at 0, stuck at 1     failed          failed
+bit 0 of 640 inverted (641)                    failed          passed
+bits 1 to 4 inverted (642 to 656)              failed          passed
+bit 5, 6, 8, 9 or 10 inverted                  failed          failed
+bit 7 inverted (512)                           failed          passed
+=============================================  ==============  ==============
+
+The other ten runs also passed the first mutant and the one with bit 0 inverted, which give the same rule, so
+before ``raw_edge`` no run of the base saw the change of release 1.3.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -180,6 +238,10 @@ Target                  What it runs                                            
                         simulator, with the registers of ``fbc`` drawn at       of ``packet_open``
                         random for each of three seeds before the power-up      (``bench-random-bad``)
                         reset
+``bench-raw``           ``raw_edge`` in the four-state simulator, and           release 1.2's ``band_stats``,
+(``-final``)            ``fallback_final`` on the final revision's sources      raw only above 640 bits
+                                                                                (``bench-raw-bad``,
+                                                                                ``bench-raw-bad-final``)
 ``reset-check``         a short four-state simulation of the RTL in which no    ``m_axis_tlast`` without its
                         control output may be unknown after reset               reset (``reset-check-bad``)
 ``reset-check-routed``  the same simulation on the routed netlist, with the     the routed netlist with the
@@ -200,6 +262,27 @@ Target                  What it runs                                            
 ``bench-random`` passed its 33 runs. ``bench-random-bad`` failed 24 of them on the ``last_on_count`` assertion of
 ``axis_out``, two of them also with bench errors on a padded packet. Before the bench powered up in reset, the
 random start 3 of ``reset_fabric`` made ``header_not_last`` fire while the clocks ran ahead of the first reset.
+
+``bench-raw-bad`` runs ``raw_edge`` with ``rtl-1.2/band_stats.sv`` in place of the RTL's, and
+``bench-raw-bad-final`` runs ``fallback_final`` on a copy of the final sources in which the same file replaced the
+base's before the patches of ``eco/`` were applied. Each passes only when its run ends in ``BENCH FAIL`` with a
+header error on a 640-bit tile with fallback enabled, and prints that line. On commit dcb021a both good
+targets passed, and the bad ones failed as required::
+
+    bench-raw-bad:
+    BENCH ERROR at 136567 ps: header of tile (0, 0) is 00000000000000975576588800001280, expected
+        00000000000000975576588800001a80 (size 640, raw 1, orders 9755765888)
+    BENCH ERROR at 187817 ps: raw_edge: tile 3 of 640 bits with fallback 1 has header size 640, raw 0
+    BENCH FAIL with 21 errors
+
+    bench-raw-bad-final:
+    BENCH ERROR at 1350317 ps: header of tile (0, 0) is 000000000001d8444334444400001280, expected
+        000000000001d8444334444400001a80 (size 640, raw 1, orders 4443344444, codes 0111011000)
+    BENCH ERROR at 1462817 ps: tile of 640 bits with fallback enabled has header size 640, raw 0
+    BENCH FAIL with 21 errors
+
+The long lines are wrapped here. Both bad runs also failed on every payload beat of those tiles, which the model
+expects raw. The other eleven runs of the base passed on release 1.2's ``band_stats`` in the same simulator.
 
 The reset check starts from unknown in every register, pulls both pins low for 25 ns and then sends one band so
 that a packet leaves the block. From the fall of the pins on, ``pix_ready``, ``m_axis_tvalid`` and ``m_axis_tlast``
@@ -313,7 +396,8 @@ Every packet is still compared bit for bit with the final model and decoded by t
 bench also decodes it with a decoder of its own, written from the interface note, which reads Golomb-Rice bands
 with the 8-zero escape and the code bits, refuses an exponential-Golomb order above 9, a Golomb-Rice order above 11
 and a coded size outside 64 to 1,280 bits, and must give back the samples. A scratch copy whose decoder counted
-past 8 zeros failed 41 tiles of the ``escape`` run. The design file keeps the base's runs, with three changes:
+past 8 zeros failed 41 tiles of the ``escape`` run. The design file keeps the base's runs other than ``raw_edge``,
+with three changes:
 
 ==================  =============================================================================================
 Run (``+test``)     What changes for the final revision
@@ -324,10 +408,12 @@ Run (``+test``)     What changes for the final revision
                     checkerboard, and at least one tile whose header carries both codes, then ladder tiles that
                     take every band to candidates 17 to 21
 ``fallback_final``  new, in place of ``fallback``: the base run, then single tiles built to S = 639, 640, 641 and
-                    642 bits, each sent with fallback disabled and enabled
+                    642 bits, each sent with fallback disabled and enabled, and from release 1.3 the four
+                    stripes of ``raw_edge`` with their changes of fallback
 ==================  =============================================================================================
 
-Sign-off allows twelve runs, so ``orders`` and ``fallback`` live on inside ``mixed`` and ``fallback_final``. The
+Sign-off allows twelve runs, so ``orders`` and ``fallback`` live on inside ``mixed`` and ``fallback_final``, and
+``raw_edge`` lives on there too: the single tiles of 639 to 642 bits already cover its first part. The
 base's checkerboard made ``orders`` fail its own check for six of eight seeds under the final code, because a
 checkerboard's HH1 band and a flat tile's zeros both take Golomb-Rice order 0 and no candidate moves between them.
 That is a fact of the code, not a fault, and the final bench swings through stripes instead.
@@ -371,7 +457,9 @@ seeds 1 to 5, 7, 13, 21, 99 and 1234. The four-state simulator did not run them.
 runs, with ``tile_cycles`` 16.00 and ``tile_latency_cycles`` 42.24, one cycle over the base's 41.23 as the
 specification's table expects. In ``escape`` 88 coefficients escaped, 24 of them below 2048, up to u = 4092. In
 ``mixed`` 61 of 93 coded tiles carried both codes, and every band was seen in both. In ``fallback_final`` each
-built tile went raw exactly when S > 640 with fallback enabled. The random-state resets passed all 12 runs on the
+built tile went raw exactly when S > 640 with fallback enabled, the rule of release 1.2. From release 1.3 the
+run expects raw at S = 640 too, and its tile of 641 bits that the base's code would keep coded must code in 639
+bits or fewer under the base's lengths (538 with seed 5). The random-state resets passed all 12 runs on the
 final sources (``make reset-random-final``), and their bad copy was refused.
 
 The final sign-off draws its own mutants from the patched RTL. Before the ladder tiles it caught 25 of 30 in the
@@ -390,6 +478,11 @@ Number  Mutant                                        Why no port shows it
 ======  ============================================  ==========================================================
 
 Coverage of the final RTL reached 100% of its lines and branches in the same run.
+
+Release 1.2's final draw, from a mutant check of the patched sources of commit ad623aa, has no mutant of
+``tile_raw`` either. It caught 27 of 30, with 1 proved equivalent, and 17 of 20 in control logic, with the six
+survivors above. For release 1.3 the 17 hand-made mutants of the comparison listed for the base each failed
+``fallback_final`` on the final sources in the four-state simulator.
 
 The final revision leaves these unchecked:
 
@@ -544,6 +637,9 @@ Known weaknesses
 
 - The six survivors above stay. Mutants 14 and 109 show that the release of the fabric domain on the third edge
   is not checked at all, because no stimulus can place a word on ``m_axis`` that early.
+- Sign-off's draw holds no mutant of the raw comparison in ``band_stats``, in release 1.2 or 1.3. The hand-made
+  mutants of Coverage and mutants stand in for it, and no make target runs them again. ``bench-raw-bad`` and its
+  final twin keep only the first of them, release 1.2's rule.
 - The third word of the packer's queue is never used (see mutant 100). This is a finding against the RTL, which
   this note does not change.
 - In the runs of the design file the resets of one pin do not start from arbitrary register contents. The power-up
