@@ -482,7 +482,10 @@ Coverage of the final RTL reached 100% of its lines and branches in the same run
 Release 1.2's final draw, from a mutant check of the patched sources of commit ad623aa, has no mutant of
 ``tile_raw`` either. It caught 27 of 30, with 1 proved equivalent, and 17 of 20 in control logic, with the six
 survivors above. For release 1.3 the 17 hand-made mutants of the comparison listed for the base each failed
-``fallback_final`` on the final sources in the four-state simulator.
+``fallback_final`` on the final sources in the four-state simulator. The patched bench passed its twelve runs in
+the same simulator, alone and from three random starts each (``bench-random-final``, 36 runs). Sign-off's bench,
+mutant and coverage checks of the final revision were not completed for release 1.3: each of four runs ended
+with exit code 143 after the design check, three of them within seconds.
 
 The final revision leaves these unchecked:
 
