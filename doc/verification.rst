@@ -485,7 +485,7 @@ survivors above. For release 1.3 the 17 hand-made mutants of the comparison list
 ``fallback_final`` on the final sources in the four-state simulator. The patched bench passed its twelve runs in
 the same simulator, alone and from three random starts each (``bench-random-final``, 36 runs). Sign-off's bench,
 mutant and coverage checks of the final revision were not completed for release 1.3: each of four runs ended
-with exit code 143 after the design check, three of them within seconds.
+with exit code 143 before its bench check finished, three of them within 20 s of the start.
 
 The final revision leaves these unchecked:
 
