@@ -69,3 +69,22 @@ bench-raw-bad-final:
 
 OWN_CHECKS += bench-raw bench-raw-bad
 OWN_CHECKS_FINAL += bench-raw-final bench-raw-bad-final
+
+# RAW COMPARISON MUTANTS
+# Sign-off's mutant draw holds no mutant of the raw comparison, so scripts/raw_mutants.py makes them by hand in
+# copies of its line in band_stats: the release 1.2 rule, the comparison stuck and inverted, the fallback bit stuck,
+# and each bit of the limit 640 inverted. The raw limit run must fail on every one.
+RAW_MUTANTS = python3 scripts/raw_mutants.py --simulate "$(SIMULATION)" --timeout $(CHECK_TIMEOUT)
+
+.PHONY: bench-raw-mutants bench-raw-mutants-final
+OWN_CHECKS += bench-raw-mutants
+OWN_CHECKS_FINAL += bench-raw-mutants-final
+
+bench-raw-mutants:
+	$(RAW_MUTANTS) --band-stats rtl/band_stats.sv --list $(BENCH_LIST) --plusargs "$(RAW_RUN)" --out $(RAW_DIR)/mutants
+
+bench-raw-mutants-final: $(FINAL_SRC)/patches.txt
+	@mkdir -p $(RAW_DIR)
+	sed 's|^|$(FINAL_SRC)/|' $(FINAL_SRC)/tb/bench.f > $(RAW_DIR)/bench-final.f
+	$(RAW_MUTANTS) --band-stats $(FINAL_SRC)/rtl/band_stats.sv --list $(RAW_DIR)/bench-final.f \
+		--plusargs "$(RAW_RUN_FINAL)" --out $(RAW_DIR)/mutants-final

@@ -163,8 +163,10 @@ showed.
 Neither draw holds a mutant of the raw comparison in ``band_stats`` (``tile_raw``). The only drawn mutant of the
 raw decision is number 106, the copy ``u_eg_coder.tile_raw`` stuck at 0, which the runs catch. The text of the
 comparison changed, but the draw did not move onto it, and sign-off gives no way to choose a mutant. We therefore
-mutated the comparison by hand in scratch copies of ``band_stats`` and ran ``raw_edge`` and ``fallback`` on each in
-the four-state simulator:
+mutated the comparison by hand in copies of ``band_stats`` and ran ``raw_edge`` and ``fallback`` on each in the
+four-state simulator. ``make bench-raw-mutants`` and ``make bench-raw-mutants-final`` (``scripts/raw_mutants.py``)
+now make the same 17 mutants and require the raw limit run to fail on each; both caught 17 of 17 on commit
+7a493bb's sources, and the script, given ``fallback`` in place of ``raw_edge``, was seen to fail with 10 of 17:
 
 =============================================  ==============  ==============
 Mutant of ``tile_raw``                         ``raw_edge``    ``fallback``
@@ -641,8 +643,8 @@ Known weaknesses
 - The six survivors above stay. Mutants 14 and 109 show that the release of the fabric domain on the third edge
   is not checked at all, because no stimulus can place a word on ``m_axis`` that early.
 - Sign-off's draw holds no mutant of the raw comparison in ``band_stats``, in release 1.2 or 1.3. The hand-made
-  mutants of Coverage and mutants stand in for it, and no make target runs them again. ``bench-raw-bad`` and its
-  final twin keep only the first of them, release 1.2's rule.
+  mutants of Coverage and mutants stand in for it (``make bench-raw-mutants``, ``-final``), among the project's
+  checks of a release but not in CI.
 - The third word of the packer's queue is never used (see mutant 100). This is a finding against the RTL, which
   this note does not change.
 - In the runs of the design file the resets of one pin do not start from arbitrary register contents. The power-up
