@@ -165,8 +165,8 @@ raw decision is number 106, the copy ``u_eg_coder.tile_raw`` stuck at 0, which t
 comparison changed, but the draw did not move onto it, and sign-off gives no way to choose a mutant. We therefore
 mutated the comparison by hand in copies of ``band_stats`` and ran ``raw_edge`` and ``fallback`` on each in the
 four-state simulator. ``make bench-raw-mutants`` and ``make bench-raw-mutants-final`` (``scripts/raw_mutants.py``)
-now make the same 17 mutants and require the raw limit run to fail on each; both caught 17 of 17 on commit
-7a493bb's sources, and the script, given ``fallback`` in place of ``raw_edge``, was seen to fail with 10 of 17:
+now make the same 17 mutants and require the raw limit run to fail on each; both caught 17 of 17 on the sources of
+commit df393f4, and the script, given ``fallback`` in place of ``raw_edge``, was seen to fail with 10 of 17:
 
 =============================================  ==============  ==============
 Mutant of ``tile_raw``                         ``raw_edge``    ``fallback``
