@@ -5,7 +5,7 @@ Release 1.3 changes the raw rule of both revisions: with fallback enabled a tile
 at least 640 bits, where release 1.2 sent a tile of exactly 640 bits coded. The change is made on release 1.2's base
 layers by the metal-only ECO stage, from committed change lists, and this record gives the tap, what the lists
 took, the timing at the changed endpoints and the proofs. The release run itself is recorded in
-``runs/release-1.3.rst``. The runs below were made in one build folder from commits 2495ec1 to 9232e3c, on the same
+``runs/release-1.3.rst``. The runs below were made in one build folder from commits 2495ec1 to df393f4, on the same
 layouts, and are called run ``eco-1.3``.
 
 The change
@@ -22,12 +22,12 @@ sum bits, that is 1 when any of S's seven low bits is 1. Tied to 1, the same gat
 spare gate, adds no delay to any path and puts no new net into timing, so we took it over a spare-gate OR of the
 old decision with an equality term, which would have needed an 11-input compare and a place on the raw bit's input.
 
-==========  ==========================  ===========================  =============================================
-Revision    Tied pin                    Term (driver, net)           Change list
-==========  ==========================  ===========================  =============================================
-base        ``_36514_/A2`` (AO32x1)     ``_36509_`` OR3, ``_16003_`` ``changes/raw_at_640.txt``
-final       ``_38459_/B`` (NAND2x1)     ``_38458_`` OR3, ``_16422_`` ``changes/raw_at_640_final.txt``
-==========  ==========================  ===========================  =============================================
+==========  ==========================  =============================  ==================================
+Revision    Tied pin                    Term (driver, net)             Change list
+==========  ==========================  =============================  ==================================
+base        ``_36514_/A2`` (AO32x1)     ``_36509_`` OR3, ``_16003_``   ``changes/raw_at_640.txt``
+final       ``_38459_/B`` (NAND2x1)     ``_38458_`` OR3, ``_16422_``   ``changes/raw_at_640_final.txt``
+==========  ==========================  =============================  ==================================
 
 The tie was first proved on the synthesized netlists. Each netlist with its pin tied was proved equal to the
 changed RTL by the project's equivalence job (base 34 s, final 63 s). The final revision's tied netlist had first

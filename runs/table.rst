@@ -5,7 +5,8 @@ Each run that decided something, with its record. Slack is at SS in functional m
 the synthesis estimate at 10 orders, before any layout. The runs from hold-buffers on are recorded in
 ``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst``, ``final-route.rst``, ``top-views.rst``,
 ``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials, recovery),
-``release-1.1.rst`` (release-1.1), ``spares-1.2.rst`` (spares) and ``release-1.2.rst`` (release-1.2). Rows with two
+``release-1.1.rst`` (release-1.1), ``spares-1.2.rst`` (spares), ``release-1.2.rst`` (release-1.2), ``eco-1.3.rst``
+(eco-1.3), ``top-trace-1.3.rst`` (top-trace-1.3) and ``release-1.3.rst`` (release-1.3). Rows with two
 figures give the base revision first and the final revision second.
 A sign-off row with a count of checks ran only those checks (``--only``), and gives an area only where the placement
 check was among them. The hold-buffers run is the base revision's netlist with the pixel port branch.
@@ -40,4 +41,9 @@ spares              e2e1401  sign-off, all but    +33.0,    0.0       +6.8,  0  
 release-1.2         9c4dae4  release: base and    +33.0,    0.0       +6.8,  0         0      6,272,
                              final ECO pass,      +22.2               +4.9                    6,577
                              final 26 of 30
+eco-1.3             ddcad29  sign-off, 13         +33.0,    0.0       +6.8,  0         n/a    n/a
+                             checks, both         +22.2               +4.9
+top-trace-1.3       a20e049  four-block top       n/a       n/a       n/a    n/a       n/a    n/a
+release-1.3         c94fbde  release pass, all    +33.0,    0.0       +6.8,  0         0      6,272,
+                             three                +22.2               +4.9                    6,577
 ==================  =======  ===================  ========  ========  =====  ========  =====  ==========
