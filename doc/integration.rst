@@ -419,6 +419,10 @@ those of release 1.2, and so are the port budgets and the constraints. A chip te
   changes of releases 1.2 and 1.3 gives every port group's arcs and pin capacitances per revision and corner.
 * send a 640-bit tile raw in any model or checker of the stream that predicts the packets.
 
+The base layers fix the cells, so the sign-off figures of release 1.2 in the table of the section Changes from
+release 1.1 hold for release 1.3 unchanged (run ``release-1.3``): setup, hold, hold buffers, area, power, port
+skew, static drop and SLVT share in both revisions.
+
 Changes from release 1.1
 ------------------------
 

@@ -1,6 +1,82 @@
 Krennerite-FBC release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 makes the block's first functional change on frozen base layers. With fallback enabled a tile now goes
+raw when its coded size is at least 640 bits, so a tile of exactly 640 bits, which saved nothing coded, is sent raw
+with size 640 and the raw bit set. Every layer below the first metal of both revisions is release 1.2's, and the
+change is made by the metal-only ECO stage. Both revisions were rebuilt from commit c94fbde on a clean checkout
+beside the lock with an empty build folder (run record ``runs/release-1.3.rst``). All three sign-off configurations passed the release
+bars in that run, one after another, and the project's 44 checks of both revisions passed. Release
+1.2 rebuilds from commit 9c4dae4, release 1.1 from f297631 and release 1.0 from 6719a35.
+
+What changed (``runs/eco-1.3.rst``):
+
+* ``rtl/band_stats.sv`` compares ``coded_size >= RAW_SIZE``; the final revision takes the line unchanged through its
+  patches. The base layers are built from release 1.2's RTL (``rtl-1.2/``), so both synthesized netlists and the
+  floorplan DEFs still equal release 1.0's, and the ECO round's DEFs equal release 1.2's, which ``make check-kept``
+  now holds by digest. The current RTL is synthesized only as sign-off's reference.
+* A second change list in each revision, ``changes/raw_at_640.txt`` and ``changes/raw_at_640_final.txt``, ties the
+  input of the size comparison that tells S = 640 from the larger sizes to a spare group's tie-high net. No spare
+  gate is taken, no cell moves, and the changed gates keep at least 130 ps of setup slack at SS. The list format
+  gained the line ``tie <place> high|low``, and the stage reads its lists in order.
+* The routed netlists are proved equal to the changed RTL, with the reference synthesis's stages as hints, and are
+  refused against release 1.2's RTL at the raw bit alone.
+* The bench's model and both benches take the new rule; the base bench gains the run ``raw_edge`` (seed 13) and
+  the final one extends ``fallback_final``, with tiles of 639, 640 and 641 bits and changes of fallback between
+  stripes of such tiles. Both fail on release 1.2's ``band_stats`` (``make bench-raw-bad``, ``-final``), and 17
+  hand-made mutants of the comparison are all caught (``make bench-raw-mutants``, ``-final``).
+* The hand-off views take their parasitics from the same extraction as sign-off, which removed the four-block top's
+  miss of release 1.2 on ``m_axis_tdata[79]`` (``runs/top-trace-1.3.rst``). Port arcs moved by up to about 4 ps;
+  the document Port changes of releases 1.2 and 1.3 gives them.
+* ``make release`` refuses a checkout where the sign-off command finds no lock, and runs the three sign-off
+  configurations one at a time.
+
+====================================  =======================  =======================  =======================  =======================
+Figure (sign-off)                     Base, 1.2                Base, 1.3                Final, 1.2               Final, 1.3
+====================================  =======================  =======================  =======================  =======================
+setup at SS, hold at FF               +33.0, +6.8 ps           +33.0, +6.8 ps           +22.2, +4.9 ps           +22.2, +4.9 ps
+hold buffers                          598                      598                      671                      671
+standard-cell area (without spares)   6,272 (6,199) um2        6,272 (6,199) um2        6,577 (6,505) um2        6,577 (6,505) um2
+power at TT (without spares)          44.00 (44.00) mW         44.00 (44.00) mW         44.86 (44.86) mW         44.86 (44.86) mW
+port skew on ``clk_core`` at SS       36.0 ps                  36.0 ps                  32.1 ps                  32.1 ps
+static drop                           0.88%                    0.88%                    0.87%                    0.87%
+SLVT share                            5.7%                     5.7%                     7.0%                     7.0%
+====================================  =======================  =======================  =======================  =======================
+
+The base layers fix the cells, so every figure but the wires' equals release 1.2's; the metal-only ECO routed 26
+(base) and 29 (final) nets again. Both revisions still code one tile per 16 cycles, with a latency of 41.23 and
+42.24 cycles, and keep their scan chains, their order and their clock gates. The abstracts are unchanged and the
+timing models are new (integration notes, section Changes from release 1.2).
+
+Signed off
+~~~~~~~~~~
+
+================================  ========================================================================
+Configuration                     Result
+================================  ========================================================================
+``signoff/fbc.toml``              ``SIGNOFF PASS`` with the release bars, 31 checks, lock compared
+``signoff/fbc_final.toml``        ``SIGNOFF PASS`` with the release bars, 31 checks, lock compared
+``signoff/fbc_final_eco.toml``    ``SIGNOFF PASS`` with the release bars, 31 checks, lock compared
+project checks                    44 of 44 passed on both revisions
+================================  ========================================================================
+
+Open
+~~~~
+
+* The tied input's stuck-at-1 fault and about 20 pin faults of the gates that the change left driving nothing can
+  no longer be tested; no fault coverage was measured.
+* Sign-off's mutant draw has no mutant of the raw comparison; 17 hand-made mutants stand in
+  (``make bench-raw-mutants``, ``-final``), which ran after the release run on the same sources.
+* The routed proofs against release 1.2's RTL end without an answer (exit 2) rather than with a difference; the
+  check reads from the job's report that the raw bit's register is the one compare point left undecided.
+* The models clock every register about 2 ps later at the top than sign-off, because of the clock pin's wire.
+* The final revision's setup slack at SS stays +22.2 ps, 2.2 ps above the target.
+* The open items of release 1.2 stand as before, except the final revision's release-bar pass and the four-block
+  top's miss, which release 1.3 closes. The README lists every open item.
+
 Release 1.2
 -----------
 

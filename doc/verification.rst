@@ -484,10 +484,12 @@ Coverage of the final RTL reached 100% of its lines and branches in the same run
 Release 1.2's final draw, from a mutant check of the patched sources of commit ad623aa, has no mutant of
 ``tile_raw`` either. It caught 27 of 30, with 1 proved equivalent, and 17 of 20 in control logic, with the six
 survivors above. For release 1.3 the 17 hand-made mutants of the comparison listed for the base each failed
-``fallback_final`` on the final sources in the four-state simulator. The patched bench passed its twelve runs in
-the same simulator, alone and from three random starts each (``bench-random-final``, 36 runs). Sign-off's bench,
-mutant and coverage checks of the final revision were not completed for release 1.3: each of four runs ended
-with exit code 143 before its bench check finished, three of them within 20 s of the start.
+``fallback_final`` on the final sources in the four-state simulator (``make bench-raw-mutants-final``). The
+patched bench passed its twelve runs in the same simulator, alone and from three random starts each
+(``bench-random-final``, 36 runs). In the release run of release 1.3 (``runs/release-1.3.rst``) sign-off's checks of
+the final revision passed: its bench with the twelve runs, 100% of lines and branches, and the mutants with 27 of
+30 caught and 17 of 20 in control logic, the survivors being the six above. Four earlier runs of these checks by
+themselves, beside other sign-off runs, were stopped before their bench check finished.
 
 The final revision leaves these unchecked:
 
