@@ -161,6 +161,18 @@ File                             Change
 ``tests/unit/back_end_tb.sv``    the unit bench's raw rule (not run by any target)
 ===============================  ==========================================================================
 
+Four-block top
+--------------
+
+Release 1.2 left ``make top-timing`` failing on the base's ``m_axis_tdata[79]`` hold at FF, 4.56 ps more slack at
+the top than at sign-off against a tolerance of 4 ps. Run ``top-trace-1.3`` (``runs/top-trace-1.3.rst``) took the
+difference apart on the base's release 1.3 layout, which gave the same figures: 2.68 ps came from the views'
+parasitics, which the layout tool's own extraction made heavier on the port's output net (9.36 against 8.66 fF),
+1.92 ps from the block's clock pin wire, which a model can only show as a pin load and an ideal edge, and less than
+0.1 ps from the model writer's timer and the tables. The views now take sign-off's extraction (commit 98b4874), and
+with the models renewed (a20e049) both revisions compare 1,472 port checks with 0 misses, in this build and in run
+release-1.3. The tolerance stays at 4 ps; the largest excess left is 3.34 ps (``pix_valid`` setup at SS).
+
 Not done
 --------
 
