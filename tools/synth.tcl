@@ -32,7 +32,12 @@ set_reset_inputs {rst_core_n rst_fabric_n}
 
 # DESIGN
 read_rtl -top fbc -parameter N_ORDERS=$n_orders {*}$sources
-read_sdc constraints/fbc_func.sdc
+# The speed grade's functional constraints, the 1.1 GHz grade's unless SYNTH_SDC names another.
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    read_sdc $::env(SYNTH_SDC)
+} else {
+    read_sdc constraints/fbc_func.sdc
+}
 
 # Instantiated clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
