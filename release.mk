@@ -20,9 +20,11 @@ RELEASE_OUTS = SIGNOFF_OUT=$(RELEASE_DIR)/fbc FINAL_SIGNOFF_OUT=$(RELEASE_DIR)/f
 # apply: the spares are in them and the placer works around them. The synthesized netlists and the floorplan DEFs
 # of both revisions must still be those of release 1.0, byte for byte. From release 1.3 the ECO round's DEF of
 # each revision, which holds every cell, place and wire of the base layers, must be that of release 1.2.
-KEPT_FILES := runs/release-1.0.sha256 runs/release-1.2.sha256
+# From release 2.0, which adds the 1.2 GHz grade, the metal-only ECO stage's DEF of each revision of the 1.1 GHz
+# grade must be that of release 1.3.
+KEPT_FILES := runs/release-1.0.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
 KEPT_DROPPED := 5_stitched.v 6_detail_place.def
-KEPT_COUNT := 6
+KEPT_COUNT := 8
 OWN_CHECKS += check-kept check-kept-bad
 
 kept_list = grep -hv '^\#' $(KEPT_FILES) $(foreach name,$(KEPT_DROPPED),| grep -v '/$(name)$$')
@@ -34,19 +36,25 @@ check-kept:
 		{ echo "check-kept: $(KEPT_FILES) hold not $(KEPT_COUNT) kept files"; exit 1; }
 	@sha256sum --check --strict build/kept/kept.sha256
 
-# A copy of the base revision's ECO-round DEF with one cell moved by one site must fail its digest.
-check-kept-bad: $(FLOW_DIR)/10_eco.odb
+# A copy of the base revision's ECO-round DEF with one cell moved by one site, and one of its metal-only ECO DEF
+# likewise, must each fail its digest.
+KEPT_BAD_STAGES := 10_eco 11_metal_eco
+
+check-kept-bad: $(foreach stage,$(KEPT_BAD_STAGES),$(FLOW_DIR)/$(stage).odb)
 	@mkdir -p build/kept-bad/$(FLOW_DIR)
-	awk '$$1 == "ROW" && !step { step = $$12 } \
-		!done && $$1 == "-" && $$4 == "+" && $$5 == "PLACED" && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ \
-		{ $$7 += step; done = 1 } { print }' $(FLOW_DIR)/10_eco.def > build/kept-bad/$(FLOW_DIR)/10_eco.def
-	@! cmp -s $(FLOW_DIR)/10_eco.def build/kept-bad/$(FLOW_DIR)/10_eco.def || { echo "check-kept-bad: no cell to move"; exit 1; }
-	@grep -h ' $(FLOW_DIR)/10_eco.def$$' $(KEPT_FILES) > build/kept-bad/release.sha256
-	@test $$(wc -l < build/kept-bad/release.sha256) -eq 1 || { echo "check-kept-bad: no digest of $(FLOW_DIR)/10_eco.def"; exit 1; }
-	@if (cd build/kept-bad && sha256sum --check --strict release.sha256) > build/kept-bad/check.log 2>&1; then \
-		echo "check-kept-bad: the moved cell passed"; exit 1; fi
-	@grep FAILED build/kept-bad/check.log
-	@echo "check-kept-bad: the ECO-round DEF with a moved cell was refused"
+	@for stage in $(KEPT_BAD_STAGES); do \
+	    def=$(FLOW_DIR)/$$stage.def; \
+	    awk '$$1 == "ROW" && !step { step = $$12 } \
+	        !done && $$1 == "-" && $$4 == "+" && $$5 == "PLACED" && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ \
+	        { $$7 += step; done = 1 } { print }' $$def > build/kept-bad/$$def; \
+	    ! cmp -s $$def build/kept-bad/$$def || { echo "check-kept-bad: no cell to move in $$def"; exit 1; }; \
+	    grep -h " $$def\$$" $(KEPT_FILES) > build/kept-bad/$$stage.sha256; \
+	    test $$(wc -l < build/kept-bad/$$stage.sha256) -eq 1 || { echo "check-kept-bad: no digest of $$def"; exit 1; }; \
+	    if (cd build/kept-bad && sha256sum --check --strict $$stage.sha256) > build/kept-bad/$$stage.log 2>&1; then \
+	        echo "check-kept-bad: the moved cell in $$def passed"; exit 1; fi; \
+	    grep FAILED build/kept-bad/$$stage.log || exit 1; \
+	done
+	@echo "check-kept-bad: the ECO-round and metal-only ECO DEFs with a moved cell were each refused"
 
 # The runs go one at a time. Each builds its gate-level and coverage simulations with several compiler jobs of up
 # to about 10 GB each, and in run release-1.2 two runs side by side lost compiler processes to the machine's 47 GB.
