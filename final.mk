@@ -37,7 +37,7 @@ $(FINAL_LAYOUT_SRC)/patches.txt: $(FINAL_LAYOUT_SRC).stamp
 	rm -rf $(FINAL_LAYOUT_SRC)
 	mkdir -p $(FINAL_LAYOUT_SRC)
 	cp -R $(FINAL_SOURCE_TREES) $(FINAL_LAYOUT_SRC)/
-	cp $(FROZEN_RTL) $(FINAL_LAYOUT_SRC)/rtl/
+	$(if $(FROZEN_RTL),cp $(FROZEN_RTL) $(FINAL_LAYOUT_SRC)/rtl/)
 	@for patch in $(ECO_PATCHES); do \
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(FINAL_LAYOUT_SRC) -i $(CURDIR)/$$patch \
 	        > /dev/null || { echo "final-source: $$patch does not apply to the base-layer sources"; exit 1; }; \

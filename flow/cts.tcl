@@ -34,7 +34,7 @@ set_routing_layers -clock M5-M7
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-  -max_sink_slew 70 -max_skew 25
+  -max_sink_slew [setting cts_sink_slew 70] -max_skew [setting cts_max_skew 25]
 report_cts -out_file [file join $flow_dir 7_cts.cts.rpt]
 
 # MACRO CLOCKS
@@ -107,7 +107,7 @@ report_scene_slack 7_tree
 # REPAIR
 repair_design
 # Hold repair after it gives about 6 ps of setup back, and the final revision must keep 21.5 ps.
-repair_timing -setup -setup_margin 35
+repair_timing -setup -setup_margin [setting cts_setup_margin 35]
 repair_hold 5
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,13 @@ proc hold_under_margin {} {
     -slack_max $::hold_margin]
 }
 
+# Setup is repaired to the stage's margin, so an end under it also starts a round.
+set setup_margin [setting eco_setup_margin 2]
+proc setup_under_margin {} {
+  llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::setup_margin]
+}
+
 proc electrical_violations {} {
   set report [file join $::flow_dir 10_electrical.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
@@ -37,16 +44,18 @@ report_scene_slack 10_routed
 set timing [timing_violations]
 set hold [hold_under_margin]
 set electrical [electrical_violations]
-puts "eco: $timing timing and $electrical electrical violations on the routed design, $hold hold ends under $hold_margin ps"
+set setup [setup_under_margin]
+puts "eco: $timing timing and $electrical electrical violations on the routed design, $hold hold ends under $hold_margin ps,\
+  $setup setup ends under $setup_margin ps"
 
 # ECO ROUND
 # Fillers come out, the repairs work on the extracted wires, and only the nets that they touched
 # are routed again.
-if {$timing > 0 || $hold > 0 || $electrical > 0} {
+if {$timing > 0 || $hold > 0 || $electrical > 0 || $setup > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 2
+  repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental
@@ -73,4 +82,4 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_clock_latency
 report_scene_slack 10_eco
 puts "eco: [timing_violations] timing and [electrical_violations] electrical violations after the ECO,\
-  [hold_under_margin] hold ends under $hold_margin ps"
+  [hold_under_margin] hold ends under $hold_margin ps, [setup_under_margin] setup ends under $setup_margin ps"

@@ -25,7 +25,7 @@ if {$findings ne {}} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density [setting place_density 0.65]
 global_connect
 
 # MACRO CHECK

@@ -19,7 +19,7 @@ report_scene_slack 8_routed_estimate
 # REPAIR
 repair_design
 # Setup to the clock tree stage's margin first, ahead of hold repair.
-repair_timing -setup -setup_margin 35
+repair_timing -setup -setup_margin [setting route_setup_margin 35]
 repair_hold 8
 detailed_placement
 check_placement -verbose

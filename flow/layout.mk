@@ -29,7 +29,7 @@ LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATF
 	NETLIST=$(NETLIST) SDC=$(SDC) LEF_FILES="$(LAYOUT_LEFS)" \
 	LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
 	SHIFT_SDC=$(SHIFT_SDC) MACRO_CLOCK_TCL=$(MACRO_CLOCK_TCL) PORT_CLOCK_TCL=$(PORT_CLOCK_TCL) \
-	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
+	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 PLACED_DEF = $(FLOW_DIR)/5_stitched.def
 PLACED_NETLIST = $(FLOW_DIR)/5_stitched.v
 
@@ -44,12 +44,17 @@ FLOORPLAN_INPUTS ?=
 MACRO_CLOCK_TCL ?= flow/macro_clock.tcl
 PORT_CLOCK_TCL ?= flow/port_clock.tcl
 
+# GRADE SETTINGS
+# A speed grade may name a script of settings that every stage sources after flow/setup.tcl's defaults. Its content
+# joins every stage's stamp. The 1.1 GHz grade names none.
+FLOW_SETTINGS ?=
+
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched.
 # Each stamp is rewritten only if its content differs, so its date marks the last real change.
 define stage_stamp
 $(FLOW_DIR)/$(1).inputs: FORCE $(3) | $(FLOW_DIR)
-	@{ sha256sum $(FLOW_SOURCES)/setup.tcl $(2) $(3); echo '$$(LAYOUT_ENV) $$(LAYOUT_TOOL)'; } | sha256sum > $$@.new
+	@{ sha256sum $(FLOW_SOURCES)/setup.tcl $(FLOW_SETTINGS) $(2) $(3); echo '$$(LAYOUT_ENV) $$(LAYOUT_TOOL)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

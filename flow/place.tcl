@@ -15,7 +15,7 @@ estimate_parasitics -placement
 report_clock_slack 6_repair_design
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [setting place_setup_margin 5]
 detailed_placement
 check_placement -verbose
 global_connect

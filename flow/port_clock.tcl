@@ -153,24 +153,52 @@ proc offsets {} {
 
 # Port registers may lie 5% of the period from the tree's mean at every corner. The branch keeps
 # 5 ps of that for what routing adds, and the tree's own slew aim at the registers.
-set bound [expr {0.05 * [get_property [get_clocks clk_core] period] - 5.0}]
+set bound [expr {0.05 * [get_property [get_clocks clk_core] period] - [setting port_branch_bound 5.0]}]
 set slew_limit 70.0
 puts [format "port clock: %d registers, within %.1f ps of the mean" [dict size $port_registers] $bound]
 set masters {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# A grade may also offer the branch behind a first buffer of its own at the same place (port_branch_pre), which
+# gives delays between those of two tap levels, and may aim for the earliest branch at SS (port_branch_aim ss)
+# where the pixel ready output's setup binds, in place of the earliest at FF.
+set pre_masters [setting port_branch_pre {}]
+set aim [setting port_branch_aim ff]
+if {$aim ni {ss ff}} {
+  error "port clock: port_branch_aim is $aim, not ss or ff"
+}
+set pre_buffer {}
+if {[llength $pre_masters] > 0} {
+  set pre_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pre_masters 0]] port_clock_pre_buffer]
+  set pre_net [odb::dbNet_create $block port_clock_pre]
+  $pre_net setSigType CLOCK
+  [iterm_named $pre_buffer Y] connect $pre_net
+  $pre_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $pre_buffer setPlacementStatus PLACED
+}
 set best {}
 foreach tap $taps {
-  set input [iterm_named $branch_buffer A]
-  $input disconnect
-  $input connect $tap
-  foreach master $masters {
-    $branch_buffer swapMaster [[ord::get_db] findMaster $master]
-    lassign [offsets] slow fast slew
-    set fits [expr {abs($slow) <= $bound && abs($fast) <= $bound && $slew <= $slew_limit}]
-    puts [format "port clock: %s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean, slew %.1f ps%s" \
-      $master [$tap getName] $slow $fast $slew [expr {$fits ? "" : ", out of bounds"}]]
-    if {$fits && ($best eq {} || $fast < [lindex $best 2])} {
-      set best [list $tap $master $fast $slow]
+  foreach pre [concat {{}} $pre_masters] {
+    set input [iterm_named $branch_buffer A]
+    $input disconnect
+    if {$pre eq {}} {
+      $input connect $tap
+    } else {
+      $input connect $pre_net
+      set pre_input [iterm_named $pre_buffer A]
+      $pre_input disconnect
+      $pre_input connect $tap
+      $pre_buffer swapMaster [[ord::get_db] findMaster $pre]
+    }
+    foreach master $masters {
+      $branch_buffer swapMaster [[ord::get_db] findMaster $master]
+      lassign [offsets] slow fast slew
+      set fits [expr {abs($slow) <= $bound && abs($fast) <= $bound && $slew <= $slew_limit}]
+      puts [format "port clock: %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean, slew %.1f ps%s" \
+        [expr {$pre eq {} ? "" : "$pre and "}] $master [$tap getName] $slow $fast $slew [expr {$fits ? "" : ", out of bounds"}]]
+      set key [expr {$aim eq "ss" ? $slow : $fast}]
+      if {$fits && ($best eq {} || $key < [lindex $best 4])} {
+        set best [list $tap $master $fast $slow $key $pre]
+      }
     }
   }
 }
@@ -181,13 +209,25 @@ foreach tap $taps {
 if {$best eq {}} {
   error "port clock: no branch within $bound ps of the mean"
 }
-lassign $best tap master fast slow
+lassign $best tap master fast slow key pre
 set input [iterm_named $branch_buffer A]
 $input disconnect
-$input connect $tap
+if {$pre eq {}} {
+  $input connect $tap
+  if {$pre_buffer ne {}} {
+    odb::dbInst_destroy $pre_buffer
+    odb::dbNet_destroy $pre_net
+  }
+} else {
+  $input connect $pre_net
+  set pre_input [iterm_named $pre_buffer A]
+  $pre_input disconnect
+  $pre_input connect $tap
+  $pre_buffer swapMaster [[ord::get_db] findMaster $pre]
+}
 $branch_buffer swapMaster [[ord::get_db] findMaster $master]
-puts [format "port clock: %d registers on %s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean" \
-  $count $master [$tap getName] $slow $fast]
+puts [format "port clock: %d registers on %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean" \
+  $count [expr {$pre eq {} ? "" : "$pre and "}] $master [$tap getName] $slow $fast]
 
 # Leaf buffers that clocked only these registers are left without loads.
 foreach net [lsort -unique [dict values $old_nets]] {

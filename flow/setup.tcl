@@ -206,3 +206,31 @@ proc report_scene_slack {stage} {
   }
   close $report
 }
+
+# GRADE SETTINGS
+# A speed grade's settings script, named by FLOW_SETTINGS, fills ::flow_settings. A stage reads each value by
+# [setting NAME DEFAULT], whose default is the 1.1 GHz grade's, so that grade needs no script. A name that the
+# script sets and no stage knows stops the flow, so a misspelt setting cannot pass unnoticed.
+array set ::flow_settings {}
+set ::flow_setting_names {
+  place_density place_setup_margin cts_setup_margin route_setup_margin eco_setup_margin
+  cts_max_skew cts_sink_slew port_branch_bound port_branch_pre port_branch_aim
+}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+  foreach name [array names ::flow_settings] {
+    if {$name ni $::flow_setting_names} {
+      error "$::env(FLOW_SETTINGS) sets $name, which no stage reads"
+    }
+  }
+}
+
+proc setting {name default} {
+  if {$name ni $::flow_setting_names} {
+    error "setting $name is not in flow/setup.tcl's list"
+  }
+  if {[info exists ::flow_settings($name)]} {
+    return $::flow_settings($name)
+  }
+  return $default
+}
