@@ -73,6 +73,7 @@ include views.mk
 -include base_layers.mk
 -include ports.mk
 -include bench_raw.mk
+-include grade.mk
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-place
