@@ -88,3 +88,29 @@ bench-raw-mutants-final: $(FINAL_SRC)/patches.txt
 	sed 's|^|$(FINAL_SRC)/|' $(FINAL_SRC)/tb/bench.f > $(RAW_DIR)/bench-final.f
 	$(RAW_MUTANTS) --band-stats $(FINAL_SRC)/rtl/band_stats.sv --list $(RAW_DIR)/bench-final.f \
 		--plusargs "$(RAW_RUN_FINAL)" --out $(RAW_DIR)/mutants-final
+
+# BACK-END UNIT BENCH
+# The back end from band_stats to axis_out, driven by a stub of the two tile streams (tests/unit/back_end_tb.sv).
+# It runs on the base revision's RTL only, since its stub drives the coder stream at the base's cycle and knows
+# only exponential-Golomb codes.
+UNIT_DIR ?= build/back-end-unit
+UNIT_LIST ?= tests/unit/back_end.f
+OWN_CHECKS += back-end-unit back-end-unit-bad
+
+.PHONY: back-end-unit back-end-unit-bad
+back-end-unit:
+	@mkdir -p $(UNIT_DIR)
+	@$(SIMULATION) --top back_end_tb --list $(UNIT_LIST) --log $(UNIT_DIR)/sim.log; status=$$?; \
+	grep '^RUN\|^BENCH' $(UNIT_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(UNIT_DIR)/sim.log && ! grep -q '^BENCH FAIL' $(UNIT_DIR)/sim.log
+
+# A copy of eg_coder whose codeword value lacks the order's leading one must fail the unit bench.
+back-end-unit-bad:
+	@mkdir -p $(UNIT_DIR)-bad
+	sed 's/+ (16.d1 << order);/;/' rtl/eg_coder.sv > $(UNIT_DIR)-bad/eg_coder.sv
+	@! cmp -s rtl/eg_coder.sv $(UNIT_DIR)-bad/eg_coder.sv || { echo "back-end-unit-bad: the codeword line was not found"; exit 1; }
+	sed 's|^rtl/eg_coder.sv$$|$(UNIT_DIR)-bad/eg_coder.sv|' $(UNIT_LIST) > $(UNIT_DIR)-bad/back_end.f
+	@if $(MAKE) --no-print-directory back-end-unit UNIT_DIR=$(UNIT_DIR)-bad/run UNIT_LIST=$(UNIT_DIR)-bad/back_end.f \
+		> $(UNIT_DIR)-bad/make.log 2>&1; then echo "back-end-unit-bad: the unit bench passed a wrong codeword"; exit 1; fi
+	@grep -m 3 'BENCH FAIL\|ERROR\|error' $(UNIT_DIR)-bad/run/sim.log
+	@echo "back-end-unit-bad: the wrong codeword was refused"

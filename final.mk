@@ -197,8 +197,10 @@ signoff-final: layout-final views-final synth-ref-final
 # FINAL REVISION VIEWS
 # The hand-off views of the final revision's routed layout, by the base's recipes, with their checks.
 FINAL_VIEWS_DIR ?= build/views-final
+FINAL_VIEWS_COMMITTED ?= views/final
+FINAL_VIEWS_TARGET ?= views-final
 final_views = $(MAKE) --no-print-directory $(1) FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) \
-	VIEWS_DIR=$(FINAL_VIEWS_DIR) VIEWS_TARGET=views-final VIEWS_COMMITTED=views/final
+	VIEWS_DIR=$(FINAL_VIEWS_DIR) VIEWS_TARGET=$(FINAL_VIEWS_TARGET) VIEWS_COMMITTED=$(FINAL_VIEWS_COMMITTED)
 
 .PHONY: views-final views-update-final views-pin-access-final
 views-final:

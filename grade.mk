@@ -21,6 +21,8 @@ GRADE_VARS = SDC=$(GRADE_SDC) SDC_FILES="$(GRADE_SDC_FILES)" FLOW_SETTINGS=$(GRA
 	FINAL_REF_SYNTH_DIR=$(GRADE_DIR)/synth-ref-final FINAL_FLOW_DIR=$(GRADE_DIR)/flow-final \
 	FINAL_REV_DIR=$(GRADE_DIR)/final-rev FINAL_CHECKS_DIR=$(GRADE_DIR)/checks-final \
 	VIEWS_DIR=$(GRADE_DIR)/views FINAL_VIEWS_DIR=$(GRADE_DIR)/views-final \
+	VIEWS_COMMITTED=views/grade-1200/base FINAL_VIEWS_COMMITTED=views/grade-1200/final \
+	VIEWS_TARGET=grade-views FINAL_VIEWS_TARGET=grade-views-final \
 	HOLD_OUT=$(GRADE_DIR)/hold-buffers SPARES_DIR=$(GRADE_DIR)/spares BASE_LAYERS_DIR=$(GRADE_DIR)/base-layers \
 	TOP_OUT=$(GRADE_DIR)/top-timing PORT_CHANGES_DIR=$(GRADE_DIR)/port-changes \
 	ROUTED_EQ_DIR=$(GRADE_DIR)/eq-routed FINAL_ROUTED_EQ_DIR=$(GRADE_DIR)/eq-routed-final \

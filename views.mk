@@ -76,15 +76,18 @@ $(VIEWS_DIR)/fbc_func.sdc $(VIEWS_DIR)/fbc_shift.sdc &: $(VIEWS_DIR)/sdc.stamp
 # arc holds the data path late and the capture tree early as at sign-off. The model writer leaves them out of the
 # clock-to-output arcs, so the top still derates those.
 MODEL_SDC_DIR = $(VIEWS_DIR)/model_sdc
+COMMON_SDC = $(filter %_common.sdc,$(SDC_FILES))
+MODEL_COMMON_SDC = $(MODEL_SDC_DIR)/$(notdir $(COMMON_SDC))
 
 $(MODEL_SDC_DIR)/fbc_func.sdc: $(SDC_FILES) views.mk | $(VIEWS_DIR)
+	@test $(words $(COMMON_SDC)) -eq 1 || { echo "views: SDC_FILES name not one common SDC"; exit 1; }
 	mkdir -p $(MODEL_SDC_DIR)
 	cp $(SDC) $(MODEL_SDC_DIR)/fbc_func.sdc
-	grep -v '^set_driving_cell' constraints/fbc_common.sdc > $(MODEL_SDC_DIR)/fbc_common.sdc
-	@diff constraints/fbc_common.sdc $(MODEL_SDC_DIR)/fbc_common.sdc | grep -c '^< ' | grep -qx 1 \
-		&& diff constraints/fbc_common.sdc $(MODEL_SDC_DIR)/fbc_common.sdc | grep -q '^< set_driving_cell ' \
-		&& grep -q '^set_timing_derate -early 0.95$$' $(MODEL_SDC_DIR)/fbc_common.sdc \
-		&& grep -q '^set_timing_derate -late 1.05$$' $(MODEL_SDC_DIR)/fbc_common.sdc \
+	grep -v '^set_driving_cell' $(COMMON_SDC) > $(MODEL_COMMON_SDC)
+	@diff $(COMMON_SDC) $(MODEL_COMMON_SDC) | grep -c '^< ' | grep -qx 1 \
+		&& diff $(COMMON_SDC) $(MODEL_COMMON_SDC) | grep -q '^< set_driving_cell ' \
+		&& grep -q '^set_timing_derate -early 0.95$$' $(MODEL_COMMON_SDC) \
+		&& grep -q '^set_timing_derate -late 1.05$$' $(MODEL_COMMON_SDC) \
 		|| { echo "views: the model constraints did not lose exactly the driving cell, or lost a derate"; exit 1; }
 
 # PARASITICS
@@ -109,7 +112,7 @@ $(VIEWS_DIR)/fbc.spef: $(VIEWS_DIR)/rc.stamp
 define corner_views
 $(VIEWS_DIR)/$(1).stamp: FORCE | $(VIEWS_DIR)
 	@scripts/stamp.sh $$@ '$$(LAYOUT_TOOL)' '$$(VIEW_HEADER)' -- $$(VIEW_SOURCES) $$(MODEL_SDC_DIR)/fbc_func.sdc \
-		$$(MODEL_SDC_DIR)/fbc_common.sdc $$($(1)_VIEW_LIBS) $$(VIEWS_DIR)/fbc.spef
+		$$(MODEL_COMMON_SDC) $$($(1)_VIEW_LIBS) $$(VIEWS_DIR)/fbc.spef
 
 $(VIEWS_DIR)/$(1).stamp: $(MODEL_SDC_DIR)/fbc_func.sdc $(VIEWS_DIR)/fbc.spef
 

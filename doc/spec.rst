@@ -847,3 +847,69 @@ registers their own clock branch (Timing budgets, Pixel port registers). The out
 macro placement are therefore unchanged. The standard cells were expected near 52% utilization (Floorplan), and the
 floorplan check measured 50.7% on the first routed layout of the final revision, since its logic grew by 6.4% rather
 than 8%, and 49.7% once the macro clock taps had taken 1,528 hold buffers off (run final-route).
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade runs ``clk_core`` at 833 ps with the same RTL, the same bench and the same place on the chip: the
+1.1 GHz grade's outline, pins, pin order and edge assignment. Every other bar stays as in the 1.1 GHz grade. The
+grade is laid out afresh from the current RTL of both revisions, so it has base layers of its own, while the
+1.1 GHz grade keeps building bit for bit from the same tree (``make check-kept``). ``grade.mk`` runs every target
+of the 1.1 GHz grade for the grade as ``make grade-TARGET`` with the grade's constraints, flow settings, design
+files and sign-off configurations, and every build folder below ``build/grade-1200``.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/fbc_1200_func.sdc``, ``fbc_1200_shift.sdc`` and ``fbc_1200_common.sdc`` come from the grade's
+limits (``signoff/fbc_1200.limits.toml``). Only what follows the period differs from the 1.1 GHz grade's:
+
+===============================  ===============  ===============
+Constraint                       1.1 GHz grade    1.2 GHz grade
+===============================  ===============  ===============
+``clk_core`` period              909 ps           833 ps
+``pix_`` input and output delay  591 ps           542 ps (65%)
+core scan ports                  455 ps           417 ps (50%)
+reset pins' ``set_max_delay``    909 ps           833 ps
+crossing bounds                  909 ps           833 ps
+===============================  ===============  ===============
+
+``clk_fabric`` (1.25 ns), the ``m_axis_`` budgets (625 ps), the uncertainties (27 ps setup, 8 ps hold), the 5%
+derates and the fakeram's 10% derate are the 1.1 GHz grade's. Synthesis reads the grade's functional constraints.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+==========================  ================================================================================
+Path                        Budget
+==========================  ================================================================================
+``pix_`` inputs             833 - 542 - 27 = 264 ps plus the insertion delay for setup; hold as before
+``pix_ready``               264 ps from the pin edge, insertion delay included
+``m_axis_`` ports           598 ps from the fabric pin edge, as before
+internal ``clk_core``       806 ps less the setup time, against 882 ps in the 1.1 GHz grade
+crossings and reset pins    833 ps, ignoring clock latency
+==========================  ================================================================================
+
+Release 1.3's routed layouts, timed by sign-off with the grade's constraints, miss setup by 5.1 ps in the base
+revision and 14.6 ps in the final revision, both on the line-buffer data into the transform; ``pix_ready`` keeps
+only 6.1 ps (run record grade-1200). So the logic itself nearly fits the period: what the grade must find is room at
+the pixel ready output, whose budget falls by 27 ps while the clock tree's insertion stays, and about 20 ps on the
+deepest internal paths.
+
+Plan
+~~~~
+
+* RTL: unchanged. No class of paths needs a change that the layout cannot make (run record grade-1200).
+* Synthesis: the same script, reading the grade's constraints, so that mapping aims at 833 ps.
+* Floorplan: the 1.1 GHz grade's floorplan script, so the macros, pins, blockages, the pixel-port fence and the
+  power grid are the same; the final revision takes the grade base's floorplan by the frozen floorplan stage.
+* Clock tree: as in the 1.1 GHz grade (SLVT buffers, M5 to M7, macro clock taps, scan order by leaf). The pixel port
+  branch is chosen for the earliest arrival at SS, since ``pix_ready``'s setup binds, keeps 3 ps rather than 5 ps of
+  the 5% port-register bar for routing, and may put a first buffer ahead of the branch buffer
+  (``flow/grade_1200.tcl``).
+* Repair: as in the 1.1 GHz grade, with the ECO round repairing setup to 15 ps rather than 2 ps, so that sign-off
+  keeps the grade's 10 ps; hold repair with the same 7 ps margin, delay cells and missed-only padding.
+* Threshold voltage: LVT and SLVT as in the 1.1 GHz grade; synthesis and repair take SLVT where a path needs it,
+  within the 25% limit. The share by class is recorded (run record grade-1200).
+* Spares, scan, clock gating, routing, the ECO round and the metal-only ECO stage (``changes/scan_out.txt``) as in
+  release 1.3.
