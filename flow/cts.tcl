@@ -32,8 +32,8 @@ estimate_parasitics -placement
 set_dont_use_except_gates
 set_routing_layers -clock M5-M7
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+  -buf_list [setting cts_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}] \
+  -sink_clustering_size [setting cts_cluster_size 24] -sink_clustering_max_diameter [setting cts_cluster_diameter 30] \
   -max_sink_slew [setting cts_sink_slew 70] -max_skew [setting cts_max_skew 25]
 report_cts -out_file [file join $flow_dir 7_cts.cts.rpt]
 

@@ -132,6 +132,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+set ::offset_net port_clock
 proc offsets {} {
   estimate_parasitics -placement
   set late {}
@@ -143,7 +144,7 @@ proc offsets {} {
   set port_late {}
   set port_early {}
   set slew 0.0
-  foreach pin [get_pins -of_objects [get_nets port_clock] -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets $::offset_net] -filter "direction == input"] {
     lappend port_late [get_property $pin arrival_max_rise]
     lappend port_early [get_property $pin arrival_min_rise]
     set slew [expr {max($slew, [get_property $pin slew_max])}]
@@ -228,6 +229,112 @@ if {$pre eq {}} {
 $branch_buffer swapMaster [[ord::get_db] findMaster $master]
 puts [format "port clock: %d registers on %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean" \
   $count [expr {$pre eq {} ? "" : "$pre and "}] $master [$tap getName] $slow $fast]
+
+# OWN BRANCH
+# A grade may give some of the port registers (port_branch_own, name patterns) a buffer of their own, chosen as
+# above for their own arrival, since on the shared branch each sits a few ps from the branch's mean. At 833 ps the
+# pixel ready register needs every picosecond of the bound.
+set own_patterns [setting port_branch_own {}]
+set own_registers {}
+dict for {name inst} $port_registers {
+  foreach pattern $own_patterns {
+    if {[string match $pattern $name]} {
+      dict set own_registers $name $inst
+    }
+  }
+}
+if {[llength $own_patterns] > 0 && [dict size $own_registers] == 0} {
+  error "port clock: port_branch_own matches no port register"
+}
+if {[dict size $own_registers] > 0} {
+  set own_count [dict size $own_registers]
+  set own_x 0
+  set own_y 0
+  dict for {name inst} $own_registers {
+    lassign [$inst getLocation] x y
+    incr own_x $x
+    incr own_y $y
+  }
+  set own_x [expr {$own_x / $own_count}]
+  set own_y [expr {$own_y / $own_count}]
+  set own_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] port_clock_own_buffer]
+  set own_net [odb::dbNet_create $block port_clock_own]
+  $own_net setSigType CLOCK
+  [iterm_named $own_buffer Y] connect $own_net
+  $own_buffer setLocation $own_x $own_y
+  $own_buffer setPlacementStatus PLACED
+  dict for {name inst} $own_registers {
+    set clock_pin [iterm_named $inst CLK]
+    $clock_pin disconnect
+    $clock_pin connect $own_net
+  }
+  set own_pre {}
+  if {[llength $pre_masters] > 0} {
+    set own_pre [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pre_masters 0]] port_clock_own_pre_buffer]
+    set own_pre_net [odb::dbNet_create $block port_clock_own_pre]
+    $own_pre_net setSigType CLOCK
+    [iterm_named $own_pre Y] connect $own_pre_net
+    $own_pre setLocation $own_x $own_y
+    $own_pre setPlacementStatus PLACED
+  }
+  set own_aim [setting port_branch_own_aim $aim]
+  set ::offset_net port_clock_own
+  set own_best {}
+  foreach tap $taps {
+    foreach pre [concat {{}} $pre_masters] {
+      set input [iterm_named $own_buffer A]
+      $input disconnect
+      if {$pre eq {}} {
+        $input connect $tap
+      } else {
+        $input connect $own_pre_net
+        set pre_input [iterm_named $own_pre A]
+        $pre_input disconnect
+        $pre_input connect $tap
+        $own_pre swapMaster [[ord::get_db] findMaster $pre]
+      }
+      foreach master $masters {
+        $own_buffer swapMaster [[ord::get_db] findMaster $master]
+        lassign [offsets] slow fast slew
+        set fits [expr {abs($slow) <= $bound && abs($fast) <= $bound && $slew <= $slew_limit}]
+        puts [format "port clock: own branch %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean, slew %.1f ps%s" \
+          [expr {$pre eq {} ? "" : "$pre and "}] $master [$tap getName] $slow $fast $slew [expr {$fits ? "" : ", out of bounds"}]]
+        set key [expr {$own_aim eq "ss" ? $slow : $fast}]
+        if {$fits && ($own_best eq {} || $key < [lindex $own_best 4])} {
+          set own_best [list $tap $master $fast $slow $key $pre]
+        }
+      }
+    }
+  }
+  if {$own_best eq {}} {
+    error "port clock: no own branch within $bound ps of the mean"
+  }
+  lassign $own_best tap master fast slow key pre
+  set input [iterm_named $own_buffer A]
+  $input disconnect
+  if {$pre eq {}} {
+    $input connect $tap
+    if {$own_pre ne {}} {
+      odb::dbInst_destroy $own_pre
+      odb::dbNet_destroy $own_pre_net
+    }
+  } else {
+    $input connect $own_pre_net
+    set pre_input [iterm_named $own_pre A]
+    $pre_input disconnect
+    $pre_input connect $tap
+    $own_pre swapMaster [[ord::get_db] findMaster $pre]
+  }
+  $own_buffer swapMaster [[ord::get_db] findMaster $master]
+  set ::offset_net port_clock
+  lassign [offsets] shared_slow shared_fast shared_slew
+  puts [format "port clock: %d registers on their own %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean;\
+    the shared branch now %+.1f ps and %+.1f ps" $own_count [expr {$pre eq {} ? "" : "$pre and "}] $master [$tap getName] \
+    $slow $fast $shared_slow $shared_fast]
+  if {abs($shared_slow) > $bound || abs($shared_fast) > $bound} {
+    error "port clock: the shared branch left the bound once the own branch was taken"
+  }
+}
 
 # Leaf buffers that clocked only these registers are left without loads.
 foreach net [lsort -unique [dict values $old_nets]] {
