@@ -326,8 +326,8 @@ def read_text(old_rev, directory, path, root):
         raise ModelError(f"{full}: {error}") from None
 
 
-def load(old_rev, directory, revision, corner_file, root, conditions):
-    path = f"views/{revision}/fbc_{corner_file}.lib"
+def load(old_rev, directory, views, revision, corner_file, root, conditions):
+    path = f"{views}/{revision}/fbc_{corner_file}.lib"
     text, source = read_text(old_rev, directory, path, root)
     model = Model(parse_liberty(text, source), source)
     ports = {name: pin.attributes.get("direction", "") for name, pin in model.pins.items()}
@@ -466,7 +466,7 @@ def merged_appearances(found):
     return merged
 
 
-def compare(old_sets, new_sets, labels):
+def compare(old_sets, new_sets, labels, compared):
     old_label, new_label = labels
     header = []
     for corner, _ in CORNERS:
@@ -501,7 +501,7 @@ def compare(old_sets, new_sets, labels):
             found = appearances(old_sets[revision][corner][1][0], new_sets[revision][corner][1][0])
             for (side, label, clock), kinds in merged_appearances(found).items():
                 listed.setdefault((revision, label, clock, kinds_text(kinds), side), []).append(corner)
-    lines += ["Arcs that only one release's models carry:", ""]
+    lines += [f"Arcs that only one {compared}'s models carry:", ""]
     if listed:
         rows = []
         for (revision, label, clock, kinds, side), corners in listed.items():
@@ -578,6 +578,9 @@ def main():
     source.add_argument("--old-rev", help="git revision that holds the old models")
     source.add_argument("--old-dir", help="checkout or folder that holds views/ of the old models")
     parser.add_argument("--new-dir", default=root, help="folder that holds views/ of the new models")
+    parser.add_argument("--old-views", default="views", help="folder of the old models' revisions, below the old side")
+    parser.add_argument("--new-views", default="views", help="folder of the new models' revisions, below --new-dir")
+    parser.add_argument("--compared", choices=("release", "grade"), default="release", help="what the labels name")
     parser.add_argument("--old-label", default="1.1")
     parser.add_argument("--new-label", default="1.2")
     parser.add_argument("--clock-slew", type=float, default=20.0, help="ps")
@@ -595,8 +598,8 @@ def main():
             old_sets[revision] = {}
             new_sets[revision] = {}
             for corner, corner_file in CORNERS:
-                old = load(args.old_rev, args.old_dir, revision, corner_file, root, conditions)
-                new = load(None, args.new_dir, revision, corner_file, root, conditions)
+                old = load(args.old_rev, args.old_dir, args.old_views, revision, corner_file, root, conditions)
+                new = load(None, args.new_dir, args.new_views, revision, corner_file, root, conditions)
                 only_old = sorted(set(old[0]) - set(new[0]))
                 only_new = sorted(set(new[0]) - set(old[0]))
                 if only_old or only_new:
@@ -612,7 +615,7 @@ def main():
         print(f"port_changes: FAIL {error}", file=sys.stderr)
         return 1
 
-    text = "\n".join(compare(old_sets, new_sets, labels)) + "\n"
+    text = "\n".join(compare(old_sets, new_sets, labels, args.compared)) + "\n"
     summary = "\n".join(summary_lines(old_sets, new_sets, labels))
     if args.output:
         with open(args.output, "w") as handle:

@@ -123,6 +123,35 @@ def clock_insertion(path, output):
         stream.write("\n".join(lines) + "\n")
 
 
+# GRADE
+# The block's functional constraints as the views wrote them must hold the core period and budgets that the top is
+# timed at, so that the views of one speed grade are never timed at the other's.
+GRADE_VALUES = (
+    ("core period", r"create_clock -name clk_core -period ([\d.]+) \[get_ports \{clk_core\}\]"),
+    ("pix_valid input delay", r"set_input_delay ([\d.]+) -clock \[get_clocks \{clk_core\}\] -max -add_delay "
+                              r"\[get_ports \{pix_valid\}\]"),
+    ("pix_ready output delay", r"set_output_delay ([\d.]+) -clock \[get_clocks \{clk_core\}\] -max -add_delay "
+                               r"\[get_ports \{pix_ready\}\]"),
+    ("scan_in[1] input delay", r"set_input_delay ([\d.]+) -clock \[get_clocks \{clk_core\}\] -max -add_delay "
+                               r"\[get_ports \{scan_in\[1\]\}\]"),
+    ("scan_out[1] output delay", r"set_output_delay ([\d.]+) -clock \[get_clocks \{clk_core\}\] -max -add_delay "
+                                 r"\[get_ports \{scan_out\[1\]\}\]"),
+    ("reset pin bound", r"set_max_delay -ignore_clock_latency -from \[list \[get_ports \{rst_core_n\}\] "
+                        r"\[get_ports \{rst_fabric_n\}\]\] ([\d.]+)"),
+)
+
+
+def check_grade(path, period, pixel_delay, scan_delay):
+    text = re.sub(r"\\\n\s*", " ", open(path).read())
+    expected = (period, pixel_delay, pixel_delay, scan_delay, scan_delay, period)
+    for (name, pattern), value in zip(GRADE_VALUES, expected):
+        found = re.findall(pattern, text)
+        if len(found) != 1:
+            sys.exit(f"top_four: {len(found)} lines with the {name} in {path}, not one")
+        if float(found[0]) != value:
+            sys.exit(f"top_four: the {name} in {path} is {float(found[0]):g} ps, the top is timed at {value:g} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -132,7 +161,16 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--model")
     parser.add_argument("--insertion-output")
+    parser.add_argument("--constraints")
+    parser.add_argument("--core-period", type=float)
+    parser.add_argument("--pixel-delay", type=float)
+    parser.add_argument("--scan-delay", type=float)
     args = parser.parse_args()
+
+    if args.constraints:
+        if None in (args.core_period, args.pixel_delay, args.scan_delay):
+            sys.exit("top_four: --constraints needs --core-period, --pixel-delay and --scan-delay")
+        check_grade(args.constraints, args.core_period, args.pixel_delay, args.scan_delay)
 
     pins = abstract_pins(args.lef, args.macro)
     missing = [pin for pin in SUPPLY_PINS if pin not in pins]

@@ -1,7 +1,9 @@
 # CLOCKS
 # The clocks are propagated although the top has no tree. Under ideal clocks the timer takes each model's own
-# clock tree path out of its arcs again, which moved the pixel setup checks by 88 ps.
-create_clock -name clk_core -period 909 [get_ports clk_core]
+# clock tree path out of its arcs again, which moved the pixel setup checks by 88 ps. The core period and the core
+# port budgets are the speed grade's, set by make.
+set core_period $::env(TOP_CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 1250 [get_ports clk_fabric]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -29,9 +31,10 @@ set_load 10 [all_outputs]
 
 # PIXEL INPUT
 set pixel_inputs [get_ports {pix_valid_* pix_data_*[*] pix_type_*[*] pix_first_* pix_last_*}]
-set_input_delay -clock clk_core -max 591 $pixel_inputs
+set pixel_delay $::env(TOP_PIXEL_DELAY)
+set_input_delay -clock clk_core -max $pixel_delay $pixel_inputs
 set_input_delay -clock clk_core -min 0 $pixel_inputs
-set_output_delay -clock clk_core -max 591 [get_ports pix_ready_*]
+set_output_delay -clock clk_core -max $pixel_delay [get_ports pix_ready_*]
 set_output_delay -clock clk_core -min 0 [get_ports pix_ready_*]
 
 # OUTPUT STREAM
@@ -44,9 +47,10 @@ set_output_delay -clock clk_fabric -min 0 $stream_outputs
 # SCAN PORTS
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in_*[0] scan_in_*[1] scan_in_*[2] scan_in_*[3] scan_in_*[4] scan_in_*[5] scan_in_*[6]}]
 set core_scan_outputs [get_ports {scan_out_*[0] scan_out_*[1] scan_out_*[2] scan_out_*[3] scan_out_*[4] scan_out_*[5] scan_out_*[6]}]
-set_input_delay -clock clk_core -max 455 $core_scan_inputs
+set scan_delay $::env(TOP_SCAN_DELAY)
+set_input_delay -clock clk_core -max $scan_delay $core_scan_inputs
 set_input_delay -clock clk_core -min 0 $core_scan_inputs
-set_output_delay -clock clk_core -max 455 $core_scan_outputs
+set_output_delay -clock clk_core -max $scan_delay $core_scan_outputs
 set_output_delay -clock clk_core -min 0 $core_scan_outputs
 set_input_delay -clock clk_fabric -max 625 [get_ports {scan_in_*[7]}]
 set_input_delay -clock clk_fabric -min 0 [get_ports {scan_in_*[7]}]
@@ -63,7 +67,7 @@ set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 # derated early. The bound is therefore lowered by 0.95 of the latest insertion of each clock, and the clock
 # relation between the domains, whose edges come within 1 ps, is replaced by it. Hold is cut, as in the block.
 foreach clock {clk_core clk_fabric} {
-  set_max_delay [expr {909 - 0.95 * $::block_insertion($clock)}] -ignore_clock_latency -from $reset_ports \
+  set_max_delay [expr {$core_period - 0.95 * $::block_insertion($clock)}] -ignore_clock_latency -from $reset_ports \
     -to [get_clocks $clock]
 }
 set_false_path -hold -from $reset_ports
