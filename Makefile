@@ -147,12 +147,14 @@ bench-random-bad:
 	@grep '^bench-random: .* runs passed' $(BENCH_RANDOM_BAD_DIR)/make.log
 	@echo "bench-random-bad: the unreset packet_open was refused"
 
+EARLY_OUT ?= build/signoff-early
+
 early-synth: $(NETLIST)
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(NETLIST) --out build/signoff-early-synth
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(EARLY_OUT)-synth
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "flow/layout.mk names no PLACED_DEF"; exit 1; }
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # FULL SIGN-OFF
 # Outside CI: synthesis, every layout stage and the GDS, then the sign-off command on the result and the
@@ -182,7 +184,9 @@ signoff: gds views synth-ref
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := verify bench-random bench-random-final bench-raw-bad bench-raw-bad-final synth equivalence early check-floorplan
+# The 1.2 GHz grade is checked through placement by sign-off's early checks.
+CI_STEPS := verify bench-random bench-random-final bench-raw-bad bench-raw-bad-final synth equivalence early check-floorplan \
+	grade-early
 
 ci:
 	@passed=0; failed=0; \

@@ -31,12 +31,13 @@ GRADE_VARS = SDC=$(GRADE_SDC) SDC_FILES="$(GRADE_SDC_FILES)" FLOW_SETTINGS=$(GRA
 	VIEWS_TARGET=grade-views FINAL_VIEWS_TARGET=grade-views-final \
 	HOLD_OUT=$(GRADE_DIR)/hold-buffers SPARES_DIR=$(GRADE_DIR)/spares BASE_LAYERS_DIR=$(GRADE_DIR)/base-layers \
 	TOP_OUT=$(GRADE_DIR)/top-timing TOP_FINAL_OUT=$(GRADE_DIR)/top-timing-final TOP_BAD_OUT=$(GRADE_DIR)/top-timing-bad \
-	TOP_CORE_PERIOD=833 TOP_PIXEL_DELAY=542 TOP_SCAN_DELAY=417 TOP_UNTIMED_SCAN_IN="scan_in[7]" \
+	TOP_CORE_PERIOD=833 TOP_PIXEL_DELAY=542 TOP_SCAN_DELAY=417 TOP_UNTIMED_SCAN_IN="scan_in[5] scan_in[7]" \
+	TOP_FINAL_UNTIMED_SCAN_IN="scan_in[7]" \
 	PORT_CHANGES_DIR=$(GRADE_DIR)/port-changes \
 	ROUTED_EQ_DIR=$(GRADE_DIR)/eq-routed FINAL_ROUTED_EQ_DIR=$(GRADE_DIR)/eq-routed-final \
 	SIGNOFF_CONFIG=signoff/fbc_1200.toml FINAL_SIGNOFF_CONFIG=signoff/fbc_1200_final.toml \
 	SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) FINAL_SIGNOFF_OUT=$(GRADE_FINAL_SIGNOFF_OUT) \
-	PICTURE=doc/floorplan_placed_1200.png ROUTED_PICTURE=doc/layout_routed_1200.png
+	EARLY_OUT=$(GRADE_DIR)/signoff-early PICTURE=doc/floorplan_placed_1200.png ROUTED_PICTURE=doc/layout_routed_1200.png
 
 # The sign-off runs that the checks read: make grade-signoff's, or the release's.
 GRADE_SIGNOFF_OUT ?= $(GRADE_DIR)/signoff/full

@@ -1,16 +1,19 @@
 # RELEASE
-# Run from a clean checkout with an empty build folder: both revisions to GDS with their views, the sign-off
-# command's release bars on the three configurations (the final revision's layout has two, one for the drop-in and
-# one for its metal-only ECO), and then the project's own checks of both
-# revisions on those runs. The release bars run every check of a plain run and compare the main figures with
-# runs/signoff.csv, so a change that moves them is recorded first (make signoff SIGNOFF_RECORD=--record).
-# Each release run has a folder and a log of its own, and the last line counts the failures.
+# Release 2.0 is the 1.2 GHz grade. Run from a clean checkout with an empty build folder: both revisions of the
+# grade to GDS with their views, the sign-off command's release bars on the grade's two configurations one after the
+# other, then the project's checks of both revisions of the grade on those runs, the 1.1 GHz grade's layouts rebuilt
+# and held to release 1.3's digests, and the checks of the RTL and the bench, which both grades share. The release
+# bars run every check of a plain run and compare the main figures with runs/signoff.csv, so a change that moves them
+# is recorded first (make grade-signoff SIGNOFF_RECORD=--record). Each release run has a folder and a log of its own,
+# and the last line counts the failures.
 RELEASE_DIR := build/signoff/release
 RELEASE_SIGNOFF ?= $(SIGNOFF)
-RELEASE_CONFIGS := $(SIGNOFF_CONFIG) $(FINAL_SIGNOFF_CONFIG) $(FINAL_ECO_SIGNOFF_CONFIG)
-RELEASE_CHECKS = $(filter-out signoff-final,$(OWN_CHECKS)) $(OWN_CHECKS_FINAL)
-RELEASE_OUTS = SIGNOFF_OUT=$(RELEASE_DIR)/fbc FINAL_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_final \
-	FINAL_ECO_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_final_eco
+RELEASE_CONFIGS := signoff/fbc_1200.toml signoff/fbc_1200_final.toml
+RELEASE_CHECKS = check-kept check-kept-bad reset-check reset-check-final reset-random reset-random-final bench-random \
+	bench-random-final bench-raw bench-raw-bad bench-raw-mutants bench-raw-final bench-raw-bad-final \
+	bench-raw-mutants-final back-end-unit back-end-unit-bad
+RELEASE_GRADE_CHECKS = $(GRADE_CHECKS) $(GRADE_CHECKS_FINAL)
+RELEASE_OUTS = GRADE_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_1200 GRADE_FINAL_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_1200_final
 
 .PHONY: release release-lock release-runs release-checks check-kept check-kept-bad
 
@@ -58,7 +61,7 @@ check-kept-bad: $(foreach stage,$(KEPT_BAD_STAGES),$(FLOW_DIR)/$(stage).odb)
 
 # The runs go one at a time. Each builds its gate-level and coverage simulations with several compiler jobs of up
 # to about 10 GB each, and in run release-1.2 two runs side by side lost compiler processes to the machine's 47 GB.
-RELEASE_PHASES := $(SIGNOFF_CONFIG) $(FINAL_SIGNOFF_CONFIG) $(FINAL_ECO_SIGNOFF_CONFIG)
+RELEASE_PHASES := $(RELEASE_CONFIGS)
 
 define release_runs
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
@@ -100,13 +103,22 @@ endef
 define release_checks
 	@failed=0; \
 	for check in $(RELEASE_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(RELEASE_OUTS) || { failed=$$((failed + 1)); echo "release: $$check failed"; }; \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "release: $$check failed"; }; \
+	done; \
+	for check in $(RELEASE_GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory grade-$$check $(RELEASE_OUTS) || { failed=$$((failed + 1)); \
+	        echo "release: grade-$$check failed"; }; \
 	done; \
 	echo "release: $$failed own checks failed"; \
 	echo $$failed > $(RELEASE_DIR)/checks.status
 endef
 
-release: release-lock gds views synth-ref layout-final views-final synth-ref-final
+# The 1.1 GHz grade's layouts are built to the metal-only ECO stage, which check-kept compares with release 1.3.
+RELEASE_BUILD = metal-eco layout-final grade-design grade-gds grade-views grade-synth-ref grade-layout-final \
+	grade-views-final grade-synth-ref-final
+
+release: release-lock
+	@for target in $(RELEASE_BUILD); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(release_runs)
 	$(release_checks)
 	$(call release_verdict,checks)

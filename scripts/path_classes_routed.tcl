@@ -27,8 +27,10 @@ set dbu [$block getDbUnitsPerMicron]
 set line_buffers [get_cells -quiet -filter "ref_name == fakeram_256x64" *]
 set staging [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
 set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input && name == ENA"]
-set selector [get_cells -quiet {u_band_stats.band_min* u_band_stats.single_min* u_band_stats.result_* u_band_stats.prev_order*}]
-set statistics [get_cells -quiet {u_band_stats.band_sum* u_band_stats.single_sum* u_band_stats.lane_*}]
+# The final revision names its previous choices prev_candidate and adds the unit_increment stage.
+set selector [get_cells -quiet {u_band_stats.band_min* u_band_stats.single_min* u_band_stats.result_* u_band_stats.prev_order*
+  u_band_stats.prev_candidate*}]
+set statistics [get_cells -quiet {u_band_stats.band_sum* u_band_stats.single_sum* u_band_stats.lane_* u_band_stats.unit_increment*}]
 set transform [get_cells -quiet u_haar_xform.*]
 set packer [get_cells -quiet u_bit_packer.*]
 set classes [list \
@@ -64,7 +66,31 @@ file mkdir $::env(CLASS_OUT)
 set summary [open [file join $::env(CLASS_OUT) classes.txt] w]
 set report [file join $::env(CLASS_OUT) classes.rpt]
 file delete $report
-puts $summary [format "%-38s %8s %6s %9s %8s %8s %8s %8s %8s  %s" class slack depth wire_um launch cells wires arrival required "start -> end"]
+# SLVT share: the data-path cells of the class's 200 worst endpoints that are SLVT.
+proc slvt_share {options} {
+  set cells {}
+  foreach end [find_timing_paths {*}$options -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] [get_property [get_cells -of_objects $pin] ref_name]
+      }
+    }
+  }
+  if {[dict size $cells] == 0} {
+    return 0.0
+  }
+  set slvt 0
+  dict for {name master} $cells {
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / [dict size $cells]}]
+}
+
+puts $summary [format "%-38s %8s %6s %9s %8s %8s %8s %8s %8s %6s  %s" class slack depth wire_um launch cells wires arrival \
+  required slvt% "start -> end"]
 foreach {class options} $classes {
   set matched 1
   foreach {flag objects} $options {
@@ -119,8 +145,8 @@ foreach {class options} $classes {
   }
   set arrival [get_property $end arrival]
   set required [get_property $end required]
-  set line [format "%-38s %8.1f %6d %9.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s -> %s" $class $slack [expr {$depth - 1}] \
-    [expr {double($wire) / $dbu}] $launch $cell_delay $wire_delay $arrival $required \
+  set line [format "%-38s %8.1f %6d %9.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6.1f  %s -> %s" $class $slack [expr {$depth - 1}] \
+    [expr {double($wire) / $dbu}] $launch $cell_delay $wire_delay $arrival $required [slvt_share $options] \
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   puts $summary $line
   puts "class: $line"
