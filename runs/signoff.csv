@@ -15,7 +15,7 @@ fbc,period_ns,0.909
 fbc,power_mw,44.0006
 fbc,power_without_spares_mw,43.9998
 fbc,setup_slack_ns,0.032996
-fbc,synth_cells,29162
+fbc,synth_cells,29110
 fbc,timed_endpoints,43815
 fbc,wire_length_um,298667
 fbc_final,bench_tile_cycles,16
