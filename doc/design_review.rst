@@ -224,3 +224,68 @@ The other cases showed no fault:
 - Testability. A stuck-at-1 fault on the tied pin and about 20 pin faults of the dead gates can no longer be
   tested; the stuck-at-0 fault of the tied pin can. The specification sets no fault coverage target, so this is
   recorded only.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Before the grade's layouts were closed, its plan (design specification, section 1.2 GHz grade: constraints,
+floorplan, clock tree, repair, threshold voltages, no RTL change) was reviewed against the requirements by a reviewer
+who had no part in it. The reviewer read the constraints, the limits, the configurations, the flow settings and
+scripts, the grade's first routed layouts of both revisions and a sign-off trial of the base (timing and frozen
+check), and ran timing sessions of its own on copies of the routed databases. The given cases and the faults found:
+
+====  ===========================================================  ========  ===============================================  ===========================
+Case  Failing case                                                 Severity  Fix, or reason for none                          Covered by
+====  ===========================================================  ========  ===============================================  ===========================
+H1    The grade's base did not keep release 1.3's pins: the        high      The grade's base takes the 1.1 GHz grade's       sign-off frozen check of
+      floorplan script places pins from the netlist's                        floorplan DEF by the frozen floorplan stage      ``fbc_1200`` (pins, pin
+      connections, and 185 of 199 pins had moved in the new                  (die, rows, tracks, pins, blockages, macros,     order, outline) against
+      netlist; the trial's frozen check failed pins and pin                  taps), as the final revision takes its base's.   release 1.3's base DEF
+      order.
+H2    ``pix_ready`` (case: 264 ps from the pin edge at SS          high      The pixel ready register gets a clock branch of  run record grade-1200
+      against the tree's insertion) kept +7.6 ps in the base                 its own, chosen earliest at SS; the branches     (runs grade-4 to grade-7);
+      trial and -2.6 ps in the final revision, against the                   may reach the 5% bar, since routing moves them   sign-off
+      10 ps target. Its path is a clock-to-output, an inverter               3.6 to 5.1 ps back toward the mean; sink         ``output_setup/func/SS``
+      and the port buffer, which no sizing shortens; only the                clusters of 40 within 50 um take about 3 ps off  and ``clocks`` of both
+      clock can move it, and routing moved the branch 5.1 ps                 the final revision's mean insertion.             revisions
+      back toward the mean. The final revision's tree was
+      deeper.
+H3    The plan's gap stated only the base's ``pix_ready``; the     medium    The run record and the specification give both   run record grade-1200
+      final revision's release 1.3 layout misses there too                   revisions' figures.
+      (-4.8 ps).
+H4    The selector class named ``prev_order``, which the final     low       The class also takes ``prev_candidate``, and     make grade-classes-final
+      revision calls ``prev_candidate``, and its new                         band statistics ``unit_increment``.
+      ``unit_increment`` stage fell in no class.
+H5    The flow settings' comment misstated release 1.3's branch    low       Corrected: 3.6 ps in both revisions of release   flow/grade_1200.tcl
+      shift as 9 ps.                                                         1.3, 5.1 ps in the grade's first base.
+H6    The plan and the measurement configurations cited a run      low       The run record is written.                       run record grade-1200
+      record that did not exist yet.
+H7    At 833 ps, 16 core cycles carry 10.67 output beats of        low       None in the design: the fabric clock is the      sign-off bench figure
+      1.25 ns, and the final revision's packets reach 11 beats,              chip's. The largest tile that the model's        ``bench_tile_cycles`` of
+      so a run of the longest tiles cannot keep one tile every               search found is 1,094 bits (10 beats), which     both revisions
+      16 cycles.                                                             leaves 0.8 ns a tile. Recorded in the
+                                                                             integration notes.
+====  ===========================================================  ========  ===============================================  ===========================
+
+The other cases showed no fault:
+
+- The packer's offset loop: +161.5 ps in the base trial, +103.2 ps in the final revision's first layout, +54.3 and
+  +50.1 ps on release 1.3's layouts at 833 ps.
+- The final revision's selector: +54.1 ps on release 1.3's final layout at 833 ps and +99.3 ps on the grade's first
+  final layout, with the class's names corrected (H4).
+- Hold at FF with SLVT and upsizing: +4.0 ps at worst in the base trial; 687 and 722 hold buffers on the first
+  layouts, against 1,300; SLVT 9.9% and 9.7%.
+- The fakeram paths with their 10% derate: reads +558 ps, writes +462 ps. The worst hold at FF is at the staging
+  macro's ``ce_in`` and ``we_in`` (+4.0 ps), where the typical-only view gives the hold time and the cell derate
+  does not cover it, so that figure is an estimate.
+- The crossing bounds: 833 ps is no looser than before. Synchronizer first stages keep +631 ps and the reset pins
+  +676 ps at SS; the crossing FIFO words +405 ps; sign-off's crossings check passed.
+- Clock-gate enables: +161.7 ps in the base trial and +142.3 ps in the first final layout.
+- Static drop: not measured by the reviewer, who estimated 0.92% to 0.96% from release 1.3's 0.88% scaled by the
+  grade's power; the sign-off runs give the figure.
+- The spare array beside critical paths: the grid and groups are release 1.3's and none lies in the pixel-port
+  fence; the nearest group is 7.0 um from the ``pix_ready`` path, whose slack is set by the clock and fixed cells.
+- The constraints: 833, 542 and 417 ps follow the limits, the crossing and reset bounds are at 833 ps, shift mode is
+  as in the 1.1 GHz grade, and the goals' figures are recomputed correctly. The placement stage still takes an
+  ideal 200 ps of insertion before the tree (``flow/setup.tcl``), the 1.1 GHz grade's figure. It shapes only the
+  placement stage's repair, which cannot move the port paths, so it was left as is.

@@ -12,7 +12,8 @@ final revision adds Golomb-Rice orders and keeps the base's die, pins, pin order
 a chip floorplanned for one takes the other. These notes hold for both, and the section Differences between the
 revisions lists what changes.
 
-These notes describe release 1.3. It keeps the base layers of release 1.2 in both revisions and changes the raw
+These notes describe release 2.0, which adds a 1.2 GHz grade of both revisions in the same outline and pins
+(section The 1.2 GHz grade), and release 1.3, the 1.1 GHz grade, which release 2.0 leaves as it was. Release 1.3 keeps the base layers of release 1.2 in both revisions and changes the raw
 decision by metal only, so that a tile of exactly 640 coded bits goes out raw (section Changes from release 1.2).
 Release 1.2 kept release 1.1's RTL, netlists, pins and floorplan and added the spare cell array, and release 1.1
 laid out release 1.0's netlists again from the clock tree on; the sections Changes from release 1.1 and Changes from
@@ -397,6 +398,49 @@ The final revision's header, size bound and raw fallback are in the interface no
 order fields are where the base revision has them, so a decoder for the final revision also reads the base
 revision's packets, whose code bits are 0, if it accepts exponential-Golomb orders up to 15.
 
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 adds a faster grade of both revisions: ``clk_core`` at 833 ps (1.2 GHz) with the pixel ports' input
+and ready delays at 542 ps (65% of the period), the core scan ports at 417 ps and the reset and crossing bounds at
+833 ps. ``clk_fabric``, the stream ports and every other bar are the 1.1 GHz grade's. The grade has the same RTL,
+function, bench, outline, pins, pin order, edges, macro placement, keep-outs, supply straps and bump points, so a
+chip floorplanned for the 1.1 GHz grade takes it in the same place. Its standard cells are laid out afresh, so
+every arc and pin capacitance can move, and its views are ``views/grade-1200/base`` and ``views/grade-1200/final``
+(abstract and SS, TT and FF models, from the layouts of sign-off runs ``grade-signoff``). A chip team must:
+
+* read the grade's models, and time the pixel ports against 542 ps with the block's clock pin edge as reference.
+  The document Port changes of releases 1.2, 1.3 and 2.0 (section From the 1.1 GHz grade to the 1.2 GHz grade)
+  gives every port group's arcs and pin capacitances against the 1.1 GHz grade's.
+* expect the pixel ready register clocked earlier than in the 1.1 GHz grade: it has a clock branch of its own,
+  placed as early as the 5% port-register bar allows (about 40 ps before the tree's mean at SS in the project's
+  clock report), and the other pixel port registers share one as before. Sign-off's port skew is 35.8 ps (base)
+  and GRADE_SKEW (final). The models show the arrivals in their clock tree path arcs.
+* allow for the output link's rate. At 833 ps, 16 core cycles last 13.33 ns, which carries 10.67 beats of
+  1.25 ns. The final revision's packets reach 11 beats (1,280 bits), so a long run of the largest tiles cannot
+  keep one tile per 16 cycles; the largest tile that the model's search found was 1,094 bits (10 beats). The
+  bench's ``workload`` run still codes one tile per 16 cycles in both revisions.
+
+========================================  ===================  ===================  ===================  ===================
+Figure (sign-off)                         Base, 1.1 GHz        Base, 1.2 GHz        Final, 1.1 GHz       Final, 1.2 GHz
+========================================  ===================  ===================  ===================  ===================
+Setup at SS, hold at FF                   +33.0, +6.8 ps       +21.0, +6.9 ps       +22.2, +4.9 ps       GRADE_F_TIMING
+Hold buffers                              598                  696                  671                  517
+Standard-cell area (without spares)       6,199 um2            6,257 um2            6,505 um2            GRADE_F_AREA
+Total power at TT                         44.0 mW              44.8 mW              44.9 mW              GRADE_F_POWER
+Of which the standard cells               8.68 mW              9.49 mW              9.54 mW              GRADE_F_CELLPOWER
+Of which the clock tree                   2.26 mW              2.40 mW              2.34 mW              GRADE_F_CLOCK
+Static drop, worst rail                   0.88%                0.88%                0.87%                GRADE_F_IR
+Mean ``clk_core`` arrival at SS           177 ps               176 ps               182 ps               GRADE_F_LAT
+Port skew, ``clk_core`` at SS             36.0 ps              35.8 ps              32.1 ps              GRADE_F_SKEW
+SLVT share (``make slvt-share``)          5.7%                 9.7%                 7.0%                 11.1%
+Latency, tile to last beat                41.23 cycles         41.98 cycles         42.24 cycles         GRADE_F_LATENCY
+========================================  ===================  ===================  ===================  ===================
+
+The 1.1 GHz grade's figures are from run ``release-1.3``. Power rests on the workload run at each grade's own
+period, with the specification's fixed 35.3 mW of the fakeram macros in it, and, as all figures on paths through
+the macros, is an estimate (section Fakeram timing).
+
 Changes from release 1.2
 ------------------------
 
@@ -434,7 +478,7 @@ keep-outs, the supply straps and the bump points stay as they were, and so do th
 constraints. A chip team must:
 
 * read the six new timing models in ``views/base`` and ``views/final`` and time its top again, because every arc
-  moved with the new placement. The document Port changes of releases 1.2 and 1.3 (section From release 1.1 to release 1.2) gives every port
+  moved with the new placement. The document Port changes of releases 1.2, 1.3 and 2.0 (section From release 1.1 to release 1.2) gives every port
   group's arcs and pin capacitances in the models of both releases, per revision and corner; it is written by
   ``make port-changes-doc`` from the committed models.
 * take ``scan_out`` as a test output that is 0 outside shift: the models carry no functional-mode arc on it any

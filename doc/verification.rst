@@ -227,6 +227,34 @@ Number  Mutant                                        Why no port shows it
 For mutant 100 we also ran all eleven runs with a monitor bound into the packer, outside the project: the queue
 held at most two words, and at most 64 code bits arrived in one cycle.
 
+The bench at 833 ps
+-------------------
+
+The 1.2 GHz grade is the same RTL, and sign-off runs the same bench on it with ``+period_ns=0.833``. Ten of its
+twelve runs pass in both revisions, with one tile per 16 core cycles and a worst latency of 41.98 cycles in the
+base's ``workload`` run (run record grade-1200). ``reset_core`` (seed 9) and ``reset_both`` (seed 11) fail, on the
+RTL, the synthesized and the routed netlists alike, with one error each:
+
+::
+
+    BENCH ERROR at 2192911 ps: pix_ready is high while rst_core_n is low
+    BENCH ERROR at 1965502 ps: pix_ready is high while rst_core_n is low
+
+The fault is the bench's. Its clock process waits its first half period before the main block has read
+``+period_ns``, so it takes the 909 ps default: the first rising edge comes at 455 ps and every later one 833 ps
+apart, 38 ps after the edges at 417 ps plus whole periods that ``clear_of_edges`` keeps the pin changes 5 ps away
+from. Both error times are exactly rising edges of that offset clock (455 + 2,632 x 833 and 455 + 2,359 x 833 ps),
+where the sweep of ``reset_core`` and ``reset_both`` put a ``rst_core_n`` fall. The check on that edge then reads
+``pix_ready`` in the same time step as the fall, before the asynchronous reset through the reset synchronizer has
+acted. The bench's own check 1 ps after the fall (``pix_ready did not fall at once``) passes in both runs. At 909 ps
+the default and the applied period agree, and both runs pass.
+
+The bench is held as released, so the two runs stay in and stand in ``tb/pending``. The checks that need every run
+to pass fail with them: coverage stops at ``reset_core``, sign-off's mutant runs are refused before any mutant
+(``with no mutant on, run test=reset_core,seed=9 ... does not pass``), and gate-level simulation fails the same two
+runs from every start state. So at 833 ps coverage and mutants were not measured; the figures of section Coverage
+and mutants are those of the same RTL at 909 ps.
+
 Project checks
 --------------
 
@@ -259,6 +287,9 @@ Target                  What it runs                                            
                                                                                 (``scan-shift-bad``)
 ``slvt-share``          the share of SLVT cells in the layout against 25%       a limit of 1%
                                                                                 (``slvt-share-bad``)
+``back-end-unit``       the unit bench of the back end, ``band_stats`` to       ``eg_coder`` whose codeword
+                        ``axis_out``, driven by a stub of the two tile          lacks the order's leading one
+                        streams, in the four-state simulator                    (``back-end-unit-bad``)
 ======================  ======================================================  ==============================
 
 ``bench-random`` passed its 33 runs. ``bench-random-bad`` failed 24 of them on the ``last_on_count`` assertion of
@@ -659,8 +690,8 @@ Known weaknesses
   ``widths`` are printed, not judged.
 - The sign-off run of ``verify`` takes most of CI's time. CI as a whole took 19 minutes on a clean clone of commit
   6b79134 and 20 minutes on one of commit 304e23f, so it sits at its 20-minute aim with no room left.
-- The unit bench of the back end (``tests/unit/back_end_tb.sv``) and the model's self-test pass in the four-state
-  simulator but have no make target, and CI does not run them.
+- The unit bench of the back end (``tests/unit/back_end_tb.sv``) runs by ``make back-end-unit`` among a release's
+  checks, on the base revision's RTL only, and CI does not run it. The model's self-test has no make target.
 - Until release 1.1, ``scan_out`` was unknown on the layout netlist after reset in functional mode. Release 1.2
   gates it with ``scan_en`` by the metal-only ECO, and the reset check and the routed proof now judge it.
 - A Verilator build of the RTL that starts every register at a random value stops at time 0 on the ``fifo_bound``
