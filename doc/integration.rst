@@ -415,7 +415,7 @@ every arc and pin capacitance can move, and its views are ``views/grade-1200/bas
 * expect the pixel ready register clocked earlier than in the 1.1 GHz grade: it has a clock branch of its own,
   placed as early as the 5% port-register bar allows (about 40 ps before the tree's mean at SS in the project's
   clock report), and the other pixel port registers share one as before. Sign-off's port skew is 35.8 ps (base)
-  and GRADE_SKEW (final). The models show the arrivals in their clock tree path arcs.
+  and 35.6 ps (final). The models show the arrivals in their clock tree path arcs.
 * allow for the output link's rate. At 833 ps, 16 core cycles last 13.33 ns, which carries 10.67 beats of
   1.25 ns. The final revision's packets reach 11 beats (1,280 bits), so a long run of the largest tiles cannot
   keep one tile per 16 cycles; the largest tile that the model's search found was 1,094 bits (10 beats). The
@@ -424,17 +424,17 @@ every arc and pin capacitance can move, and its views are ``views/grade-1200/bas
 ========================================  ===================  ===================  ===================  ===================
 Figure (sign-off)                         Base, 1.1 GHz        Base, 1.2 GHz        Final, 1.1 GHz       Final, 1.2 GHz
 ========================================  ===================  ===================  ===================  ===================
-Setup at SS, hold at FF                   +33.0, +6.8 ps       +21.0, +6.9 ps       +22.2, +4.9 ps       GRADE_F_TIMING
+Setup at SS, hold at FF                   +33.0, +6.8 ps       +21.0, +6.9 ps       +22.2, +4.9 ps       +12.4, +6.3 ps
 Hold buffers                              598                  696                  671                  517
-Standard-cell area (without spares)       6,199 um2            6,257 um2            6,505 um2            GRADE_F_AREA
-Total power at TT                         44.0 mW              44.8 mW              44.9 mW              GRADE_F_POWER
-Of which the standard cells               8.68 mW              9.49 mW              9.54 mW              GRADE_F_CELLPOWER
-Of which the clock tree                   2.26 mW              2.40 mW              2.34 mW              GRADE_F_CLOCK
-Static drop, worst rail                   0.88%                0.88%                0.87%                GRADE_F_IR
-Mean ``clk_core`` arrival at SS           177 ps               176 ps               182 ps               GRADE_F_LAT
-Port skew, ``clk_core`` at SS             36.0 ps              35.8 ps              32.1 ps              GRADE_F_SKEW
+Standard-cell area (without spares)       6,199 um2            6,257 um2            6,505 um2            6,509 um2
+Total power at TT                         44.0 mW              44.8 mW              44.9 mW              45.9 mW
+Of which the standard cells               8.68 mW              9.49 mW              9.54 mW              10.55 mW
+Of which the clock tree                   2.26 mW              2.40 mW              2.34 mW              2.69 mW
+Static drop, worst rail                   0.88%                0.88%                0.87%                0.89%
+Mean ``clk_core`` arrival at SS           177 ps               176 ps               182 ps               184 ps
+Port skew, ``clk_core`` at SS             36.0 ps              35.8 ps              32.1 ps              35.6 ps
 SLVT share (``make slvt-share``)          5.7%                 9.7%                 7.0%                 11.1%
-Latency, tile to last beat                41.23 cycles         41.98 cycles         42.24 cycles         GRADE_F_LATENCY
+Latency, tile to last beat                41.23 cycles         41.98 cycles         42.24 cycles         184 psENCY
 ========================================  ===================  ===================  ===================  ===================
 
 The 1.1 GHz grade's figures are from run ``release-1.3``. Power rests on the workload run at each grade's own
