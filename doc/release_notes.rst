@@ -1,6 +1,48 @@
 Krennerite-FBC release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.2 GHz grade of both revisions: ``clk_core`` at 833 ps with the same RTL, function, bench,
+outline, pins and macro placement, laid out afresh from the current RTL (``runs/grade-1200.rst``). The 1.1 GHz
+grade is unchanged and rebuilds bit for bit from this tree; release 1.3 itself rebuilds from commit c94fbde,
+release 1.2 from 9c4dae4, release 1.1 from f297631 and release 1.0 from 6719a35.
+
+What changed:
+
+* The grade's constraints (``constraints/fbc_1200_*.sdc``) follow its limits: 833 ps, the pixel budgets at 542 ps,
+  the core scan ports at 417 ps, the reset and crossing bounds at 833 ps. Synthesis reads them.
+* The grade is built by ``make grade-TARGET`` (``grade.mk``), every 1.1 GHz grade target with the grade's
+  constraints, design files, sign-off configurations (``signoff/fbc_1200.toml``, ``signoff/fbc_1200_final.toml``)
+  and build folders. The layout stages read the grade's settings (``flow/grade_1200.tcl``) through a hook whose
+  defaults are the 1.1 GHz grade's.
+* The grade's base takes the 1.1 GHz grade's floorplan by the frozen floorplan stage, so pins, pin order, edges,
+  macros and keep-outs are release 1.3's. The pixel ready register gets a clock branch of its own at the
+  port-register bar, the capture registers keep theirs, the tree takes larger sink clusters and the ECO round
+  repairs setup to 15 ps. No RTL changed.
+* ``make check-kept`` also holds the 1.1 GHz grade's metal-only ECO DEFs of both revisions to release 1.3's
+  digests, and ``check-kept-bad`` refuses a moved cell in either kept DEF.
+* The four-block top, the port-change table, the views and the path-class report run for the grade. The back end's
+  unit bench has a target (``make back-end-unit``, ``-bad``), and ``runs/signoff.csv`` took the reference
+  synthesis's cell count of the 1.1 GHz grade's base.
+* ``make release`` runs the grade's two configurations one after the other with the grade's checks, then rebuilds
+  the 1.1 GHz grade and holds it to release 1.3's digests. CI checks the grade through placement.
+
+RELEASE_RUN_PLACEHOLDER
+
+Open:
+
+* The bench as released fails ``reset_core`` and ``reset_both`` at 833 ps, for a fault of its own (its clock starts
+  from the default period), and coverage, sign-off's mutant runs and gate-level simulation fail with them; they
+  stand in ``tb/pending`` (``doc/verification.rst``, section The bench at 833 ps). So neither grade configuration
+  reads ``SIGNOFF PASS``, and coverage and mutants were not measured at 833 ps.
+* At 833 ps 16 core cycles carry 10.67 output beats, and the final revision's packets reach 11, so a long run of
+  the largest tiles cannot keep one tile per 16 cycles (design review, case H7).
+* The pixel ready register stands about 40 ps before the tree's mean at SS, near the 41.65 ps bar; its setup
+  margin rests on that branch.
+* Every open item of release 1.3 stays open for the 1.1 GHz grade.
+
 Release 1.3
 -----------
 
@@ -30,7 +72,7 @@ What changed (``runs/eco-1.3.rst``):
   hand-made mutants of the comparison are all caught (``make bench-raw-mutants``, ``-final``).
 * The hand-off views take their parasitics from the same extraction as sign-off, which removed the four-block top's
   miss of release 1.2 on ``m_axis_tdata[79]`` (``runs/top-trace-1.3.rst``). Port arcs moved by up to about 4 ps;
-  the document Port changes of releases 1.2 and 1.3 gives them.
+  the document Port changes of releases 1.2, 1.3 and 2.0 gives them.
 * ``make release`` refuses a checkout where the sign-off command finds no lock, and runs the three sign-off
   configurations one at a time.
 
@@ -123,7 +165,7 @@ SLVT share                            7.0%                5.7%                  
 Power is in mW and includes the fakeram's specified 35.3 mW; the spares' leakage at TT is 0.76 uW. Both revisions
 still code one tile per 16 cycles, with a latency of 41.23 and 42.24 cycles, and keep their scan chains of 1,482
 and 1,534 registers. The timing models in ``views/`` are new and the abstracts unchanged; the integration notes (section Changes from
-release 1.1) and the document Port changes of releases 1.2 and 1.3 (section From release 1.1 to release 1.2) list what a chip team sees change at the
+release 1.1) and the document Port changes of releases 1.2, 1.3 and 2.0 (section From release 1.1 to release 1.2) list what a chip team sees change at the
 ports.
 The chains' order changed, so scan patterns must be generated again.
 

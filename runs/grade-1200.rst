@@ -146,3 +146,93 @@ What each step found:
   grade, and the ``pix_ready`` register the one earliest at SS. Run i, k with a skew
   aim of 35 ps, gave k's figures exactly.
 * grade-7 carries run k's settings to both revisions. ``flow/grade_1200.tcl`` holds them.
+
+The classes of grade-7, the layouts that were signed off, by the layout tool's extraction. SLVT is the share on the
+data paths of each class's 200 worst endpoints; the whole layout has 9.7% (base) and 11.1% (final revision) by
+``make slvt-share``. Synthesis for 833 ps put 5.0% of the cells in SLVT, against 2.3% for 909 ps, and repair
+took the rest where setup needed it: the line-buffer data into the transform, the selector, the clock-gate enables
+and the crossing have 26 to 47% SLVT on their worst paths, the macro and port paths almost none.
+
+Base revision:
+
+===================================  =====  =====  =========  ======  =====  =====  ======
+Class                                Slack  Depth  Wire (um)  Launch  Cells  Wires  SLVT %
+===================================  =====  =====  =========  ======  =====  =====  ======
+pixel ready                          23.9   1      2.5        202.0   37.8   0.3    100.0
+pixel inputs                         16.3   9      26.3       545.0   366.9  1.3    4.0
+packer offset loop                   98.9   11     16.8       272.6   573.8  2.1    1.4
+band statistics                      95.0   11     110.4      300.7   548.3  11.6   5.7
+selector                             105.8  17     8.4        257.3   585.0  1.5    24.6
+line-buffer data into the transform  43.9   17     17.9       264.0   646.2  2.3    31.2
+line-buffer writes                   453.8  0      81.8       318.8   88.3   7.3    0.7
+staging writes                       470.9  0      70.8       333.4   80.9   17.1   0.0
+staging reads                        549.9  0      81.9       395.7   0.0    10.0   0.0
+crossing                             410.1  8      27.0       80.9    322.5  1.4    19.4
+crossing back                        591.6  2      40.3       90.3    117.7  2.5    0.0
+output stream                        348.4  1      48.5       181.4   67.8   0.4    0.5
+clock-gate enables                   149.9  11     93.4       284.0   411.1  10.0   28.7
+other core paths                     16.3   9      26.3       545.0   366.9  1.3    24.1
+===================================  =====  =====  =========  ======  =====  =====  ======
+
+Final revision:
+
+===================================  =====  =====  =========  ======  =====  =====  ======
+Class                                Slack  Depth  Wire (um)  Launch  Cells  Wires  SLVT %
+===================================  =====  =====  =========  ======  =====  =====  ======
+pixel ready                          12.9   1      3.9        211.9   38.9   0.3    100.0
+pixel inputs                         28.7   8      28.5       546.0   354.3  1.4    7.9
+packer offset loop                   98.5   11     10.6       270.1   593.1  1.4    1.3
+band statistics                      110.2  16     106.2      269.2   570.4  11.3   11.3
+selector                             89.5   14     77.8       308.4   558.4  7.8    26.2
+line-buffer data into the transform  18.8   16     29.9       259.4   669.1  3.5    46.9
+line-buffer writes                   445.0  0      94.3       337.6   79.5   11.0   0.0
+staging writes                       472.4  0      80.0       325.0   99.5   12.5   0.0
+staging reads                        550.0  0      75.2       400.1   0.0    7.4    0.0
+crossing                             381.3  8      65.0       113.5   318.9  1.4    26.5
+crossing back                        647.3  2      21.4       75.4    79.7   1.2    9.5
+output stream                        336.1  1      55.8       188.2   73.1   0.5    0.3
+clock-gate enables                   189.1  9      56.9       281.9   412.9  7.2    34.1
+other core paths                     12.9   1      3.9        211.9   38.9   0.3    36.5
+===================================  =====  =====  =========  ======  =====  =====  ======
+
+Sign-off
+--------
+
+``make grade-signoff SIGNOFF_RECORD=--record`` and ``make grade-signoff-final`` on the grade-7 layouts (commit
+84a4fdc), the two runs partly side by side, run ``grade-signoff``:
+
+=========================================  =====================  =====================  ==================
+Figure                                     Base                   Final                  Target
+=========================================  =====================  =====================  ==================
+setup at SS                                +21.0 ps (pixel        +12.4 ps (pixel        at least +10 ps,
+                                           inputs), TNS 0         ready), TNS 0          TNS 0
+``pix_ready`` output setup at SS           +23.1 ps               +12.4 ps
+hold at FF                                 +6.9 ps                +6.3 ps                passing
+hold buffers (``make hold-buffers``)       696                    517                    at most 1,300
+standard-cell area without spares          6,256.7 um2 (+0.9%)    6,508.7 um2 (+0.1%)    at most +10%
+standard-cell power at TT                  9.49 mW (+9.3%)        10.55 mW (+10.5%)      at most +20%
+static drop                                0.88%                  0.89%                  at most 3%
+port skew, ``clk_core`` at SS              35.8 ps                35.6 ps                41.65 ps
+mean ``clk_core`` arrival at SS            176 ps                 184 ps
+SLVT share                                 9.7%                   11.1%                  at most 25%
+tile cycles, latency (``workload``)        16, 41.98 cycles       16, 43.00 cycles       16, 48 (final 44)
+synthesized cells                          29,431                 31,217
+=========================================  =====================  =====================  ==================
+
+Both runs passed lock, rebuilt, size, structure, design, frozen (pins, pin order and outline against release
+1.3's base DEF, and the final revision against the grade's base), equiv, rtl, crossings, grid, placement, lvs,
+parasitics, electrical, slack, corners, clocks, constrained, exceptions, sdc, macros, routing, power, ir, drc and
+goals, and wrote their figures to ``runs/signoff.csv``. Each ended ``SIGNOFF FAIL``: the bench's
+``reset_core`` and ``reset_both`` runs fail at 833 ps for the bench's own clock offset, coverage stops at the
+first, gate-level simulation fails both from every start state, and sign-off's mutant runs are refused before any
+mutant (verification note, section The bench at 833 ps). These items stand in ``tb/pending``.
+
+The project's checks of the grade passed on these layouts (``make grade-checks``, ``grade-checks-final``):
+the scan shift of all eight chains, the routed reset check, the SLVT share, the hold-buffer limit, the routed
+netlist's proof against the RTL, the spare report (every function within 21.8 um), the base-layer XOR of the
+metal-only ECO (0 of 17 layers), the clock report, the floorplan check (47.3% and 49.2% utilization), the macro
+check of the final revision, the views and their pin access, and the four-block top at 833 ps with 0 misses in
+1,472 (base) and 1,480 (final revision) port checks. The base's first top run named ``scan_in[0]`` as untimed
+where this layout's chain starts at a scan multiplexer on ``scan_in[5]``; each grade and revision now names its
+own. The 1.1 GHz grade's layouts rebuilt from the same tree to release 1.3's digests after each change of the
+shared flow scripts (``make check-kept``).
