@@ -29,7 +29,9 @@ What changed:
 * ``make release`` runs the grade's two configurations one after the other with the grade's checks, then rebuilds
   the 1.1 GHz grade and holds it to release 1.3's digests. CI checks the grade through placement.
 
-RELEASE_RUN_PLACEHOLDER
+What was run: the sign-off runs ``grade-signoff`` of both revisions and the grade's checks on the layouts of commit
+84a4fdc (``runs/grade-1200.rst``), and ``make release`` on a clean clone of commit b716199 beside the lock
+(``runs/release-2.0.rst``).
 
 Open:
 
