@@ -892,7 +892,7 @@ crossings and reset pins    833 ps, ignoring clock latency
 
 Release 1.3's routed layouts, timed by sign-off with the grade's constraints, miss setup by 5.1 ps in the base
 revision and 14.6 ps in the final revision, both on the line-buffer data into the transform; ``pix_ready`` keeps
-only 6.1 ps (run record grade-1200). So the logic itself nearly fits the period: what the grade must find is room at
+6.1 ps in the base and misses by 4.8 ps in the final revision (run record grade-1200). So the logic itself nearly fits the period: what the grade must find is room at
 the pixel ready output, whose budget falls by 27 ps while the clock tree's insertion stays, and about 20 ps on the
 deepest internal paths.
 
@@ -901,12 +901,15 @@ Plan
 
 * RTL: unchanged. No class of paths needs a change that the layout cannot make (run record grade-1200).
 * Synthesis: the same script, reading the grade's constraints, so that mapping aims at 833 ps.
-* Floorplan: the 1.1 GHz grade's floorplan script, so the macros, pins, blockages, the pixel-port fence and the
-  power grid are the same; the final revision takes the grade base's floorplan by the frozen floorplan stage.
-* Clock tree: as in the 1.1 GHz grade (SLVT buffers, M5 to M7, macro clock taps, scan order by leaf). The pixel port
-  branch is chosen for the earliest arrival at SS, since ``pix_ready``'s setup binds, keeps 3 ps rather than 5 ps of
-  the 5% port-register bar for routing, and may put a first buffer ahead of the branch buffer
-  (``flow/grade_1200.tcl``).
+* Floorplan: the grade's base takes the 1.1 GHz grade's floorplan DEF by the frozen floorplan stage, so the die,
+  rows, tracks, pins, pin order, blockages, macros, taps and the pixel-port fence are release 1.3's, and the power
+  grid is rebuilt by the same script. The floorplan script itself would place the pins again from the new
+  netlist's connections. The final revision takes the grade base's floorplan in the same way.
+* Clock tree: as in the 1.1 GHz grade (SLVT buffers, M5 to M7, macro clock taps, scan order by leaf), with sink
+  clusters of 40 within 50 um. The pixel ready register gets a branch of its own, chosen for the earliest arrival at
+  SS, since its setup binds; the capture registers keep the branch that is earliest at FF. Both may reach the 5%
+  port-register bar at the tree stage, since routing moved the registers 3.6 to 5.1 ps back toward the mean, and
+  each may put a first buffer ahead of its branch buffer (``flow/grade_1200.tcl``).
 * Repair: as in the 1.1 GHz grade, with the ECO round repairing setup to 15 ps rather than 2 ps, so that sign-off
   keeps the grade's 10 ps; hold repair with the same 7 ps margin, delay cells and missed-only padding.
 * Threshold voltage: LVT and SLVT as in the 1.1 GHz grade; synthesis and repair take SLVT where a path needs it,
