@@ -236,3 +236,15 @@ check of the final revision, the views and their pin access, and the four-block 
 where this layout's chain starts at a scan multiplexer on ``scan_in[5]``; each grade and revision now names its
 own. The 1.1 GHz grade's layouts rebuilt from the same tree to release 1.3's digests after each change of the
 shared flow scripts (``make check-kept``).
+
+The failing lines of both logs; the gate-level and mutant rows joined ``tb/pending`` after these runs::
+
+    ERROR mutants      0 of 1 items passed, 2452 s
+    FAIL  gatesim      20 of 24 items passed, 2452 s
+    SIGNOFF FAIL fbc_1200 (not signed off): 26 passed; failed: mutants, gatesim; open: bench, coverage;
+        not applicable: antenna, levels, faults, record
+
+    ERROR mutants      0 of 1 items passed, 6946 s
+    FAIL  gatesim      20 of 24 items passed, 7092 s
+    SIGNOFF FAIL fbc_1200_final (not signed off): 26 passed; failed: mutants, gatesim; open: bench, coverage;
+        not applicable: antenna, levels, faults, record
