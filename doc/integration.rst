@@ -416,6 +416,9 @@ every arc and pin capacitance can move, and its views are ``views/grade-1200/bas
   placed as early as the 5% port-register bar allows (about 40 ps before the tree's mean at SS in the project's
   clock report), and the other pixel port registers share one as before. Sign-off's port skew is 35.8 ps (base)
   and 35.6 ps (final). The models show the arrivals in their clock tree path arcs.
+* take the clock pins' new loads and insertion: ``clk_core`` presents 8.54 fF at SS in the base (10.55 fF in the
+  1.1 GHz grade) and 11.38 fF in the final revision (10.25 fF), and its sinks in the SS models span 98 to 190 ps
+  (base) and 87 to 188 ps (final), against 92 to 185 and 96 to 195 ps. ``clk_fabric`` moves by at most 6 ps.
 * allow for the output link's rate. At 833 ps, 16 core cycles last 13.33 ns, which carries 10.67 beats of
   1.25 ns. The final revision's packets reach 11 beats (1,280 bits), so a long run of the largest tiles cannot
   keep one tile per 16 cycles; the largest tile that the model's search found was 1,094 bits (10 beats). The
