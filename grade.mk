@@ -126,7 +126,7 @@ grade-checks-final:
 
 # Sign-off of each revision of the grade on its built layout and views. The sign-off command has a line of its own,
 # so that make -n prints it and does not start it.
-grade-signoff: $(GRADE_DESIGNS)
+grade-signoff: $(GRADE_DESIGNS) $(FLOW_DIR)/11_metal_eco.odb
 	@$(MAKE) --no-print-directory grade-gds grade-views grade-synth-ref
 	@mkdir -p $(dir $(GRADE_SIGNOFF_OUT))
 	$(SIGNOFF) signoff/fbc_1200.toml $(SIGNOFF_RECORD) --out $(GRADE_SIGNOFF_OUT)

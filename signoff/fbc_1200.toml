@@ -21,9 +21,10 @@ built = "build/grade-1200/views/fbc_*.lib"
 
 # SAME PLACE ON THE CHIP
 # The grade takes the place of the 1.1 GHz grade in the chip, so it keeps release 1.3's die, core, pin shapes and
-# pin order. The metal-only ECO stage is held to the ECO round by the base-layer check of make grade-checks.
+# pin order: those of the 1.1 GHz grade's metal-only ECO DEF, which make check-kept holds to release 1.3's digest.
+# The grade's own metal-only ECO stage is held to its ECO round by the base-layer check of make grade-checks.
 [frozen]
-start = "build/final/fbc.def"
+start = "build/flow/11_metal_eco.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade must drop into the 1.1 GHz grade's place on the chip, in the outline frozen at RTL freeze"
 
