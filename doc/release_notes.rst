@@ -30,13 +30,13 @@ What changed:
   the 1.1 GHz grade and holds it to release 1.3's digests. CI checks the grade through placement.
 
 What was run: the sign-off runs ``grade-signoff`` of both revisions and the grade's checks on the layouts of commit
-84a4fdc (``runs/grade-1200.rst``), and ``make release`` on a clean clone of commit b716199 beside the lock
-(``runs/release-2.0.rst``). The release rebuilt the grade's layouts byte for byte and the 1.1 GHz grade's to
-release 1.3's digests. The base's release run ended ``SIGNOFF FAIL`` with 26 checks passed: the pending bench
-items, which fail under ``--release``, and the frozen check, whose start layout the release did not build (fixed in
-commit bdb4f2a and passed 3 of 3 on the same layouts in a run of its own). The final revision's release run had
-passed 16 checks, frozen and slack among them, when the session ended it. The project's 41 checks of both grades
-passed on the same layouts in the working build.
+84a4fdc (``runs/grade-1200.rst``), and ``make release`` on a clean clone of commit 29a47f8 beside the lock with an
+empty build folder (``runs/release-2.0.rst``). Release 2.0 rebuilds from that commit. The release rebuilt the
+grade's layouts byte for byte and the 1.1 GHz grade's to release 1.3's digests. Both configurations ended
+``SIGNOFF FAIL`` with 27 checks passed, failing only the pending bench items (bench, coverage, gate-level
+simulation, mutants), which fail under ``--release``. Their figures equal run ``grade-signoff``'s, and the project's
+41 checks of both grades passed on the release's runs. An earlier release run of commit b716199 stopped short and
+is replaced by this one.
 
 Open:
 

@@ -6,7 +6,7 @@ the synthesis estimate at 10 orders, before any layout. The runs from hold-buffe
 ``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst``, ``final-route.rst``, ``top-views.rst``,
 ``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials, recovery),
 ``release-1.1.rst`` (release-1.1), ``spares-1.2.rst`` (spares), ``release-1.2.rst`` (release-1.2), ``eco-1.3.rst``
-(eco-1.3), ``top-trace-1.3.rst`` (top-trace-1.3), ``release-1.3.rst`` (release-1.3), ``release-2.0.rst`` (release-2.0) and ``grade-1200.rst``
+(eco-1.3), ``top-trace-1.3.rst`` (top-trace-1.3), ``release-1.3.rst`` (release-1.3), ``release-2.0.rst`` (release-2.0-a, release-2.0) and ``grade-1200.rst``
 (grade-measure, grade-1 to grade-7, grade-signoff). Rows with two
 figures give the base revision first and the final revision second.
 A sign-off row with a count of checks ran only those checks (``--only``), and gives an area only where the placement
@@ -52,6 +52,9 @@ grade-measure       dce8e07  sign-off, timing     -5.1,     -27.3,    +6.8,  n/a
 grade-1             09edb5f  routed, layout tool  -5.3      -5.3      +7.5   0         n/a    n/a
 grade-signoff       84a4fdc  sign-off, 26 of 30,  +21.0,    0.0       +6.9,  0         0      6,329,
                              bench items open     +12.4               +6.3                    6,581
-release-2.0         b716199  release: base 26 of  +21.0,    0.0       +6.9,  0         0      6,329,
+release-2.0-a       b716199  release: base 26 of  +21.0,    0.0       +6.9,  0         0      6,329,
                              31, final stopped    +12.4               +6.3                    6,581
+release-2.0         29a47f8  release: 27 of 31    +21.0,    0.0       +6.9,  0         0      6,329,
+                             each, bench items    +12.4               +6.3                    6,581
+                             fail
 ==================  =======  ===================  ========  ========  =====  ========  =====  ==========
