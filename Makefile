@@ -99,7 +99,10 @@ build/eq-place.pass: build/eq-place.stamp
 	@touch $@
 
 # SIGN-OFF CHECKS
-SIGNOFF := signoff run -j 4
+# The sign-off command and its thread count, which make's command line or the environment may set (SIGNOFF_JOBS=8,
+# or the whole command as SIGNOFF).
+SIGNOFF_JOBS ?= 4
+SIGNOFF ?= signoff run -j $(SIGNOFF_JOBS)
 
 bench:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench

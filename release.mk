@@ -1,14 +1,23 @@
 # RELEASE
-# Release 2.0 is the 1.2 GHz grade. Run from a clean checkout with an empty build folder: both revisions of the
-# grade to GDS with their views, the sign-off command's release bars on the grade's two configurations one after the
-# other, then the project's checks of both revisions of the grade on those runs, the 1.1 GHz grade's layouts rebuilt
-# and held to release 1.3's digests, and the checks of the RTL and the bench, which both grades share. The release
-# bars run every check of a plain run and compare the main figures with runs/signoff.csv, so a change that moves them
-# is recorded first (make grade-signoff SIGNOFF_RECORD=--record). Each release run has a folder and a log of its own,
-# and the last line counts the failures.
+# Release 2.0 is the 1.2 GHz grade, and release 2.1 signs it off with the corrected bench. Run from a clean checkout
+# with an empty build folder: both revisions of the grade to GDS with their views, the sign-off command's release bars
+# on the grade's two configurations one after the other, the bench, coverage, mutant and gate-level checks of the
+# 1.1 GHz grade's three configurations with the same bench, then the project's checks of both revisions of the grade
+# on those runs, the 1.1 GHz grade's layouts rebuilt and held to release 1.3's digests, and the checks of the RTL and
+# the bench, which both grades share. The release bars run every check of a plain run and compare the main figures
+# with runs/signoff.csv, so a change that moves them is recorded first (make grade-signoff SIGNOFF_RECORD=--record).
+# Each release run has a folder and a log of its own, and the last line counts the failures.
 RELEASE_DIR := build/signoff/release
-RELEASE_SIGNOFF ?= $(SIGNOFF)
+# The release runs' sign-off command and its thread count: 8 threads unless make's command line or the environment
+# gives RELEASE_JOBS, or the whole command as RELEASE_SIGNOFF. The command used is written to the release folder.
+RELEASE_JOBS ?= 8
+RELEASE_SIGNOFF ?= signoff run -j $(RELEASE_JOBS)
 RELEASE_CONFIGS := signoff/fbc_1200.toml signoff/fbc_1200_final.toml
+# The 1.1 GHz grade's bench items, each configuration in a folder of its own. Such a run is no sign-off: it passes
+# when all four checks pass.
+RELEASE_BENCH_CONFIGS := signoff/fbc.toml signoff/fbc_final.toml signoff/fbc_final_eco.toml
+RELEASE_BENCH_CHECKS := bench,coverage,mutants,gatesim
+RELEASE_BENCH_PASSED := 4
 RELEASE_CHECKS = check-kept check-kept-bad reset-check reset-check-final reset-random reset-random-final bench-random \
 	bench-random-final bench-raw bench-raw-bad bench-raw-mutants bench-raw-final bench-raw-bad-final \
 	bench-raw-mutants-final back-end-unit back-end-unit-bad
@@ -24,10 +33,11 @@ RELEASE_OUTS = GRADE_SIGNOFF_OUT=$(RELEASE_DIR)/fbc_1200 GRADE_FINAL_SIGNOFF_OUT
 # of both revisions must still be those of release 1.0, byte for byte. From release 1.3 the ECO round's DEF of
 # each revision, which holds every cell, place and wire of the base layers, must be that of release 1.2.
 # From release 2.0, which adds the 1.2 GHz grade, the metal-only ECO stage's DEF of each revision of the 1.1 GHz
-# grade must be that of release 1.3.
-KEPT_FILES := runs/release-1.0.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
+# grade must be that of release 1.3. From release 2.1 the metal-only ECO stage's DEF of each revision of the 1.2 GHz
+# grade must be that of release 2.0.
+KEPT_FILES := runs/release-1.0.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 runs/release-2.0.sha256
 KEPT_DROPPED := 5_stitched.v 6_detail_place.def
-KEPT_COUNT := 8
+KEPT_COUNT := 10
 OWN_CHECKS += check-kept check-kept-bad
 
 kept_list = grep -hv '^\#' $(KEPT_FILES) $(foreach name,$(KEPT_DROPPED),| grep -v '/$(name)$$')
@@ -65,6 +75,7 @@ RELEASE_PHASES := $(RELEASE_CONFIGS)
 
 define release_runs
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@echo '$(RELEASE_SIGNOFF)' > $(RELEASE_DIR)/command.txt; echo "release: the sign-off command is $(RELEASE_SIGNOFF)"
 	@for phase in $(RELEASE_PHASES); do \
 	    for config in $$(echo $$phase | tr , ' '); do \
 	        name=$$(basename $$config .toml); \
@@ -72,6 +83,12 @@ define release_runs
 	          echo $$? > $(RELEASE_DIR)/$$name.status; } & \
 	    done; \
 	    wait; \
+	done
+	@for config in $(RELEASE_BENCH_CONFIGS); do \
+	    name=bench-$$(basename $$config .toml); \
+	    $(RELEASE_SIGNOFF) $$config --only $(RELEASE_BENCH_CHECKS) --out $(RELEASE_DIR)/$$name \
+	        > $(RELEASE_DIR)/$$name.log 2>&1; \
+	    echo $$? > $(RELEASE_DIR)/$$name.status; \
 	done
 endef
 
@@ -91,6 +108,13 @@ define release_verdict
 	    name=$$(basename $$config .toml); \
 	    tail -n 1 $(RELEASE_DIR)/$$name.log; \
 	    test "$$(cat $(RELEASE_DIR)/$$name.status)" = 0 || { failed=$$((failed + 1)); echo "release: $$name failed"; }; \
+	done; \
+	for config in $(RELEASE_BENCH_CONFIGS); do \
+	    name=bench-$$(basename $$config .toml); \
+	    tail -n 1 $(RELEASE_DIR)/$$name.log; \
+	    { test "$$(cat $(RELEASE_DIR)/$$name.status)" = 0 && \
+	      tail -n 1 $(RELEASE_DIR)/$$name.log | grep -q '^SIGNOFF PARTIAL .*: $(RELEASE_BENCH_PASSED) passed; not run: '; } || \
+	        { failed=$$((failed + 1)); echo "release: $$name failed"; }; \
 	done; \
 	if test -n "$(1)"; then \
 	    test "$$(cat $(RELEASE_DIR)/checks.status 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "release: own checks failed"; }; \
@@ -113,9 +137,10 @@ define release_checks
 	echo $$failed > $(RELEASE_DIR)/checks.status
 endef
 
-# The 1.1 GHz grade's layouts are built to the metal-only ECO stage, which check-kept compares with release 1.3.
-RELEASE_BUILD = metal-eco layout-final grade-design grade-gds grade-views grade-synth-ref grade-layout-final \
-	grade-views-final grade-synth-ref-final
+# The 1.1 GHz grade's layouts are built to the metal-only ECO stage, which check-kept compares with release 1.3, and
+# on to the final DEFs and netlists and the reference syntheses that its gate-level simulation reads.
+RELEASE_BUILD = metal-eco gds layout-final synth-ref synth-ref-final grade-design grade-gds grade-views grade-synth-ref \
+	grade-layout-final grade-views-final grade-synth-ref-final
 
 release: release-lock
 	@for target in $(RELEASE_BUILD); do $(MAKE) --no-print-directory $$target || exit 1; done
