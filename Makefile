@@ -188,13 +188,30 @@ signoff: gds views synth-ref
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
 # The 1.2 GHz grade is checked through placement by sign-off's early checks.
-CI_STEPS := verify bench-random bench-random-final bench-raw-bad bench-raw-bad-final synth equivalence early check-floorplan \
+# verify, whose time goes mostly into the sign-off command's simulation builds and which reads only the sources,
+# runs beside the other steps with 8 threads, which the builds split their code into; its log follows theirs.
+CI_BACKGROUND := verify
+CI_BACKGROUND_JOBS ?= 8
+CI_STEPS := bench-random bench-random-final bench-raw-bad bench-raw-bad-final synth equivalence early check-floorplan \
 	grade-early
+CI_DIR := build/ci
 
 ci:
+	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
+	for step in $(CI_BACKGROUND); do \
+	    rm -f $(CI_DIR)/$$step.status; \
+	    { $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_BACKGROUND_JOBS) > $(CI_DIR)/$$step.log 2>&1; \
+	      echo $$? > $(CI_DIR)/$$step.status; } & \
+	done; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	    cat $(CI_DIR)/$$step.log; \
+	    if test "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
