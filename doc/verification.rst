@@ -230,30 +230,29 @@ held at most two words, and at most 64 code bits arrived in one cycle.
 The bench at 833 ps
 -------------------
 
-The 1.2 GHz grade is the same RTL, and sign-off runs the same bench on it with ``+period_ns=0.833``. Ten of its
-twelve runs pass in both revisions, with one tile per 16 core cycles and a worst latency of 41.98 cycles in the
-base's ``workload`` run (run record grade-1200). ``reset_core`` (seed 9) and ``reset_both`` (seed 11) fail, on the
-RTL, the synthesized and the routed netlists alike, with one error each:
+The 1.2 GHz grade is the same RTL, and sign-off runs the same bench on it with ``+period_ns=0.833``. In release 2.0
+``reset_core`` (seed 9) and ``reset_both`` (seed 11) failed in both revisions, on the RTL and on both netlists, with
+``pix_ready is high while rst_core_n is low`` at 2,192,911 and 1,965,502 ps (base) and 2,193,744 and 1,968,001 ps
+(final revision). The fault was the bench's, found by reading those times: each is a rising edge of a clock whose
+first edge came at 455 ps, not 417 ps. The clock process waited its first half period before the main block had
+read ``+period_ns``, so it took the 909 ps default, and every ``clk_core`` edge lay 38 ps after the edges that
+``clear_of_edges`` keeps pin changes 5 ps away from; a swept ``rst_core_n`` fall then met a rising edge, and the
+same-edge check read ``pix_ready`` before the reset had acted. Release 2.1 reads the period when the bench's
+variables are set up, before any process starts (``period_ps_given``), so the clock's first edge, the edge
+arithmetic, the reset placement and the latency and rate figures all take the run's value; no stimulus or check
+changed. A new clock check measures the first two rising edges of ``clk_core`` and ``clk_fabric`` and stops the run
+with an error when they are not where that arithmetic puts them. On a scratch copy with release 1.3's clock process
+and period settings it stopped ``reset_core`` at 833 ps with::
 
-::
+    BENCH ERROR at 1288 ps: the first rising edges of clk_core came at 455 and 1288 ps, not at 417 and 1250 ps
 
-    BENCH ERROR at 2192911 ps: pix_ready is high while rst_core_n is low
-    BENCH ERROR at 1965502 ps: pix_ready is high while rst_core_n is low
-
-The fault is the bench's. Its clock process waits its first half period before the main block has read
-``+period_ns``, so it takes the 909 ps default: the first rising edge comes at 455 ps and every later one 833 ps
-apart, 38 ps after the edges at 417 ps plus whole periods that ``clear_of_edges`` keeps the pin changes 5 ps away
-from. Both error times are exactly rising edges of that offset clock (455 + 2,632 x 833 and 455 + 2,359 x 833 ps),
-where the sweep of ``reset_core`` and ``reset_both`` put a ``rst_core_n`` fall. The check on that edge then reads
-``pix_ready`` in the same time step as the fall, before the asynchronous reset through the reset synchronizer has
-acted. The bench's own check 1 ps after the fall (``pix_ready did not fall at once``) passes in both runs. At 909 ps
-the default and the applied period agree, and both runs pass.
-
-The bench is held as released, so the two runs stay in and stand in ``tb/pending``. The checks that need every run
-to pass fail with them: coverage stops at ``reset_core``, sign-off's mutant runs are refused before any mutant
-(``with no mutant on, run test=reset_core,seed=9 ... does not pass``), and gate-level simulation fails the same two
-runs from every start state. So at 833 ps coverage and mutants were not measured; the figures of section Coverage
-and mutants are those of the same RTL at 909 ps.
+and passed at 909 ps. With the corrected bench the four failing runs pass in the four-state simulator (worst
+latency 41.79 and 41.99 cycles in the base, 42.85 and 42.72 in the final revision), and sign-off's bench check
+(``--only bench``) passed 16 of 16 in ``signoff/fbc_1200.toml`` and ``signoff/fbc_1200_final.toml``, at 16 cycles
+per tile and a worst latency of 41.96 and 42.85 cycles (41.98 and 43.00 before), which ``--record`` wrote to
+``runs/signoff.csv``. At 909 ps nothing moved: the 24 runs of both revisions printed the same ``BENCH`` lines as
+release 1.3's bench in the four-state simulator, and sign-off's bench check passed 16 of 16 in
+``signoff/fbc.toml`` and ``signoff/fbc_final.toml`` with 16 cycles per tile and latencies of 41.23 and 42.24 cycles.
 
 Project checks
 --------------

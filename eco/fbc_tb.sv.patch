@@ -1,6 +1,6 @@
 --- a/tb/fbc_tb.sv
 +++ b/tb/fbc_tb.sv
-@@ -200,19 +200,25 @@
+@@ -236,19 +236,25 @@
    localparam int NOISE = 3;
    localparam int WORST = 4;
    localparam int CHECKER = 5;
@@ -26,7 +26,7 @@
      case (mix)
        MIX_NOISE:
          return NOISE << 16;
-@@ -226,10 +232,20 @@
+@@ -262,10 +268,20 @@
            0: return FLAT << 16;
            1: return (TEXTURE << 16) | 512;
            2: return (TEXTURE << 16) | 4;
@@ -48,7 +48,7 @@
        default:
          if (draw < 20)
            return NOISE << 16;
-@@ -269,6 +285,18 @@
+@@ -305,6 +321,18 @@
          value = int'(h % 1024);
        WORST:
          value = int'(worst_sample[64 * parameter_value + 8 * (line % 8) + x % 8]);
@@ -67,7 +67,7 @@
        default:
          value = ((line + x) % 2 == 1) ? 1023 : 0;
      endcase
-@@ -304,9 +332,162 @@
+@@ -340,9 +368,162 @@
      int stripe;
    endclass
  
@@ -230,7 +230,7 @@
    expected_packet expected_queue[$];
    expected_packet lost_queue[$];              // sent before a core reset, may still leave
    longint lost_deadline_ps = 0;
-@@ -498,8 +679,16 @@
+@@ -534,8 +715,16 @@
    int timed_headers = 0;
    int order_changes = 0;
    int tiles_without_order_change = 0;
@@ -248,7 +248,7 @@
    bit record_headers = 0;
    logic [127:0] recorded_headers[$];
    longint stripe_first_ps[int];
-@@ -532,9 +721,9 @@
+@@ -568,9 +757,9 @@
      logic [127:0] want;
      want = entry.packet.beat[0];
      if (data !== want)
@@ -260,7 +260,7 @@
    endfunction
  
    function automatic void finish_packet();
-@@ -563,6 +752,34 @@
+@@ -599,6 +788,34 @@
            break;
          end
  
@@ -295,7 +295,7 @@
      // statistics
      if (packet.raw)
        raw_packets++;
-@@ -574,9 +791,9 @@
+@@ -610,9 +827,9 @@
        longest_packet = packet.beats;
      changed = 0;
      for (int b = 0; b < BANDS; b++) begin
@@ -307,7 +307,7 @@
      end
      if (have_previous_orders) begin
        order_changes += changed;
-@@ -584,6 +801,32 @@
+@@ -620,6 +837,32 @@
          tiles_without_order_change++;
      end
      have_previous_orders = 1;
@@ -340,7 +340,7 @@
    endfunction
  
    function automatic void take_output(logic [127:0] data, logic last);
-@@ -1253,6 +1496,295 @@
+@@ -1289,6 +1532,295 @@
        fail("some size lacks a tile with fallback disabled or enabled, alone and beside a change");
    endtask
  
@@ -636,7 +636,7 @@
    task automatic run_orders();
      plain_start();
      push_config(128, 16, 0, 1'b1);
-@@ -1315,6 +1847,144 @@
+@@ -1351,6 +1883,144 @@
      wait_sent(100000);
    endtask
  
@@ -781,7 +781,7 @@
    // One tile pair per step, reset at a later phase of its transfer in each step.
    task automatic sweep_resets(int pins, int steps);
      longint start;
-@@ -1538,6 +2208,8 @@
+@@ -1570,6 +2240,8 @@
      coder = new();
      decoder = new();
      edge_coder = new();
@@ -790,7 +790,7 @@
      $display("BENCH test %s, seed %0d, clk_core %0d ps, clk_fabric %0d ps", test_name, seed, core_period_ps,
               fabric_period_ps);
  
-@@ -1548,6 +2220,9 @@
+@@ -1580,6 +2252,9 @@
        "config": run_config();
        "fallback": run_fallback();
        "raw_edge": run_raw_edge();

@@ -19,7 +19,7 @@ fbc,synth_cells,29110
 fbc,timed_endpoints,43815
 fbc,wire_length_um,298667
 fbc_1200,bench_tile_cycles,16
-fbc_1200,bench_tile_latency_cycles,41.98
+fbc_1200,bench_tile_latency_cycles,41.96
 fbc_1200,cell_area_um2,6329.03
 fbc_1200,cell_area_without_spares_um2,6256.65
 fbc_1200,core_area_um2,21947
@@ -38,7 +38,7 @@ fbc_1200,synth_cells,29431
 fbc_1200,timed_endpoints,43815
 fbc_1200,wire_length_um,308540
 fbc_1200_final,bench_tile_cycles,16
-fbc_1200_final,bench_tile_latency_cycles,43
+fbc_1200_final,bench_tile_latency_cycles,42.85
 fbc_1200_final,cell_area_um2,6581.06
 fbc_1200_final,cell_area_without_spares_um2,6508.68
 fbc_1200_final,core_area_um2,21947

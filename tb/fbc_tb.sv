@@ -6,9 +6,10 @@ module fbc_tb;
   // RUN SETTINGS
   string test_name = "workload";
   int seed = 1;
-  real core_period_ns = 0.909;
-  longint core_period_ps = 909;
-  longint core_high_ps = 454;
+  // The clk_core period is read from +period_ns when the variables are set up, before any process starts, so
+  // that the clock's first edge and every figure derived from the period use the run's value.
+  longint core_period_ps = period_ps_given();
+  longint core_high_ps = period_ps_given() / 2;
   longint fabric_period_ps = 1250;
   longint fabric_phase_ps = 317;              // first rising edge of clk_fabric
   longint drive_delay_ps = 120;
@@ -72,6 +73,14 @@ module fbc_tb;
       $display("BENCH ERROR at %0d ps: %s", now_ps(), message);
   endfunction
 
+  // The clk_core period of the run in ps: +period_ns when given, 0.909 ns otherwise.
+  function automatic longint period_ps_given();
+    real period_ns;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return longint'(period_ns * 1000.0);
+  endfunction
+
   // RANDOM NUMBERS
   // An own generator keeps every simulator on the same stimulus for a seed.
   int unsigned random_state = 32'h2545_f491;
@@ -118,6 +127,33 @@ module fbc_tb;
       #(real'(fabric_period_ps - fabric_period_ps / 2) / 1000.0);
     end
   end
+
+  // CLOCK CHECK
+  // The first two rising edges of each clock must lie where clear_of_edges and the cycle figures put them: clk_core
+  // at core_period_ps - core_high_ps and one period later, clk_fabric at fabric_phase_ps and one period later.
+  // Otherwise the run stops with an error. The places are worked out from the settings after the edges.
+  task automatic check_first_edges(bit is_core);
+    longint seen_ps[2];
+    longint first_ps;
+    longint period_ps;
+    for (int i = 0; i < 2; i++) begin
+      if (is_core)
+        @(posedge clk_core);
+      else
+        @(posedge clk_fabric);
+      seen_ps[i] = now_ps();
+    end
+    first_ps = is_core ? core_period_ps - core_high_ps : fabric_phase_ps;
+    period_ps = is_core ? core_period_ps : fabric_period_ps;
+    if (seen_ps[0] != first_ps || seen_ps[1] != first_ps + period_ps) begin
+      fail($sformatf("the first rising edges of %s came at %0d and %0d ps, not at %0d and %0d ps",
+                     is_core ? "clk_core" : "clk_fabric", seen_ps[0], seen_ps[1], first_ps, first_ps + period_ps));
+      finish_run();
+    end
+  endtask
+
+  initial check_first_edges(1'b1);
+  initial check_first_edges(1'b0);
 
   // Moves a pin change at least 5 ps away from every edge of both clocks.
   function automatic longint clear_of_edges(longint t);
@@ -1522,10 +1558,6 @@ module fbc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ps = longint'(core_period_ns * 1000.0);
-      core_high_ps = core_period_ps / 2;
-    end
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 1;
