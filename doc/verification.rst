@@ -254,6 +254,24 @@ per tile and a worst latency of 41.96 and 42.85 cycles (41.98 and 43.00 before),
 release 1.3's bench in the four-state simulator, and sign-off's bench check passed 16 of 16 in
 ``signoff/fbc.toml`` and ``signoff/fbc_final.toml`` with 16 cycles per tile and latencies of 41.23 and 42.24 cycles.
 
+Coverage and sign-off's mutant runs were then measured at 833 ps for the first time, by ``signoff run
+signoff/fbc_1200.toml --only coverage,mutants`` and the same for ``signoff/fbc_1200_final.toml`` on commit 35c9e0f's
+sources, outside the release:
+
+=====================  =====  ========================================  ========================================
+Item                   Bar    Base at 833 ps                            Final revision at 833 ps
+=====================  =====  ========================================  ========================================
+line coverage          90%    100% (644 of 644)                         100% (706 of 706)
+branch coverage        90%    100% (216 of 216)                         100% (230 of 230)
+mutants, all           85%    27 of 30 caught, 1 proved equivalent, 1   27 of 30 caught, 1 proved equivalent
+                              set aside
+mutants, control       70%    17 of 20 caught                           17 of 20 caught
+=====================  =====  ========================================  ========================================
+
+The survivors are the six of each revision reasoned in section Surviving mutants and in the final revision's
+section, number for number: 0, 6, 14, 92, 100 and 109 in the base, 0, 6, 14, 92, 100 and 102 in the final
+revision. No new test was needed. The release run gives the same checks again (``runs/release-2.1.rst``).
+
 Project checks
 --------------
 
@@ -667,7 +685,13 @@ seconds through ``make verify`` on commit afb17ce, on a machine shared with othe
 simulation models of sign-off were built one after another: the bench in 5 minutes, the mutant bench in 5 and the
 coverage bench in 6. The runs and the mutant proofs took the last 5 minutes. One run of all three saves about
 3 minutes against three runs, since the bench, coverage and mutants alone took 6, 6.5 and 11 minutes.
-``bench-random`` takes about 9 s. A run with 8 jobs has not been measured.
+``bench-random`` takes about 9 s.
+
+From release 2.1 ``make ci`` runs ``verify`` in the background with 8 jobs, beside the other steps one after
+another, and prints its log after theirs; the steps are those above. On a clean clone of commit 35c9e0f with an
+empty ``HOME`` CI gave 10 passed, 0 failed in 12.5 minutes, beside two sign-off runs of coverage and mutants of the
+1.2 GHz grade. Its ``verify`` run took 746 s, 329 s of them to the end of the bench; the other nine steps were done
+after about 8 minutes.
 
 Known weaknesses
 ----------------
@@ -687,8 +711,9 @@ Known weaknesses
   correspondingly faster would give the same latency figure.
 - ``tile_cycles`` is judged only through ``pix_ready`` staying high and the latency bound. The per-width rates of
   ``widths`` are printed, not judged.
-- The sign-off run of ``verify`` takes most of CI's time. CI as a whole took 19 minutes on a clean clone of commit
-  6b79134 and 20 minutes on one of commit 304e23f, so it sits at its 20-minute aim with no room left.
+- The sign-off run of ``verify`` takes most of CI's time. With the steps one after another CI took 19 to 29
+  minutes; with ``verify`` in the background it took 12.5 minutes on a clean clone of commit 35c9e0f, a run that
+  shared the machine with other sign-off runs. It has not been timed on an idle machine.
 - The unit bench of the back end (``tests/unit/back_end_tb.sv``) runs by ``make back-end-unit`` among a release's
   checks, on the base revision's RTL only, and CI does not run it. The model's self-test has no make target.
 - Until release 1.1, ``scan_out`` was unknown on the layout netlist after reset in functional mode. Release 1.2
