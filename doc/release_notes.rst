@@ -1,6 +1,53 @@
 Krennerite-FBC release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 corrects the bench's clock start and signs the 1.2 GHz grade off. The layouts, RTL and constraints of
+both grades are those of release 2.0; release 2.0 rebuilds from commit 29a47f8, release 1.3 from c94fbde, release
+1.2 from 9c4dae4, release 1.1 from f297631 and release 1.0 from 6719a35.
+
+What changed:
+
+* The bench reads ``+period_ns`` when its variables are set up, before any process starts, so every ``clk_core``
+  edge, the first included, follows the run's period, and so do the edges that pin changes avoid, the reset
+  placement and the latency and rate figures. Before, the clock process took its first half period from the 909 ps
+  default, and at 833 ps every edge lay 38 ps off, so ``reset_core`` (seed 9) and ``reset_both`` (seed 11) put a
+  reset fall on a rising edge. No stimulus or check changed.
+* The bench checks its own clocks: a run stops with an error when the first two rising edges of ``clk_core`` or
+  ``clk_fabric`` are not where its edge arithmetic puts them. On a copy with release 1.3's clock process it stopped
+  at 1,288 ps at 833 ps.
+* The final revision's bench patch is regenerated for the moved context; its additions are unchanged. ``tb/pending``
+  is empty, and ``runs/signoff.csv`` takes the grade's bench latencies at 833 ps (41.96 and 42.85 cycles).
+* ``make release`` runs the sign-off command with 8 threads unless ``RELEASE_JOBS`` (or ``RELEASE_SIGNOFF``) is
+  given on make's command line or in the environment, and writes the command to the release folder; the other
+  targets take ``SIGNOFF_JOBS`` or ``SIGNOFF`` the same way. The release also runs the bench, coverage, mutant and
+  gate-level checks of the 1.1 GHz grade's three configurations, and ``make check-kept`` holds the grade's
+  metal-only ECO DEFs to release 2.0's digests (10 kept files).
+* CI runs its sign-off step in the background beside the other steps.
+
+What was run: ``make release`` on a clean clone of commit 35c9e0f beside the lock with an empty build folder, with
+the sign-off command at its pinned 8 threads (``runs/release-2.1.rst``, run ``release-2.1``). Release 2.1 rebuilds
+from that commit. ``LOCK PASS``; ``SIGNOFF PASS`` with ``--release`` on ``signoff/fbc_1200.toml`` and
+``signoff/fbc_1200_final.toml``, 31 checks each, with the grade's timing and area figures of release 2.0 in every
+digit, coverage of 100% of lines and branches and 27 of 30 mutants caught (17 of 20 in control logic) in both
+revisions; the bench, coverage, mutant and gate-level checks of ``signoff/fbc.toml``, ``signoff/fbc_final.toml``
+and ``signoff/fbc_final_eco.toml`` passed with the figures of release 1.3; ``check-kept`` found the grade's
+metal-only ECO DEFs at release 2.0's digests and the 1.1 GHz grade's kept files at those of releases 1.0, 1.2 and
+1.3 (10 of 10); and the project's 41 checks of both grades passed. CI on a clean clone of commit 35c9e0f with an
+empty ``HOME`` gave 10 passed, 0 failed in 12.5 minutes beside two sign-off runs, and on one of commit d44cef4
+(the same sources) in 10.3 minutes alone.
+
+Open:
+
+* At 833 ps 16 core cycles carry 10.67 output beats, and the final revision's packets reach 11, so a long run of
+  the largest tiles cannot keep one tile per 16 cycles (design review, case H7).
+* The pixel ready register stands about 40 ps before the tree's mean at SS, near the 41.65 ps bar; its setup
+  margin rests on that branch.
+* The six mutant survivors of each revision stay, reasoned in ``doc/verification.rst``.
+* Every other open item of release 2.0 and release 1.3 stays open (README, section Open).
+
 Release 2.0
 -----------
 

@@ -691,7 +691,8 @@ From release 2.1 ``make ci`` runs ``verify`` in the background with 8 jobs, besi
 another, and prints its log after theirs; the steps are those above. On a clean clone of commit 35c9e0f with an
 empty ``HOME`` CI gave 10 passed, 0 failed in 12.5 minutes, beside two sign-off runs of coverage and mutants of the
 1.2 GHz grade. Its ``verify`` run took 746 s, 329 s of them to the end of the bench; the other nine steps were done
-after about 8 minutes.
+after about 8 minutes. On a clean clone of commit d44cef4, with the same sources and Makefile and no other run on
+the machine, CI gave 10 passed, 0 failed in 10.3 minutes, ``verify`` ending its mutants at 614 s.
 
 Known weaknesses
 ----------------
@@ -712,8 +713,8 @@ Known weaknesses
 - ``tile_cycles`` is judged only through ``pix_ready`` staying high and the latency bound. The per-width rates of
   ``widths`` are printed, not judged.
 - The sign-off run of ``verify`` takes most of CI's time. With the steps one after another CI took 19 to 29
-  minutes; with ``verify`` in the background it took 12.5 minutes on a clean clone of commit 35c9e0f, a run that
-  shared the machine with other sign-off runs. It has not been timed on an idle machine.
+  minutes; with ``verify`` in the background it took 12.5 minutes on a clean clone of commit 35c9e0f beside other
+  sign-off runs and 10.3 minutes on one of commit d44cef4 alone. A slower machine could still push it past 20.
 - The unit bench of the back end (``tests/unit/back_end_tb.sv``) runs by ``make back-end-unit`` among a release's
   checks, on the base revision's RTL only, and CI does not run it. The model's self-test has no make target.
 - Until release 1.1, ``scan_out`` was unknown on the layout netlist after reset in functional mode. Release 1.2

@@ -225,7 +225,8 @@ parasitics, electrical, slack, corners, clocks, constrained, exceptions, sdc, ma
 goals, and wrote their figures to ``runs/signoff.csv``. Each ended ``SIGNOFF FAIL``: the bench's
 ``reset_core`` and ``reset_both`` runs fail at 833 ps for the bench's own clock offset, coverage stops at the
 first, gate-level simulation fails both from every start state, and sign-off's mutant runs are refused before any
-mutant (verification note, section The bench at 833 ps). These items stand in ``tb/pending``.
+mutant (verification note, section The bench at 833 ps). These items stood in ``tb/pending`` until release 2.1
+corrected the bench's clock start; its release run passed them on the same layouts (``runs/release-2.1.rst``).
 
 The project's checks of the grade passed on these layouts (``make grade-checks``, ``grade-checks-final``):
 the scan shift of all eight chains, the routed reset check, the SLVT share, the hold-buffer limit, the routed

@@ -1,16 +1,17 @@
 Runs
 ====
 
-Each run that decided something, with its record. Slack is at SS in functional mode, hold at FF. The synthesis rows give
-the synthesis estimate at 10 orders, before any layout. The runs from hold-buffers on are recorded in
+Each run that decided something, with its record. Slack is at SS in functional mode, hold at FF. The synthesis rows
+give the synthesis estimate at 10 orders, before any layout. The runs from hold-buffers on are recorded in
 ``hold-buffers.rst`` (hold-buffers, macro-taps), ``final-synth.rst``, ``final-route.rst``, ``top-views.rst``,
-``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials, recovery),
-``release-1.1.rst`` (release-1.1), ``spares-1.2.rst`` (spares), ``release-1.2.rst`` (release-1.2), ``eco-1.3.rst``
-(eco-1.3), ``top-trace-1.3.rst`` (top-trace-1.3), ``release-1.3.rst`` (release-1.3), ``release-2.0.rst`` (release-2.0-a, release-2.0) and ``grade-1200.rst``
-(grade-measure, grade-1 to grade-7, grade-signoff). Rows with two
-figures give the base revision first and the final revision second.
-A sign-off row with a count of checks ran only those checks (``--only``), and gives an area only where the placement
-check was among them. The hold-buffers run is the base revision's netlist with the pixel port branch.
+``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials,
+recovery), ``release-1.1.rst`` (release-1.1), ``spares-1.2.rst`` (spares), ``release-1.2.rst`` (release-1.2),
+``eco-1.3.rst`` (eco-1.3), ``top-trace-1.3.rst`` (top-trace-1.3), ``release-1.3.rst`` (release-1.3),
+``release-2.0.rst`` (release-2.0-a, release-2.0), ``release-2.1.rst`` (release-2.1) and ``grade-1200.rst``
+(grade-measure, grade-1 to grade-7, grade-signoff). Rows with two figures give the base revision first and the final
+revision second. A sign-off row with a count of checks ran only those checks (``--only``), and gives an area only
+where the placement check was among them. The hold-buffers run is the base revision's netlist with the pixel port
+branch.
 
 ==================  =======  ===================  ========  ========  =====  ========  =====  ==========
 Run                 Commit   Stage reached        WNS (ps)  TNS (ps)  Hold   Overflow  DRC    Area (um2)
@@ -57,4 +58,6 @@ release-2.0-a       b716199  release: base 26 of  +21.0,    0.0       +6.9,  0  
 release-2.0         29a47f8  release: 27 of 31    +21.0,    0.0       +6.9,  0         0      6,329,
                              each, bench items    +12.4               +6.3                    6,581
                              fail
+release-2.1         35c9e0f  release pass, both   +21.0,    0.0       +6.9,  0         0      6,329,
+                             grades' bench items  +12.4               +6.3                    6,581
 ==================  =======  ===================  ========  ========  =====  ========  =====  ==========
