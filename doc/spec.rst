@@ -220,7 +220,9 @@ Unit            Decision
 ``out_cdc``     ``write_level`` is registered. It counts a write at once and a read a few cycles late, so it
                 never shows less than the FIFO holds. Each word sits behind its own clock gate.
 ``axis_out``    One register slice. It counts a packet's payload beats from its header so that it can pad the
-                packet after a core reset.
+                packet after a core reset. A packet open when ``core_reset_seen`` is seen is padded to its last
+                beat, and ``axis_out`` reads nothing from ``out_cdc`` until that beat is loaded, however long
+                ``m_axis_tready`` stays low.
 ``sync_cell``   No reset. Both flops of every bit load on each edge.
 ==============  ================================================================================================
 
@@ -260,8 +262,11 @@ synchronized copies are 0 before either side leaves reset.
 
 * ``rst_core_n`` alone: ``core_rst_n`` falls at once and ``pix_ready`` with it. Within three ``clk_fabric`` edges
   ``core_reset_seen`` rises. ``axis_out`` then takes nothing more from ``out_cdc``, keeps its presented beat until
-  it is taken and pads an open packet. Words that crossed before ``core_reset_seen`` rose are still sent, and a
-  packet whose header is among them is padded like any open packet. The core domain leaves reset on the third
+  it is taken and pads an open packet up to its header's beat count. The padding goes on after
+  ``core_reset_seen`` falls, and ``axis_out`` reads ``out_cdc`` again only once the last padding beat is loaded,
+  so the new tiles' words wait in ``out_cdc`` and the staging buffer behind a slow receiver. Words that crossed
+  before ``core_reset_seen`` rose are still sent, and a packet whose header is among them is padded like any open
+  packet. The core domain leaves reset on the third
   ``clk_core`` edge after the pin rises, and the hold clears one ``clk_fabric`` edge after ``core_reset_seen``
   falls.
 * ``rst_fabric_n`` alone: ``axis_out`` is cleared at once and the read side holds. ``fabric_reset_seen`` rises
@@ -362,8 +367,8 @@ Reset                    Domain       Source and use
 ``fabric_reset_seen``    clk_core     the fabric pin, crossed; drives ``pix_ready`` low through its D input one
                                       cycle before ``core_rst_n`` clears the other core registers
 ``fabric_rst_n``         clk_fabric   ``rst_fabric_n`` alone; ``axis_out``
-``core_reset_seen``      clk_fabric   the core pin, crossed; ``axis_out`` stops reading ``out_cdc`` and completes an
-                                      open packet with padding beats
+``core_reset_seen``      clk_fabric   the core pin, crossed; ``axis_out`` stops reading ``out_cdc`` and completes a
+                                      packet open at that time with padding beats before it reads again
 =======================  ===========  ===============================================================================
 
 The ``out_cdc`` pointers and pointer synchronizers are never cleared asynchronously by the other domain's pin. Each

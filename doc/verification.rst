@@ -83,13 +83,18 @@ Run (``+test``)     Seed  Stimulus and what it checks
                           above 768 bits, packets of 8 beats or more)
 ``orders``          6     band statistics that move every tile, with both fallback settings; fails if a
                           tile keeps all ten orders
-``gaps``            7     random idle cycles between beats at four widths
+``gaps``            7     random idle cycles between beats at four widths, then pairs of one-band tiles 8
+                          wide whose bands end 16 to 99 ``clk_core`` edges apart, each spacing once after
+                          200 idle cycles and measured from the bands' last beats
 ``backpressure``    8     random ``m_axis_tready``, a stall that must drop ``pix_ready`` for 100 cycles or
                           more, then long random stalls with fallback disabled
 ``reset_core``      9     ``rst_core_n`` with a packet open (padding up to the header's count), the
                           configuration back to its reset values, ``pix_first`` offered as the reset ends, a
-                          reset with the crossing FIFO empty and ``m_axis_tready`` high, then 44 resets in
-                          mid-traffic
+                          reset with the crossing FIFO empty and ``m_axis_tready`` high, 44 resets in
+                          mid-traffic, then a raw tile's packet with ``m_axis_tready`` low from its header
+                          or after 1 to 4 beats, through a core reset of 25 ns and for ten ``clk_fabric``
+                          edges after the pin rises; the presented beat, then only padding up to the
+                          header's count with ``m_axis_tlast`` on the last, then the next tile's packet
 ``reset_fabric``    10    random beats and ``m_axis_tready`` for 100 to 400 cycles, then ``rst_fabric_n``
                           alone; the configuration kept and beats discarded up to ``pix_first``,
                           ``pix_first`` offered as the reset ends, then 44 resets in mid-traffic

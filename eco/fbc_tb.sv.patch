@@ -230,7 +230,7 @@
    expected_packet expected_queue[$];
    expected_packet lost_queue[$];              // sent before a core reset, may still leave
    longint lost_deadline_ps = 0;
-@@ -534,8 +715,16 @@
+@@ -537,8 +718,16 @@
    int timed_headers = 0;
    int order_changes = 0;
    int tiles_without_order_change = 0;
@@ -248,7 +248,7 @@
    bit record_headers = 0;
    logic [127:0] recorded_headers[$];
    longint stripe_first_ps[int];
-@@ -568,9 +757,9 @@
+@@ -571,9 +760,9 @@
      logic [127:0] want;
      want = entry.packet.beat[0];
      if (data !== want)
@@ -260,7 +260,7 @@
    endfunction
  
    function automatic void finish_packet();
-@@ -599,6 +788,34 @@
+@@ -602,6 +791,34 @@
            break;
          end
  
@@ -295,7 +295,7 @@
      // statistics
      if (packet.raw)
        raw_packets++;
-@@ -610,9 +827,9 @@
+@@ -613,9 +830,9 @@
        longest_packet = packet.beats;
      changed = 0;
      for (int b = 0; b < BANDS; b++) begin
@@ -307,7 +307,7 @@
      end
      if (have_previous_orders) begin
        order_changes += changed;
-@@ -620,6 +837,32 @@
+@@ -623,6 +840,32 @@
          tiles_without_order_change++;
      end
      have_previous_orders = 1;
@@ -340,7 +340,7 @@
    endfunction
  
    function automatic void take_output(logic [127:0] data, logic last);
-@@ -1289,6 +1532,295 @@
+@@ -1292,6 +1535,295 @@
        fail("some size lacks a tile with fallback disabled or enabled, alone and beside a change");
    endtask
  
@@ -636,7 +636,7 @@
    task automatic run_orders();
      plain_start();
      push_config(128, 16, 0, 1'b1);
-@@ -1351,6 +1883,144 @@
+@@ -1354,6 +1886,144 @@
      wait_sent(100000);
    endtask
  
@@ -781,7 +781,7 @@
    // One tile pair per step, reset at a later phase of its transfer in each step.
    task automatic sweep_resets(int pins, int steps);
      longint start;
-@@ -1570,6 +2240,8 @@
+@@ -1687,6 +2357,8 @@
      coder = new();
      decoder = new();
      edge_coder = new();
@@ -790,7 +790,7 @@
      $display("BENCH test %s, seed %0d, clk_core %0d ps, clk_fabric %0d ps", test_name, seed, core_period_ps,
               fabric_period_ps);
  
-@@ -1580,6 +2252,9 @@
+@@ -1697,6 +2369,9 @@
        "config": run_config();
        "fallback": run_fallback();
        "raw_edge": run_raw_edge();
@@ -798,5 +798,5 @@
 +      "escape": run_escape();
 +      "mixed": run_mixed();
        "orders": run_orders();
-       "gaps": run_gaps();
-       "backpressure": run_backpressure();
+       "gaps": begin
+         run_gaps();

@@ -42,15 +42,7 @@
        // Moving on with the last row's load lets a following tile's first row come from its own slot.
        if (code_load[15]) begin
          read_slot <= {read_slot[1:0], read_slot[2]};
-@@ -189,11 +189,13 @@
-   end
- 
-   // CHECKS
-+  // slot_free looks at the rows still to be read rather than at code_valid, which stays high for a cycle after
-+  // read_slot has moved on to the slot that the next tile may be writing.
-   slot_free: assert property (@(posedge clk) disable iff (!rst_n)
--    (!(slot_write && code_valid && (write_slot & read_slot) != 3'd0)) !== 1'b0);
-+    (!(slot_write && code_load[14:0] != 15'd0 && (write_slot & read_slot) != 3'd0)) !== 1'b0);
+@@ -196,6 +196,6 @@
    stats_gap: assert property (@(posedge clk) disable iff (!rst_n)
      (!coef_valid || stats_row[14:0] == 15'd0) !== 1'b0);
    code_gap: assert property (@(posedge clk) disable iff (!rst_n)

@@ -15,12 +15,23 @@ module axis_out (
 
   logic       slot_free;
   logic       pad;
+  logic       padding;       // open packet still to be padded after a core reset
   logic       packet_open;   // header loaded, last beat not yet loaded
   logic [3:0] beats_left;    // payload beats not yet loaded
 
   assign slot_free = !m_axis_tvalid || m_axis_tready;
-  assign read_take = slot_free && read_valid && !core_reset_seen;
-  assign pad       = slot_free && core_reset_seen && packet_open;
+  assign read_take = slot_free && read_valid && !core_reset_seen && !padding;
+  assign pad       = slot_free && (core_reset_seen || padding) && packet_open;
+
+  // PADDING
+  // A packet that is open when the core reset is seen is padded to its end even after core_reset_seen falls,
+  // because the receiver may hold tready low for longer than the reset lasts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      padding <= 1'b0;
+    else
+      padding <= (core_reset_seen || padding) && packet_open && !(pad && beats_left == 4'd1);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

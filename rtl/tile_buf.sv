@@ -189,8 +189,10 @@ module tile_buf (
   end
 
   // CHECKS
+  // slot_free looks at the rows still to be read rather than at code_valid, which stays high for a cycle after
+  // read_slot has moved on to the slot that the next tile may be writing.
   slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    (!(slot_write && code_valid && (write_slot & read_slot) != 3'd0)) !== 1'b0);
+    (!(slot_write && code_load[14:0] != 15'd0 && (write_slot & read_slot) != 3'd0)) !== 1'b0);
   stats_gap: assert property (@(posedge clk) disable iff (!rst_n)
     (!coef_valid || stats_row[14:0] == 15'd0) !== 1'b0);
   code_gap: assert property (@(posedge clk) disable iff (!rst_n)

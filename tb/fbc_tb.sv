@@ -348,6 +348,7 @@ module fbc_tb;
   longint lost_deadline_ps = 0;
   bit reader_started = 0;
   longint reader_last_c0 = 0;
+  longint band_edges[$];                      // clk_core edge at which each band's last beat was taken
   longint core_edges = 0;
   longint core_edge_ps = 0;
   bit freeze = 0;                             // fabric pin low, core domain not yet seen in reset
@@ -358,6 +359,8 @@ module fbc_tb;
     fbc_tile tile;
     expected_packet entry;
     longint c0;
+    if (framer.done.size() > 0)
+      band_edges.push_back(taken_edge);
     while (framer.done.size() > 0) begin
       tile = framer.done.pop_front();
       c0 = taken_edge + 6;
@@ -1461,6 +1464,120 @@ module fbc_tb;
     sweep_resets(BOTH_PINS, 44);
   endtask
 
+  // CORE RESET WITH M_AXIS STALLED
+  // Each case holds tready low from a given beat of a raw tile's packet on, across a core reset of the shortest
+  // length, and raises it ten clk_fabric edges after the pin rises. Case n stalls once n beats are taken, so case 0
+  // stalls with the header presented. The output is a single register slice and tready stays low until the fabric
+  // side has seen the reset, so only the presented beat carries data and every later beat must be padding.
+  task automatic run_reset_stall();
+    expected_packet stalled;
+    int padding_before;
+    int closed_before;
+    int checked_before;
+    int beats_at_fall;
+    plain_start();
+    tready_mode = 3;
+    for (int stall_beat = 0; stall_beat < 5; stall_beat++) begin
+      tready_forced = (stall_beat > 0);
+      push_config(8, 8, 1, 1'b1);
+      push_stripe(8, 8, MIX_NOISE);
+      wait_offered(2000);
+      if (expected_queue.size() != 1) begin
+        fail($sformatf("reset_stall: %0d tiles for one band", expected_queue.size()));
+        return;
+      end
+      stalled = expected_queue[0];
+      if (!stalled.packet.raw || stalled.packet.beats != 6)
+        fail($sformatf("reset_stall: the noise tile is not raw (size %0d, %0d beats)", stalled.packet.size,
+                       stalled.packet.beats));
+
+      // stall at the chosen beat
+      if (stall_beat == 0)
+        wait (m_axis_tvalid === 1'b1);
+      else begin
+        wait (open && open_index == stall_beat);
+        tready_forced = 0;
+      end
+      repeat (10)
+        @(posedge clk_fabric);
+
+      // next tile waits on the pins through the reset
+      hold_for_reset = 1;
+      push_config(8, 8, 2, 1'b1);
+      push_stripe(8, 8, MIX_NATURAL);
+      hold_for_reset = 0;
+      padding_before = padding_beats;
+      closed_before = packets_closed_by_reset;
+      checked_before = packets_checked;
+      fork
+        pulse_reset(CORE_PIN, now_ps() + 100, reset_length_ps);
+        begin
+          wait (!rst_core_n);
+          beats_at_fall = open ? open_index : 0;
+          if (!held_valid || beats_at_fall != stall_beat)
+            fail($sformatf("reset_stall: %0d beats taken and a beat %0s as rst_core_n fell, %0d taken expected",
+                           beats_at_fall, held_valid ? "presented" : "not presented", stall_beat));
+          wait (rst_core_n);
+          repeat (10)
+            @(posedge clk_fabric);
+          tready_forced = 1;
+        end
+      join
+      wait_sent(4000);
+
+      // closed by padding, then the new tile's packet
+      $display("BENCH reset_stall: tready low after %0d beats taken, %0d padding beats", stall_beat,
+               padding_beats - padding_before);
+      if (packets_closed_by_reset != closed_before + 1)
+        fail($sformatf("reset_stall: %0d packets closed by the reset, 1 expected",
+                       packets_closed_by_reset - closed_before));
+      if (padding_beats - padding_before != stalled.packet.beats - 1 - stall_beat)
+        fail($sformatf("reset_stall: %0d padding beats after the presented beat %0d, %0d expected",
+                       padding_beats - padding_before, stall_beat, stalled.packet.beats - 1 - stall_beat));
+      if (packets_checked != checked_before + 1)
+        fail($sformatf("reset_stall: %0d packets after the reset, 1 expected", packets_checked - checked_before));
+    end
+  endtask
+
+  // TILE SPACING
+  // Pairs of one-band tiles 8 wide whose bands end 16 to 99 clk_core edges apart, each pair after 200 idle cycles.
+  // The spacing moves the second tile's slot write (its c10) across the first tile's coder stream.
+  function automatic void push_band_after(int idle_cycles, int mix);
+    int first;
+    first = offer_queue.size();
+    push_stripe(8, 8, mix);
+    offer_queue[first].gap = idle_cycles;
+  endfunction
+
+  task automatic run_tile_spacing();
+    int seen[100];
+    int spacing;
+    int missing;
+    foreach (seen[s])
+      seen[s] = 0;
+    plain_start();
+    expect_ready_high = 1;
+    push_config(8, 8, 3, 1'b1);
+    for (int target = 16; target < 100; target++) begin
+      push_band_after(200, MIX_NATURAL);
+      push_band_after(target - 16, MIX_NATURAL);
+      wait_offered(2000);
+      spacing = int'(band_edges[band_edges.size() - 1] - band_edges[band_edges.size() - 2]);
+      if (spacing != target)
+        fail($sformatf("tile_spacing: bands %0d edges apart, %0d intended", spacing, target));
+      if (spacing >= 0 && spacing < 100)
+        seen[spacing]++;
+    end
+    wait_sent(4000);
+    missing = 0;
+    for (int s = 16; s < 100; s++)
+      if (seen[s] == 0)
+        missing++;
+    $display("BENCH tile_spacing: %0d of 84 spacings from 16 to 99 edges met", 84 - missing);
+    if (missing > 0)
+      fail("tile_spacing: some spacing was not met");
+  endtask
+
 `ifdef RANDOM_STATE
   // RANDOM-STATE RESETS
   // Each step resets at the shortest length in mid-traffic, with the reset domain's registers drawn at random as
@@ -1581,11 +1698,21 @@ module fbc_tb;
       "fallback": run_fallback();
       "raw_edge": run_raw_edge();
       "orders": run_orders();
-      "gaps": run_gaps();
+      "gaps": begin
+        run_gaps();
+        gap_mode = 0;
+        run_tile_spacing();
+      end
       "backpressure": run_backpressure();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        wait_sent(20000);
+        run_reset_stall();
+      end
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
+      "reset_stall": run_reset_stall();
+      "tile_spacing": run_tile_spacing();
 `ifdef RANDOM_STATE
       "random_core": run_random_core();
       "random_fabric": run_random_fabric();
