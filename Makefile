@@ -3,12 +3,11 @@ include tools/tools.mk
 N_ORDERS ?= $(shell sed -n 's/^ *parameter int N_ORDERS = \([0-9]*\).*/\1/p' rtl/fbc.sv)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# BASE-LAYER SOURCES
-# From release 1.3 the layout keeps release 1.2's base layers: it is synthesized from rtl/ with the files of
-# rtl-1.2/ in place of their namesakes, and the metal-only ECO stage carries the change. The RTL of rtl/ is
-# synthesized only as the reference of the routed netlist's proofs and of sign-off.
-FROZEN_RTL := $(wildcard rtl-1.2/*.sv)
-LAYOUT_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(filter rtl-1.2/$(notdir $(file)),$(FROZEN_RTL)),$(file)))
+# LAYOUT SOURCES
+# Every layout is synthesized from the current RTL. A speed grade or a study may name files in FROZEN_RTL that take
+# the place of their namesakes under rtl/.
+FROZEN_RTL ?=
+LAYOUT_RTL_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(FROZEN_RTL)),$(file)))
 SDC := constraints/fbc_func.sdc
 SDC_FILES := constraints/fbc_func.sdc constraints/fbc_shift.sdc constraints/fbc_common.sdc
 SIGNOFF_CONFIG := signoff/fbc.toml
@@ -58,6 +57,27 @@ $(REF_NETLIST): $(REF_SYNTH_DIR)/inputs.stamp
 	$(SYNTH) $(REF_SYNTH_DIR) $(N_ORDERS) $(RTL_FILES) > $(REF_SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(REF_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(REF_SYNTH_DIR)/summary.txt
+
+# FLOORPLAN SOURCE
+# The outline, rows, tracks, pins, blockages, macros and taps were frozen at RTL freeze with release 1.0's floorplan,
+# which the first floorplan script derives from that release's netlist, and its pin placer would put the pins
+# elsewhere for another netlist. The netlist of release 1.0 to 2.1's base layers, from rtl/ with release 1.2's
+# files in rtl-1.2/ in place of their namesakes, is therefore synthesized and floorplanned again in a folder of
+# its own, and every layout takes its floorplan from that DEF by the frozen floorplan stage. make check-kept holds
+# the netlist and the DEF to release 1.0's digests.
+FLOORPLAN_SOURCE_DIR := build/floorplan-1.0
+FLOORPLAN_SOURCE_DEF := $(FLOORPLAN_SOURCE_DIR)/flow/1_floorplan.def
+FLOORPLAN_SOURCE_RTL := $(wildcard rtl-1.2/*.sv)
+FLOORPLAN_SCRIPT ?= floorplan_frozen
+FLOORPLAN_INPUTS ?= $(FLOORPLAN_SOURCE_DEF)
+
+.PHONY: floorplan-source
+floorplan-source: $(FLOORPLAN_SOURCE_DEF)
+
+$(FLOORPLAN_SOURCE_DEF): FORCE
+	@$(MAKE) --no-print-directory FROZEN_RTL="$(FLOORPLAN_SOURCE_RTL)" SYNTH_DIR=$(FLOORPLAN_SOURCE_DIR)/synth \
+		FLOW_DIR=$(FLOORPLAN_SOURCE_DIR)/flow FLOORPLAN_SCRIPT=floorplan FLOORPLAN_INPUTS= \
+		$(FLOORPLAN_SOURCE_DIR)/flow/1_floorplan.odb
 
 # LAYOUT
 include flow/layout.mk

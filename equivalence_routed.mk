@@ -59,9 +59,10 @@ $(FINAL_ROUTED_EQ_DIR).pass: $(FINAL_ROUTED_EQ_DIR).stamp
 # RTL, which sends a tile of exactly 640 bits coded. The search takes the base-layer synthesis's stages, which
 # pair the registers one by one, and the compare points that this leaves undecided must be the raw bit's register
 # alone. The proof then ends without an answer (exit 2), as a difference that no short run reaches at a port does.
+# The rule holds for layouts on release 1.2's base layers with the raw decision's change list, which releases 1.3
+# to 2.1 built. From release 2.2 every layout is synthesized from the current RTL, whose padding register release
+# 1.2's RTL also lacks, so the check is no longer among the project's checks; it runs at commit b0ebea7.
 .PHONY: equivalence-routed-rule-bad equivalence-routed-rule-bad-final
-OWN_CHECKS += equivalence-routed-rule-bad
-OWN_CHECKS_FINAL += equivalence-routed-rule-bad-final
 
 define routed_rule_bad
 	@test -f $(2) || { echo "$(1): no netlist $(2)"; exit 1; }

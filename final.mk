@@ -26,7 +26,7 @@ $(FINAL_SRC)/patches.txt: $(FINAL_SRC).stamp
 	@printf '%s\n' $(ECO_PATCHES) > $@
 	@echo "final-source: $(words $(ECO_PATCHES)) patches applied in $(FINAL_SRC)"
 
-# The final revision's base layers are built from the same copy made with the files of rtl-1.2/ in place of their
+# The final revision's layout sources: the same copy, in which any files of FROZEN_RTL take the place of their
 # namesakes under rtl/ before the patches.
 FINAL_LAYOUT_SRC ?= build/final-layout-src
 
@@ -84,8 +84,8 @@ FINAL_FLOW_DIR ?= build/flow-final
 FINAL_REV_DIR ?= build/final-rev
 FINAL_LAYOUT_NETLIST ?= $(FINAL_SYNTH_DIR)/fbc.v
 FROZEN_FLOORPLAN := $(FLOW_DIR)/1_floorplan.def
-# The final revision's own netlist names its cells, so the raw decision has a change list of its own.
-FINAL_METAL_ECO_LIST ?= changes/scan_out.txt changes/raw_at_640_final.txt
+# The metal-only ECO stage's change lists for the final revision.
+FINAL_METAL_ECO_LIST ?= changes/scan_out.txt
 
 final_layout = $(MAKE) --no-print-directory --eval=.DELETE_ON_ERROR: -f tools/tools.mk -f flow/layout.mk \
 	FLOW_DIR=$(FINAL_FLOW_DIR) FINAL_DIR=$(FINAL_REV_DIR) NETLIST=$(FINAL_LAYOUT_NETLIST) \
@@ -172,22 +172,16 @@ check-macros-final-bad:
 # The sign-off command on the final revision's layout, then the project's own checks on it. Each check runs even
 # after a failure, and the last line counts them. The sign-off command has a line of its own, without the
 # recursive make, so that make -n prints it and does not start it.
-# The final revision's metal-only ECO has a configuration of its own, since signoff/fbc_final.toml's [frozen] table
-# holds the layout to the base revision's pins and outline; both read the same layout.
+# signoff/fbc_final_eco.toml, the configuration of release 1.3's metal-only ECO on the final revision's base
+# layers, does not apply to a layout synthesized from the current RTL; it runs at commit b0ebea7.
 FINAL_SIGNOFF_CONFIG := signoff/fbc_final.toml
 FINAL_SIGNOFF_OUT := build/signoff/final
-FINAL_ECO_SIGNOFF_CONFIG := signoff/fbc_final_eco.toml
-FINAL_ECO_SIGNOFF_OUT := build/signoff/final_eco
 
 signoff-final: layout-final views-final synth-ref-final
 	@mkdir -p $(dir $(FINAL_SIGNOFF_OUT))
 	@$(SIGNOFF) $(FINAL_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_SIGNOFF_OUT); echo $$? > $(FINAL_SIGNOFF_OUT).status
-	@$(SIGNOFF) $(FINAL_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(FINAL_ECO_SIGNOFF_OUT); \
-		echo $$? > $(FINAL_ECO_SIGNOFF_OUT).status
 	@failed=0; \
 	test "$$(cat $(FINAL_SIGNOFF_OUT).status)" = 0 || { failed=1; echo "signoff-final: the sign-off command failed"; }; \
-	test "$$(cat $(FINAL_ECO_SIGNOFF_OUT).status)" = 0 || { failed=$$((failed + 1)); \
-		echo "signoff-final: the sign-off command failed on the metal-only ECO"; }; \
 	for check in $(OWN_CHECKS_FINAL); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff-final: $$check failed"; }; \
 	done; \

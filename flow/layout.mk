@@ -23,13 +23,14 @@ FINAL_DIR ?= build/final
 FLOW_SOURCES = flow
 # The change lists of the metal-only ECO stage, carried out in this order; their format is given in the
 # design specification, floorplan section.
-METAL_ECO_LIST ?= changes/scan_out.txt changes/raw_at_640.txt
+METAL_ECO_LIST ?= changes/scan_out.txt
 export FLOW_HOME
 LAYOUT_ENV = THREADS=$(LAYOUT_THREADS) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(NETLIST) SDC=$(SDC) LEF_FILES="$(LAYOUT_LEFS)" \
 	LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
 	SHIFT_SDC=$(SHIFT_SDC) MACRO_CLOCK_TCL=$(MACRO_CLOCK_TCL) PORT_CLOCK_TCL=$(PORT_CLOCK_TCL) \
-	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
+	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS)) \
+	$(if $(FLOORPLAN_INPUTS),FLOORPLAN_INPUTS="$(FLOORPLAN_INPUTS)")
 PLACED_DEF = $(FLOW_DIR)/5_stitched.def
 PLACED_NETLIST = $(FLOW_DIR)/5_stitched.v
 

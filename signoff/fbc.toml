@@ -1,10 +1,9 @@
 include = "signoff/fbc.limits.toml"
 design = "design.json"
 
-# The layout is built from release 1.2's synthesized netlist and changed by the metal-only ECO stage, so the
-# synthesized netlist that sign-off proves it against is the current RTL's, by the same synthesis script.
+# The layout is synthesized from the current RTL, so its own synthesis is sign-off's synthesized netlist.
 [files]
-synth = "build/synth-ref/fbc.v"
+synth = "build/synth/fbc.v"
 def = "build/final/fbc.def"
 gds = "build/final/fbc.gds"
 
@@ -81,11 +80,12 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "scan mode takes the reset pins straight to the registers, and the tester holds them while it shifts"
 
-# RELEASE 1.3 TARGETS
-# The metal-only ECO keeps at least 20 ps of setup at SS. The base layers of release 1.2 fix the standard cells, so
-# their area without the spare array (612 cells, 72.38 um2, the spare stage's figure) stays release 1.2's
-# 6199.18 um2, and workload power without the spares' leakage at the typical corner (0.00076 mW, make
-# spare-report) stays within 1% of release 1.2's 43.9998 mW.
+# 1.1 GHZ GRADE TARGETS
+# Setup keeps 20 ps at SS for a later metal-only ECO. The layout is made afresh from a netlist that differs from
+# release 1.3's by one register and a few gates, so standard-cell area without the spare array (612 cells,
+# 72.38 um2, the spare stage's figure) may exceed release 1.3's 6199.18 um2 by at most 2%, and the standard cells'
+# workload power at TT (sign-off's power less the macros') release 1.3's 8.6782 mW (44.0007 - 35.3224 mW, run
+# release-1.3) by at most 5%.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.020
@@ -93,14 +93,12 @@ min = 0.020
 [[goal]]
 figure = "cell_area_without_spares_um2"
 value = "cell_area_um2 - 72.38"
-min = 6199.17
-max = 6199.19
+max = 6323.16
 
 [[goal]]
-figure = "power_without_spares_mw"
-value = "power_mw - 0.00076"
-min = 43.560
-max = 44.440
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.1121
 
 # Standard-cell area over the core area free of macros, with and without the spare array.
 [[goal]]
@@ -111,10 +109,10 @@ value = "100.0 * (cell_area_um2 - 72.38) / (core_area_um2 - macro_area_um2)"
 figure = "free_area_utilization_pct"
 value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
 
-# METAL-ONLY ECO
-# The layout of the ECO round is the base-layer layout of release 1.2; the metal-only ECO stage may change only
-# wires and the connections of spare cells, so every cell, filler and tap keeps its place.
+# FROZEN OUTLINE
+# The die, core, pin shapes and pin order are those of release 1.0's floorplan, frozen at RTL freeze, which make
+# check-kept holds to that release's digest.
 [frozen]
-start = "build/flow/10_eco.def"
-keep = ["placement", "base_layers"]
-reason = "the metal-only ECO stage makes its change list from spare cells and wires alone, so that a later fix needs no new base layers"
+start = "build/floorplan-1.0/flow/1_floorplan.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the block must keep its place on the chip, in the outline and pins frozen at RTL freeze"
