@@ -117,8 +117,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and asserted asynchronously. Each is released inside the block
-through a synchronizer of its own domain, on the third rising edge of that domain's clock, and reaches the other
-domain through another synchronizer, so the top needs no synchronizer of its own.
+through a synchronizer of its own domain and reaches the other domain through another synchronizer, so the top needs
+no synchronizer of its own. After the pin rises, the fabric domain leaves reset on the third ``clk_fabric`` edge, the
+core domain's configuration on the third ``clk_core`` edge and the rest of the core domain on the fourth.
 
 * Either pin resets the whole block, and each must stay low for at least 25 ns with both clocks running (20
   ``clk_fabric`` and 28 ``clk_core`` cycles, Krennerite-FBC interface, section Resets).
@@ -382,7 +383,7 @@ Codes                              exponential-Golomb 0 to 15     exponential-Go
                                                                   Golomb-Rice 0 to 11, escape
 Header bits 81:72                  0                              code bit of each band (1 =
                                                                   Golomb-Rice)
-Latency, tile to last beat         41.23 cycles                   42.24 cycles
+Latency, c0 to header beat         41.23 cycles                   42.24 cycles
 Throughput                         16.00 cycles per tile          16.00 cycles per tile
 Synthesized cells                  29,162                         31,030
 Utilization (floorplan check)      46.9% (46.4% without spares)   49.1% (48.6% without spares)
@@ -437,7 +438,7 @@ Static drop, worst rail                   0.88%                0.88%            
 Mean ``clk_core`` arrival at SS           177 ps               176 ps               182 ps               184 ps
 Port skew, ``clk_core`` at SS             36.0 ps              35.8 ps              32.1 ps              35.6 ps
 SLVT share (``make slvt-share``)          5.7%                 9.7%                 7.0%                 11.1%
-Latency, tile to last beat                41.23 cycles         41.98 cycles         42.24 cycles         184 psENCY
+Latency, c0 to header beat                41.23 cycles         41.96 cycles         42.24 cycles         42.85 cycles
 ========================================  ===================  ===================  ===================  ===================
 
 The 1.1 GHz grade's figures are from run ``release-1.3``. Power rests on the workload run at each grade's own

@@ -42,7 +42,8 @@ Pixel input
 
 Each beat carries ``pix_type``. A sample beat (type 0) holds four consecutive samples of one line. A configuration
 beat (type 1) holds the fields below in ``pix_data``, and its ``pix_first`` and ``pix_last`` are ignored. Beats of
-the reserved types 2 and 3 are taken and discarded.
+the reserved types 2 and 3 are taken and discarded with their flags. A beat that has not been taken may be changed
+or withdrawn.
 
 ===========  =====================  ===============================  ==================
 Bits         Field                  Meaning                          Value after reset
@@ -69,7 +70,7 @@ band number ``band_row`` is k.
 * A sample beat with ``pix_first`` starts a stripe at line 0, column 0, with the pending configuration.
 * The beat that completes line 8k+7 completes band k, and its tiles are coded in column order.
 * The stripe ends with the beat that completes line H-1.
-* A beat with ``pix_last`` also ends the stripe. If it completes a band, that band is coded. Otherwise the partly
+* A sample beat with ``pix_last`` also ends the stripe. If it completes a band, that band is coded. Otherwise the partly
   written band is dropped and yields no tiles.
 * A sample beat with ``pix_first`` inside a stripe ends that stripe and starts a new one. A partly written band of
   the old stripe is dropped.
@@ -82,8 +83,9 @@ Ready
 ``pix_ready`` comes straight from a register, and every ``pix_`` input goes straight into a capture register. The
 block drops ``pix_ready`` only while the core domain is in reset or while the line buffer that the next band needs is
 still being read. At a fixed width with no back-pressure on ``m_axis`` it stays high, down to W = 8. When the width
-falls from W1 to W2 between two stripes, ``pix_ready`` is low for at most 2 (W1 - W2) cycles in total during the
-narrower stripe, because the last wide band is still being read when the second narrow band needs its buffer.
+falls from W1 to W2 between two stripes, ``pix_ready`` is low for at most 2 (W1 - W2) cycles in total after the
+fall, because the last wide band is still being read when the second narrow band needs its buffer. When the
+narrower stripe holds a single band, that second band and the wait lie in the next stripe.
 Back-pressure on ``m_axis_tready`` also drops ``pix_ready`` once the staging buffer can no longer hold the tiles
 that would be admitted (see below).
 
@@ -253,8 +255,9 @@ crossing FIFO empty       ``m_axis_tvalid`` stays low until the next word has cr
 Resets
 ------
 
-Each reset pin asserts its own domain at once and releases it on the third rising edge of that domain's clock after
-the pin rises. The other domain sees the pin through a synchronizer, so it enters and leaves reset on its own clock's
+Each reset pin asserts its own domain at once. After the pin rises, the fabric domain is released on the third
+``clk_fabric`` edge, the core domain's configuration on the third ``clk_core`` edge and the rest of the core domain
+on the fourth. The other domain sees the pin through a synchronizer, so it enters and leaves reset on its own clock's
 edges. In either case the whole block is reset. A reset pin must stay low for at least 25 ns (20 ``clk_fabric``
 cycles, 28 ``clk_core`` cycles), long enough for both synchronizers and the flush of the crossing FIFO.
 
@@ -266,14 +269,15 @@ Reset                   What is seen at the ports
                         configuration returns to its reset values. On ``m_axis`` a beat already presented
                         stays presented until it is taken. If a packet is open, it is then completed with
                         padding beats (``m_axis_tdata`` 0) up to the beat count that its header gives, the
-                        last with ``m_axis_tlast``. Words that crossed to ``clk_fabric`` before the fabric
-                        side sees the reset, within 4 ``clk_fabric`` edges of the pin falling, are still
-                        sent, and a packet that they open is completed the same way. No other packet
+                        last with ``m_axis_tlast``. Words that the fabric side has read from the crossing
+                        FIFO before it sees the reset, within 4 ``clk_fabric`` edges of the pin falling,
+                        are still sent, and a packet that they open is completed the same way. No other packet
                         starts until the core domain has been released and has coded a new tile.
 ``rst_fabric_n`` alone  ``m_axis_tvalid`` falls at once. ``pix_ready`` falls on a ``clk_core`` edge within
                         4 edges and rises again within 17 ``clk_core`` edges after the pin rises. Beats
                         taken before ``pix_ready`` falls and tiles in flight are lost, but the
-                        configuration is kept. The first packet after the reset is a new tile's, starting
+                        configuration is kept. A configuration beat taken before ``pix_ready`` falls
+                        still takes effect. The first packet after the reset is a new tile's, starting
                         with its header.
 both together           As for ``rst_core_n`` alone, with no padding: ``m_axis_tvalid`` falls at once.
 ======================  ===================================================================================

@@ -264,11 +264,11 @@ synchronized copies are 0 before either side leaves reset.
   ``core_reset_seen`` rises. ``axis_out`` then takes nothing more from ``out_cdc``, keeps its presented beat until
   it is taken and pads an open packet up to its header's beat count. The padding goes on after
   ``core_reset_seen`` falls, and ``axis_out`` reads ``out_cdc`` again only once the last padding beat is loaded,
-  so the new tiles' words wait in ``out_cdc`` and the staging buffer behind a slow receiver. Words that crossed
-  before ``core_reset_seen`` rose are still sent, and a packet whose header is among them is padded like any open
-  packet. The core domain leaves reset on the third
-  ``clk_core`` edge after the pin rises, and the hold clears one ``clk_fabric`` edge after ``core_reset_seen``
-  falls.
+  so the new tiles' words wait in ``out_cdc`` and the staging buffer behind a slow receiver. Words that the fabric
+  side has read from the crossing FIFO before it sees the reset are still sent, and a packet whose header is among
+  them is padded like any open packet. The core domain's configuration leaves reset on the third ``clk_core`` edge
+  after the pin rises and the rest of the core domain on the fourth, and the hold clears one ``clk_fabric`` edge
+  after ``core_reset_seen`` falls.
 * ``rst_fabric_n`` alone: ``axis_out`` is cleared at once and the read side holds. ``fabric_reset_seen`` rises
   within three ``clk_core`` edges, at the next edge ``pix_ready`` falls, and ``core_rst_n`` follows one edge
   later. The
