@@ -28,3 +28,8 @@ set ::flow_settings(port_branch_bound) 0.0
 # The pixel ready register gets a branch of its own, since on the shared branch it sat up to 11 ps later than the
 # branch's chosen offset.
 set ::flow_settings(port_branch_own) {u_tile_asm.pix_ready*}
+
+# The pixel ready register's own branch may stand behind a chain of up to three first buffers. In the base's first
+# layout from the RTL with the padding register, the tap levels above the port registers lay 30 and 62 ps or more
+# before the tree's mean at SS, and one first buffer bridged neither to the 41.7 ps bar (1.1 GHz grade: one).
+set ::flow_settings(port_branch_own_pre_depth) 3

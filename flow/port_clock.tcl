@@ -268,40 +268,59 @@ if {[dict size $own_registers] > 0} {
     $clock_pin disconnect
     $clock_pin connect $own_net
   }
-  set own_pre {}
-  if {[llength $pre_masters] > 0} {
-    set own_pre [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pre_masters 0]] port_clock_own_pre_buffer]
-    set own_pre_net [odb::dbNet_create $block port_clock_own_pre]
-    $own_pre_net setSigType CLOCK
-    [iterm_named $own_pre Y] connect $own_pre_net
-    $own_pre setLocation $own_x $own_y
-    $own_pre setPlacementStatus PLACED
+  # The own branch may stand behind a chain of up to port_branch_own_pre_depth first buffers of one size, since the
+  # tap levels above the register can lie further apart than one first buffer bridges.
+  set own_depth [expr {[llength $pre_masters] > 0 ? [setting port_branch_own_pre_depth 1] : 0}]
+  set own_chain {}
+  for {set stage 1} {$stage <= $own_depth} {incr stage} {
+    set pre [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pre_masters 0]] port_clock_own_pre_buffer_$stage]
+    set pre_net [odb::dbNet_create $block port_clock_own_pre_$stage]
+    $pre_net setSigType CLOCK
+    [iterm_named $pre Y] connect $pre_net
+    $pre setLocation $own_x $own_y
+    $pre setPlacementStatus PLACED
+    lappend own_chain [list $pre $pre_net]
   }
+
+  # own_connect(tap, first buffer master or empty, chain length)
+  proc own_connect {tap pre length} {
+    set input [iterm_named $::own_buffer A]
+    $input disconnect
+    set source $tap
+    set stage 0
+    foreach link $::own_chain {
+      lassign $link inst net
+      set pre_input [iterm_named $inst A]
+      $pre_input disconnect
+      if {$pre ne {} && $stage < $length} {
+        $pre_input connect $source
+        $inst swapMaster [[ord::get_db] findMaster $pre]
+        set source $net
+      }
+      incr stage
+    }
+    $input connect $source
+  }
+
   set own_aim [setting port_branch_own_aim $aim]
   set ::offset_net port_clock_own
   set own_best {}
   foreach tap $taps {
     foreach pre [concat {{}} $pre_masters] {
-      set input [iterm_named $own_buffer A]
-      $input disconnect
-      if {$pre eq {}} {
-        $input connect $tap
-      } else {
-        $input connect $own_pre_net
-        set pre_input [iterm_named $own_pre A]
-        $pre_input disconnect
-        $pre_input connect $tap
-        $own_pre swapMaster [[ord::get_db] findMaster $pre]
-      }
-      foreach master $masters {
-        $own_buffer swapMaster [[ord::get_db] findMaster $master]
-        lassign [offsets] slow fast slew
-        set fits [expr {abs($slow) <= $bound && abs($fast) <= $bound && $slew <= $slew_limit}]
-        puts [format "port clock: own branch %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean, slew %.1f ps%s" \
-          [expr {$pre eq {} ? "" : "$pre and "}] $master [$tap getName] $slow $fast $slew [expr {$fits ? "" : ", out of bounds"}]]
-        set key [expr {$own_aim eq "ss" ? $slow : $fast}]
-        if {$fits && ($own_best eq {} || $key < [lindex $own_best 4])} {
-          set own_best [list $tap $master $fast $slow $key $pre]
+      set lengths [expr {$pre eq {} ? {0} : [lmap length [lsearch -all [lrepeat $own_depth x] x] {expr {$length + 1}}]}]
+      foreach length $lengths {
+        own_connect $tap $pre $length
+        set chain [expr {$pre eq {} ? "" : [string repeat "$pre and " $length]}]
+        foreach master $masters {
+          $own_buffer swapMaster [[ord::get_db] findMaster $master]
+          lassign [offsets] slow fast slew
+          set fits [expr {abs($slow) <= $bound && abs($fast) <= $bound && $slew <= $slew_limit}]
+          puts [format "port clock: own branch %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean, slew %.1f ps%s" \
+            $chain $master [$tap getName] $slow $fast $slew [expr {$fits ? "" : ", out of bounds"}]]
+          set key [expr {$own_aim eq "ss" ? $slow : $fast}]
+          if {$fits && ($own_best eq {} || $key < [lindex $own_best 4])} {
+            set own_best [list $tap $master $fast $slow $key $pre $length]
+          }
         }
       }
     }
@@ -309,28 +328,23 @@ if {[dict size $own_registers] > 0} {
   if {$own_best eq {}} {
     error "port clock: no own branch within $bound ps of the mean"
   }
-  lassign $own_best tap master fast slow key pre
-  set input [iterm_named $own_buffer A]
-  $input disconnect
-  if {$pre eq {}} {
-    $input connect $tap
-    if {$own_pre ne {}} {
-      odb::dbInst_destroy $own_pre
-      odb::dbNet_destroy $own_pre_net
+  lassign $own_best tap master fast slow key pre length
+  own_connect $tap $pre $length
+  set stage 0
+  foreach link $own_chain {
+    lassign $link inst net
+    if {$stage >= $length} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
     }
-  } else {
-    $input connect $own_pre_net
-    set pre_input [iterm_named $own_pre A]
-    $pre_input disconnect
-    $pre_input connect $tap
-    $own_pre swapMaster [[ord::get_db] findMaster $pre]
+    incr stage
   }
   $own_buffer swapMaster [[ord::get_db] findMaster $master]
   set ::offset_net port_clock
   lassign [offsets] shared_slow shared_fast shared_slew
   puts [format "port clock: %d registers on their own %s%s from %s, %+.1f ps at SS and %+.1f ps at FF from the mean;\
-    the shared branch now %+.1f ps and %+.1f ps" $own_count [expr {$pre eq {} ? "" : "$pre and "}] $master [$tap getName] \
-    $slow $fast $shared_slow $shared_fast]
+    the shared branch now %+.1f ps and %+.1f ps" $own_count [expr {$pre eq {} ? "" : [string repeat "$pre and " $length]}] \
+    $master [$tap getName] $slow $fast $shared_slow $shared_fast]
   if {abs($shared_slow) > $bound || abs($shared_fast) > $bound} {
     error "port clock: the shared branch left the bound once the own branch was taken"
   }

@@ -216,7 +216,7 @@ set ::flow_setting_names {
   place_density place_setup_margin cts_setup_margin route_setup_margin eco_setup_margin
   cts_max_skew cts_sink_slew port_branch_bound port_branch_pre port_branch_aim
   port_branch_own cts_cluster_size cts_cluster_diameter cts_buffers
-  port_branch_own_aim
+  port_branch_own_aim port_branch_own_pre_depth
 }
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
