@@ -31,8 +31,8 @@ GRADE_VARS = SDC=$(GRADE_SDC) SDC_FILES="$(GRADE_SDC_FILES)" FLOW_SETTINGS=$(GRA
 	VIEWS_TARGET=grade-views FINAL_VIEWS_TARGET=grade-views-final \
 	HOLD_OUT=$(GRADE_DIR)/hold-buffers SPARES_DIR=$(GRADE_DIR)/spares BASE_LAYERS_DIR=$(GRADE_DIR)/base-layers \
 	TOP_OUT=$(GRADE_DIR)/top-timing TOP_FINAL_OUT=$(GRADE_DIR)/top-timing-final TOP_BAD_OUT=$(GRADE_DIR)/top-timing-bad \
-	TOP_CORE_PERIOD=833 TOP_PIXEL_DELAY=542 TOP_SCAN_DELAY=417 TOP_UNTIMED_SCAN_IN="scan_in[5] scan_in[7]" \
-	TOP_FINAL_UNTIMED_SCAN_IN="scan_in[7]" \
+	TOP_CORE_PERIOD=833 TOP_PIXEL_DELAY=542 TOP_SCAN_DELAY=417 TOP_UNTIMED_SCAN_IN="scan_in[7]" \
+	TOP_FINAL_UNTIMED_SCAN_IN="scan_in[0] scan_in[7]" \
 	PORT_CHANGES_DIR=$(GRADE_DIR)/port-changes \
 	ROUTED_EQ_DIR=$(GRADE_DIR)/eq-routed FINAL_ROUTED_EQ_DIR=$(GRADE_DIR)/eq-routed-final \
 	SIGNOFF_CONFIG=signoff/fbc_1200.toml FINAL_SIGNOFF_CONFIG=signoff/fbc_1200_final.toml \
@@ -59,7 +59,8 @@ $(GRADE_DIR)/%.json: %.json scripts/grade_design.py grade.mk
 	python3 scripts/grade_design.py $< $@ --clock clk_core --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC)
 
 # THE GAP
-# Release 1.3's routed layouts of both revisions timed by sign-off with the grade's constraints.
+# Release 1.3's routed layouts of both revisions timed by sign-off with the grade's constraints. From release 2.2 the
+# 1.1 GHz grade's layouts are no longer release 1.3's, so the measurement runs at commit b0ebea7.
 grade-measure: $(GRADE_DESIGNS)
 	$(SIGNOFF) signoff/fbc_1200_on_1.3.toml --only timing --out $(GRADE_DIR)/measure-base
 	$(SIGNOFF) signoff/fbc_1200_final_on_1.3.toml --only timing --out $(GRADE_DIR)/measure-final
