@@ -174,7 +174,8 @@ hold-correlation-bad:
 # CHANGED ENDPOINTS
 # Timing through the gates of the raw decision and into its registers, with the routed length of the nets that
 # the change list moved, on a metal-ECO layout. Run on release 1.2's layout of the same revision as well, it gives
-# the figures before and after the change.
+# the figures before and after the change. The cells and nets below are those of the layouts on release 1.2's base
+# layers, which release 2.2 replaced, so the report runs at commit b0ebea7.
 ENDPOINT_FLOW_DIR ?= $(FLOW_DIR)
 ENDPOINT_OUT ?= build/changed-endpoints
 ENDPOINT_LABEL ?= base

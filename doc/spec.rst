@@ -519,9 +519,8 @@ Metal-only ECO stage
 ~~~~~~~~~~~~~~~~~~~~
 
 The layout after the ECO round (``10_eco``) is the base-layer layout. The last stage of the flow
-(``flow/metal_eco.tcl``, ``11_metal_eco``) reads the committed change lists, ``changes/scan_out.txt`` and then the
-revision's list of the raw decision (``changes/raw_at_640.txt`` in the base, ``changes/raw_at_640_final.txt`` in the
-final revision), and makes their changes from spare cells alone: it takes the free spare of each needed function nearest to the
+(``flow/metal_eco.tcl``, ``11_metal_eco``) reads the committed change lists, from release 2.2 ``changes/scan_out.txt``
+alone in both revisions and both grades, and makes their changes from spare cells alone: it takes the free spare of each needed function nearest to the
 place of the change, moves the connections, removes the wires of every net that changed and routes those nets
 again by an incremental global route and the detailed router, and saves its own database, DEF and netlist. It adds,
 removes, moves, resizes and swaps no cell, and the only connections it takes off a spare are the spare's tie
@@ -551,23 +550,32 @@ the list. A spare is free while its output is open and every input is on its gro
 that was routed again, and each tie with the tie cell and its distance. A later fix adds a list after the others,
 and the stage always starts from the base-layer layout.
 
-Three checks hold the stage. Sign-off's frozen-layout check compares every instance, fillers and taps included,
-with its master, location, orientation and status, and the base layers of the release layout with those of the
-base-layer layout (``signoff/fbc.toml`` and ``signoff/fbc_final_eco.toml``). The project's base-layer check
-(``make base-layers``, ``make base-layers-final``) compares the GDS layers below the first metal of both layouts.
-``make check-kept`` compares the base-layer layout's DEF of each revision with the digest of release 1.2.
+The project's base-layer check (``make base-layers``, ``make base-layers-final``, and ``grade-`` for the 1.2 GHz
+grade) holds the stage by comparing the GDS layers below the first metal of both layouts. Releases 1.3 to 2.1 also
+held the 1.1 GHz grade's stage by sign-off's frozen-layout check, which compares every instance, fillers and taps
+included, with its master, location, orientation and status (``signoff/fbc.toml`` and
+``signoff/fbc_final_eco.toml`` at commit b0ebea7).
 
-Base-layer sources
-~~~~~~~~~~~~~~~~~~
+Layout sources
+~~~~~~~~~~~~~~
 
-From release 1.3 the RTL and the base layers part. The base layers of both revisions stay those of release 1.2, so
-the layout is synthesized from release 1.2's RTL: ``rtl/`` with the files of ``rtl-1.2/`` in place of their
-namesakes, and for the final revision the same sources with the patches of ``eco/`` applied
-(``build/final-layout-src``). The synthesized netlists and the floorplan DEFs still equal release 1.0's, and the
-ECO round's DEFs equal release 1.2's (``make check-kept``). ``rtl/`` and ``eco/`` hold the current RTL, which the
-metal-only ECO stage's lists bring the layout to. It is synthesized by the same script into ``build/synth-ref`` and
-``build/synth-ref-final`` only as the reference that sign-off reads; the project's proof of the routed netlist
-(``make equivalence-routed``, ``make equivalence-routed-final``) reads the RTL itself.
+From release 2.2 both revisions of both grades are synthesized from the current RTL, and each synthesis is also the
+netlist that sign-off reads. The floorplan of every layout comes from release 1.0's, because the floorplan script's
+pin placer places the pins by the netlist's connections and would move them for another netlist. That floorplan is
+made again from release 1.0's netlist, synthesized from ``rtl/`` with the files of ``rtl-1.2/`` (release 1.2's
+``band_stats`` and ``axis_out``) in place of their namesakes, in ``build/floorplan-1.0``. The 1.1 GHz grade's base
+takes the die, rows, tracks, pins, blockages, macros and taps from that DEF by the frozen floorplan stage, and the
+final revision and the 1.2 GHz grade take them from the base's floorplan in turn. ``make check-kept`` holds the
+netlist and the DEF to release 1.0's digests, and sign-off's frozen check holds each layout's pins, pin order and
+outline to that DEF (1.1 GHz base), to its base's layout (final revisions) or to the 1.1 GHz grade's layout
+(1.2 GHz base).
+
+From release 1.3 to release 2.1 the 1.1 GHz grade kept release 1.2's base layers: it was synthesized from the
+release 1.2 sources, and the metal-only ECO stage carried the later RTL changes in the table. A layout with the
+padding register of release 2.2 cannot keep those base layers, so the change lists of release 1.3, their sign-off
+configuration ``signoff/fbc_final_eco.toml``, the routed proofs against release 1.2's RTL
+(``make equivalence-routed-rule-bad``) and the digests of the later kept layouts stay in the tree and run at commit
+b0ebea7.
 
 ===========  ==========================================  ===================================================
 Release      RTL change                                  Change list
@@ -575,7 +583,8 @@ Release      RTL change                                  Change list
 1.2          none (``scan_out`` was already 0 outside    ``changes/scan_out.txt``: each ``scan_out`` gated
              shift in the RTL)                           by ``scan_en`` with an ``AND2x2`` spare
 1.3          ``band_stats``: a tile goes raw when        ``changes/raw_at_640.txt``, ``raw_at_640_final.txt``:
-             S >= 640 with fallback enabled              one input of the size comparison tied high
+             S >= 640 with fallback enabled              one input of the size comparison tied high (to 2.1)
+2.2          ``axis_out``: padding register              none, new layouts from the current RTL
 ===========  ==========================================  ===================================================
 
 Power grid
@@ -858,8 +867,8 @@ than 8%, and 49.7% once the macro clock taps had taken 1,528 hold buffers off (r
 
 The 1.2 GHz grade runs ``clk_core`` at 833 ps with the same RTL, the same bench and the same place on the chip: the
 1.1 GHz grade's outline, pins, pin order and edge assignment. Every other bar stays as in the 1.1 GHz grade. The
-grade is laid out afresh from the current RTL of both revisions, so it has base layers of its own, while the
-1.1 GHz grade keeps building bit for bit from the same tree (``make check-kept``). ``grade.mk`` runs every target
+grade is laid out from the current RTL of both revisions, as the 1.1 GHz grade is from release 2.2 on.
+``grade.mk`` runs every target
 of the 1.1 GHz grade for the grade as ``make grade-TARGET`` with the grade's constraints, flow settings, design
 files and sign-off configurations, and every build folder below ``build/grade-1200``.
 
@@ -914,10 +923,12 @@ Plan
   clusters of 40 within 50 um. The pixel ready register gets a branch of its own, chosen for the earliest arrival at
   SS, since its setup binds; the capture registers keep the branch that is earliest at FF. Both may reach the 5%
   port-register bar at the tree stage, since routing moved the registers 3.6 to 5.1 ps back toward the mean, and
-  each may put a first buffer ahead of its branch buffer (``flow/grade_1200.tcl``).
+  each may put a first buffer ahead of its branch buffer, the pixel ready register a chain of up to three, since
+  the tree's tap levels above the port registers can lie further apart than one buffer bridges
+  (``flow/grade_1200.tcl``).
 * Repair: as in the 1.1 GHz grade, with the ECO round repairing setup to 15 ps rather than 2 ps, so that sign-off
   keeps the grade's 10 ps; hold repair with the same 7 ps margin, delay cells and missed-only padding.
 * Threshold voltage: LVT and SLVT as in the 1.1 GHz grade; synthesis and repair take SLVT where a path needs it,
   within the 25% limit. The share by class is recorded (run record grade-1200).
 * Spares, scan, clock gating, routing, the ECO round and the metal-only ECO stage (``changes/scan_out.txt``) as in
-  release 1.3.
+  the 1.1 GHz grade.
