@@ -12,18 +12,18 @@ final revision adds Golomb-Rice orders and keeps the base's die, pins, pin order
 a chip floorplanned for one takes the other. These notes hold for both, and the section Differences between the
 revisions lists what changes.
 
-These notes describe release 2.0, which adds a 1.2 GHz grade of both revisions in the same outline and pins
-(section The 1.2 GHz grade), and release 1.3, the 1.1 GHz grade, which release 2.0 leaves as it was. Release 1.3 keeps the base layers of release 1.2 in both revisions and changes the raw
-decision by metal only, so that a tile of exactly 640 coded bits goes out raw (section Changes from release 1.2).
-Release 1.2 kept release 1.1's RTL, netlists, pins and floorplan and added the spare cell array, and release 1.1
-laid out release 1.0's netlists again from the clock tree on; the sections Changes from release 1.1 and Changes from
-release 1.0 give what a chip saw change then. Figures for release 1.3 come from run ``release-1.3`` (run record
-Release 1.3), and those of earlier releases from their release runs: ``release-1.2`` (commit 9c4dae4),
-``release-1.1`` (commit f297631), whose layouts equal those of run ``recovery`` (run record Hold buffer, area and
-power recovery for release 1.1), and ``release-1.0`` (commit 6719a35), whose layouts equal those of the runs
-``route-2`` (base) and ``final-route`` (final revision). Each table of layout figures names its release. A figure
-that the layout cannot change (latency, throughput, synthesis, floorplan, pins and the abstract), and every other
-figure that names neither a release nor a run, comes from run ``release-1.0``. Every figure that rests on a path
+These notes describe release 2.2, which completes an open packet after a core reset however long the receiver
+stalls and lays out both revisions of both grades afresh from the current RTL in the same outline, pins and macro
+placement (section Changes from release 2.1). Release 2.0 added the 1.2 GHz grade (section The 1.2 GHz grade),
+release 1.3 sent a tile of exactly 640 coded bits raw (section Changes from release 1.2), release 1.2 added the
+spare cell array, and release 1.1 laid out release 1.0's netlists again from the clock tree on; the sections
+Changes from release 1.1 and Changes from release 1.0 give what a chip saw change then. Figures for release 2.2 come
+from its sign-off runs ``signoff-2.2`` (run record Padding after a core reset, release 2.2). Each table of layout
+figures names its release, and those of earlier releases come from their release runs: ``release-2.1`` (commit
+35c9e0f), ``release-1.3`` (c94fbde), ``release-1.2`` (9c4dae4), ``release-1.1`` (f297631), whose layouts equal those
+of run ``recovery``, and ``release-1.0`` (6719a35), whose layouts equal those of the runs ``route-2`` (base) and
+``final-route`` (final revision). A figure that names neither a release nor a run and that no layout can change
+(latency, throughput, synthesis, pins and the abstract) holds for release 2.2. Every figure that rests on a path
 through a fakeram macro is an estimate (section Fakeram timing).
 
 Views
@@ -128,7 +128,8 @@ core domain's configuration on the third ``clk_core`` edge and the rest of the c
   within 8 cycles after the core domain's release when ``rst_core_n`` rises alone. The bench releases the pins
   together and each alone, but not apart after asserting both.
 * A reset of ``clk_fabric`` alone keeps the configuration, and a reset of ``clk_core`` completes an open packet
-  with padding beats. The interface note gives what each reset does at the ports.
+  with padding beats, however long ``m_axis_tready`` stays low. The interface note gives what each reset does at
+  the ports.
 * In scan mode (``scan_mode`` = 1) the reset pins drive both domains' resets directly.
 
 The block bounds every path from a reset pin to one core period (909 ps) and cuts their hold, as is usual for an
@@ -316,7 +317,7 @@ chain lists differ from release 1.0's in order, and patterns must be generated f
 Chain    Clock           Base revision     Final revision
 =======  ==============  ================  ================
 0 to 6   ``clk_core``    1,482 each        1,534 each
-7        ``clk_fabric``  157               157
+7        ``clk_fabric``  158               158
 =======  ==============  ================  ================
 
 A tester needs 1,482 shift cycles per pattern on the base revision and 1,534 on the final revision. ``make
@@ -373,8 +374,9 @@ therefore as after the first list.
 Differences between the revisions
 ---------------------------------
 
-The figures below are sign-off's on the metal-ECO layouts of release 1.2, with the hold buffers of ``make
-hold-buffers`` and the utilization of the floorplan check. The section Changes from release 1.1 gives release 1.1's.
+The figures below are those of the 1.1 GHz grade in release 2.2, from sign-off runs ``signoff-2.2`` with the hold
+buffers of ``make hold-buffers`` and the utilization of the floorplan check. The section The 1.2 GHz grade gives
+both grades side by side.
 
 =================================  =============================  =============================
 Figure                             Base revision                  Final revision
@@ -385,13 +387,13 @@ Header bits 81:72                  0                              code bit of ea
                                                                   Golomb-Rice)
 Latency, c0 to header beat         41.23 cycles                   42.24 cycles
 Throughput                         16.00 cycles per tile          16.00 cycles per tile
-Synthesized cells                  29,162                         31,030
-Utilization (floorplan check)      46.9% (46.4% without spares)   49.1% (48.6% without spares)
-Setup slack at SS, ``clk_core``    +33.0 ps                       +22.2 ps
-Hold slack at FF                   +6.8 ps                        +4.9 ps
-Hold buffers                       598                            671
+Synthesized cells                  29,139                         31,030
+Utilization (floorplan check)      47.1% (46.6% without spares)   49.1% (48.6% without spares)
+Setup slack at SS, ``clk_core``    +27.0 ps                       +31.5 ps
+Hold slack at FF                   +5.9 ps                        +6.5 ps
+Hold buffers                       949                            785
 Total power at TT                  44.0 mW                        44.9 mW
-Static drop                        0.88%                          0.87%
+Static drop                        0.87%                          0.88%
 Scan chain length                  1,482                          1,534
 =================================  =============================  =============================
 
@@ -408,18 +410,21 @@ and ready delays at 542 ps (65% of the period), the core scan ports at 417 ps an
 function, bench, outline, pins, pin order, edges, macro placement, keep-outs, supply straps and bump points, so a
 chip floorplanned for the 1.1 GHz grade takes it in the same place. Its standard cells are laid out afresh, so
 every arc and pin capacitance can move, and its views are ``views/grade-1200/base`` and ``views/grade-1200/final``
-(abstract and SS, TT and FF models, from the layouts of sign-off runs ``grade-signoff``). A chip team must:
+(abstract and SS, TT and FF models, from the layouts of sign-off runs ``signoff-2.2`` in release 2.2). A chip
+team must:
 
 * read the grade's models, and time the pixel ports against 542 ps with the block's clock pin edge as reference.
-  The document Port changes of releases 1.2, 1.3 and 2.0 (section From the 1.1 GHz grade to the 1.2 GHz grade)
-  gives every port group's arcs and pin capacitances against the 1.1 GHz grade's.
+  The document Port changes of releases 1.2 to 2.2 (section From the 1.1 GHz grade to the 1.2 GHz grade, release
+  2.0) gives every port group's arcs and pin capacitances against the 1.1 GHz grade's.
 * expect the pixel ready register clocked earlier than in the 1.1 GHz grade: it has a clock branch of its own,
-  placed as early as the 5% port-register bar allows (about 40 ps before the tree's mean at SS in the project's
-  clock report), and the other pixel port registers share one as before. Sign-off's port skew is 35.8 ps (base)
-  and 35.6 ps (final). The models show the arrivals in their clock tree path arcs.
-* take the clock pins' new loads and insertion: ``clk_core`` presents 8.54 fF at SS in the base (10.55 fF in the
-  1.1 GHz grade) and 11.38 fF in the final revision (10.25 fF), and its sinks in the SS models span 98 to 190 ps
-  (base) and 87 to 188 ps (final), against 92 to 185 and 96 to 195 ps. ``clk_fabric`` moves by at most 6 ps.
+  placed as early as the 5% port-register bar allows (about 41 ps before the tree's mean at SS by the clock tree
+  stage's estimate, behind a chain of up to three buffers), and the other pixel port registers share one as
+  before. Sign-off's port skew is 37.8 ps (base) and 35.5 ps (final) in release 2.2. The models show the
+  arrivals in their clock tree path arcs.
+* take the clock pins' loads and insertion from the grade's models. In release 2.0 ``clk_core`` presented 8.54 fF
+  at SS in the base (10.55 fF in the 1.1 GHz grade) and 11.38 fF in the final revision (10.25 fF), and its sinks in
+  the SS models spanned 98 to 190 ps (base) and 87 to 188 ps (final); the document Port changes of releases 1.2 to
+  2.2 gives release 2.2's changes against those.
 * allow for the output link's rate. At 833 ps, 16 core cycles last 13.33 ns, which carries 10.67 beats of
   1.25 ns. The final revision's packets reach 11 beats (1,280 bits), so a long run of the largest tiles cannot
   keep one tile per 16 cycles; the largest tile that the model's search found was 1,094 bits (10 beats). The
@@ -428,22 +433,56 @@ every arc and pin capacitance can move, and its views are ``views/grade-1200/bas
 ========================================  ===================  ===================  ===================  ===================
 Figure (sign-off)                         Base, 1.1 GHz        Base, 1.2 GHz        Final, 1.1 GHz       Final, 1.2 GHz
 ========================================  ===================  ===================  ===================  ===================
-Setup at SS, hold at FF                   +33.0, +6.8 ps       +21.0, +6.9 ps       +22.2, +4.9 ps       +12.4, +6.3 ps
-Hold buffers                              598                  696                  671                  517
-Standard-cell area (without spares)       6,199 um2            6,257 um2            6,505 um2            6,509 um2
+Setup at SS, hold at FF                   +27.0, +5.9 ps       +14.5, +6.0 ps       +31.5, +6.5 ps       +23.7, +6.4 ps
+Hold buffers                              949                  799                  785                  545
+Standard-cell area (without spares)       6,234 um2            6,251 um2            6,500 um2            6,512 um2
 Total power at TT                         44.0 mW              44.8 mW              44.9 mW              45.9 mW
-Of which the standard cells               8.68 mW              9.49 mW              9.54 mW              10.55 mW
-Of which the clock tree                   2.26 mW              2.40 mW              2.34 mW              2.69 mW
-Static drop, worst rail                   0.88%                0.88%                0.87%                0.89%
-Mean ``clk_core`` arrival at SS           177 ps               176 ps               182 ps               184 ps
-Port skew, ``clk_core`` at SS             36.0 ps              35.8 ps              32.1 ps              35.6 ps
-SLVT share (``make slvt-share``)          5.7%                 9.7%                 7.0%                 11.1%
+Of which the standard cells               8.69 mW              9.50 mW              9.60 mW              10.54 mW
+Of which the clock tree                   2.24 mW              2.41 mW              2.42 mW              2.66 mW
+Static drop, worst rail                   0.87%                1.02%                0.88%                0.88%
+Mean ``clk_core`` arrival at SS           181 ps               181 ps               184 ps               177 ps
+Port skew, ``clk_core`` at SS             36.0 ps              37.8 ps              36.5 ps              35.5 ps
+SLVT share (``make slvt-share``)          5.8%                 10.5%                5.8%                 10.0%
 Latency, c0 to header beat                41.23 cycles         41.96 cycles         42.24 cycles         42.85 cycles
 ========================================  ===================  ===================  ===================  ===================
 
-The 1.1 GHz grade's figures are from run ``release-1.3``. Power rests on the workload run at each grade's own
-period, with the specification's fixed 35.3 mW of the fakeram macros in it, and, as all figures on paths through
-the macros, is an estimate (section Fakeram timing).
+The figures are those of release 2.2, from runs ``signoff-2.2``. Power rests on the workload run at each grade's
+own period, with the specification's fixed 35.3 mW of the fakeram macros in it, and, as all figures on paths
+through the macros, is an estimate (section Fakeram timing).
+
+Changes from release 2.1
+------------------------
+
+Release 2.2 changes what ``m_axis`` does after ``rst_core_n`` alone when the receiver stalls. A packet that is open
+when the core reset reaches the fabric side is completed with padding beats up to its header's beat count, the
+last with ``m_axis_tlast``, however long ``m_axis_tready`` stays low, and the next packet starts with its header
+only after that. In release 2.1 the padding stopped two ``clk_fabric`` edges after the pin rose. A receiver that had
+taken no beat by then was sent the next tile's header as a payload beat of the open packet, which never got
+``m_axis_tlast``. A receiver that takes beats at any rate sees no other change, and neither does a packet that no
+core reset meets.
+
+The padding register changes the netlist, so both revisions of both grades are laid out afresh from the current
+RTL. The pins, their layers and positions, the pin order, the outline, the macro placement, the keep-outs, the
+supply straps and the bump points are those of release 2.1, and so are the abstracts. The port budgets and the
+constraints are unchanged. A chip team must:
+
+* read the twelve new timing models in ``views/base``, ``views/final``, ``views/grade-1200/base`` and
+  ``views/grade-1200/final``. The document Port changes of releases 1.2 to 2.2 gives every port group's arcs and
+  pin capacitances against release 2.1's, per grade, revision and corner.
+* take the new scan chain lists. The fabric chain holds the padding register, so chain 7 has 158 registers in both
+  revisions, and every chain's order follows the new trees. The scan inputs whose chain starts at a scan
+  multiplexer, and which therefore have no functional path, are ``scan_in[0]`` and ``scan_in[7]`` in both
+  revisions of the 1.1 GHz grade, as before, and in the 1.2 GHz grade ``scan_in[7]`` in the base and ``scan_in[0]``
+  and ``scan_in[7]`` in the final revision (release 2.1: ``scan_in[5]`` and ``scan_in[7]``, and ``scan_in[7]``).
+* expect more hold buffers in the 1.1 GHz grade (949 in the base and 785 in the final revision, against 598 and
+  671) on the block's own paths. They change no port budget.
+
+The table of the section The 1.2 GHz grade gives release 2.2's sign-off figures of all four layouts. The
+four-block top of each layout compared every port with its sign-off with no miss: 1,472 port checks in each
+revision of the 1.1 GHz grade, 1,480 in the 1.2 GHz base and 1,472 in its final revision.
+
+The 1.1 GHz grade's area and power targets count from release 1.3's layouts, which release 2.1 kept: the standard
+cells without spares may grow by at most 2% and their power by at most 5%.
 
 Changes from release 1.2
 ------------------------
@@ -482,7 +521,7 @@ keep-outs, the supply straps and the bump points stay as they were, and so do th
 constraints. A chip team must:
 
 * read the six new timing models in ``views/base`` and ``views/final`` and time its top again, because every arc
-  moved with the new placement. The document Port changes of releases 1.2, 1.3 and 2.0 (section From release 1.1 to release 1.2) gives every port
+  moved with the new placement. The document Port changes of releases 1.2 to 2.2 (section From release 1.1 to release 1.2) gives every port
   group's arcs and pin capacitances in the models of both releases, per revision and corner; it is written by
   ``make port-changes-doc`` from the committed models.
 * take ``scan_out`` as a test output that is 0 outside shift: the models carry no functional-mode arc on it any

@@ -1,6 +1,63 @@
 Krennerite-FBC release notes
 ============================
 
+Release 2.2
+-----------
+
+Release 2.2 mends the output stream after a core reset and lays out both revisions of both grades afresh from the
+current RTL, in the outline, pins and macro placement frozen at RTL freeze. Release 2.1 rebuilds from commit b0ebea7,
+release 2.0 from 29a47f8, release 1.3 from c94fbde, release 1.2 from 9c4dae4, release 1.1 from f297631 and release
+1.0 from 6719a35.
+
+What changed at the ports:
+
+* After ``rst_core_n`` alone, a packet that is open on ``m_axis`` is completed with padding beats up to its header's
+  count however long the receiver holds ``m_axis_tready`` low. In release 2.1 ``axis_out`` padded only while the
+  crossed reset was seen, which ends two ``clk_fabric`` edges after the pin rises, so a receiver that took no beat
+  in that time got the next tile's header as a payload beat of the open packet, and that packet never got
+  ``m_axis_tlast``. Release 2.1's layouts of both grades did this in both revisions.
+* The timing models of all four layouts change, since each layout is new (``doc/port_changes.rst``). The abstracts,
+  pins, pin order, outline and macro placement are those of release 2.1.
+
+What changed inside:
+
+* ``axis_out`` has a register that holds the padding on until the last padding beat is loaded, and reads nothing
+  from the crossing FIFO meanwhile. The base revision's ``slot_free`` assertion in ``tile_buf`` tests the rows still
+  to be read, as the final revision's did; it stopped any simulation whose two tiles met at a spacing of 34 cycles,
+  and it is not in the netlist.
+* The bench's ``reset_core`` run ends with five stalls of a raw packet across a core reset of 25 ns, and ``gaps``
+  with pairs of one-band tiles 16 to 99 cycles apart. Both fail on release 2.1's RTL.
+* The 1.1 GHz grade no longer keeps release 1.2's base layers with the raw decision's metal-only change list. Both
+  grades are synthesized from the current RTL, every layout takes its floorplan from release 1.0's, made again from
+  that release's netlist and held to its digest by ``make check-kept``, and the metal-only ECO stage carries only
+  ``changes/scan_out.txt``. What served only the layouts on the old base layers stays in the tree and runs at commit
+  b0ebea7 (README, section Building and testing).
+* The 1.2 GHz grade's pixel ready register may take its own clock branch behind a chain of up to three buffers,
+  since the new tree's tap levels above the port registers lay too far apart for one buffer to reach the port bar.
+* The placement stages of the layout flow rerun when any constraint file changes, not only the functional one.
+
+What was run: sign-off runs ``signoff-2.2`` with ``--record`` on the four configurations, one after another but
+for the last two, which overlapped, in the working checkout of commit 5e15d2f and its build folder
+(``runs/padding-2.2.rst``). Each gave ``SIGNOFF PASS`` with 30 checks: ``signoff/fbc.toml`` (setup +27.0 ps, hold
++5.9 ps), ``signoff/fbc_final.toml`` (+31.5, +6.5 ps), ``signoff/fbc_1200.toml`` (+14.5, +6.0 ps) and
+``signoff/fbc_1200_final.toml`` (+23.7, +6.4 ps), with 100% of lines and branches and 27 of 30 mutants
+caught (17 of 20 in control logic) in each, the survivors being the six reasoned in each revision. The project's
+checks of both grades' layouts and the shared checks of the RTL and bench passed on those runs, 67 in
+all. CI's nine steps other than ``verify`` passed on clean clones of commits 93a0934 and af715d5 with an empty
+``HOME`` in about 6 minutes each; ``verify`` runs checks that each sign-off run above passed. ``make release`` was
+not run.
+
+Open:
+
+* ``make release`` has not been run on release 2.2, so its sign-off runs are not release runs on a clean clone.
+* At 833 ps 16 core cycles carry 10.67 output beats, and the final revision's packets reach 11, so a long run of
+  the largest tiles cannot keep one tile per 16 cycles (design review, case H7).
+* The 1.2 GHz grade's pixel ready register stands about 41 ps before the tree's mean at SS, near the 41.65 ps bar,
+  and its setup margin rests on that branch. Which tap levels a new tree offers changes from layout to layout.
+* The 1.1 GHz grade's new layouts hold 949 and 785 hold buffers, against 598 and 671 in release 1.3, within the
+  limit of 1,300.
+* Every other open item of release 2.1 stays open (README, section Open).
+
 Release 2.1
 -----------
 
@@ -126,7 +183,7 @@ What changed (``runs/eco-1.3.rst``):
   hand-made mutants of the comparison are all caught (``make bench-raw-mutants``, ``-final``).
 * The hand-off views take their parasitics from the same extraction as sign-off, which removed the four-block top's
   miss of release 1.2 on ``m_axis_tdata[79]`` (``runs/top-trace-1.3.rst``). Port arcs moved by up to about 4 ps;
-  the document Port changes of releases 1.2, 1.3 and 2.0 gives them.
+  the document Port changes of releases 1.2 to 2.2 gives them.
 * ``make release`` refuses a checkout where the sign-off command finds no lock, and runs the three sign-off
   configurations one at a time.
 
@@ -219,7 +276,7 @@ SLVT share                            7.0%                5.7%                  
 Power is in mW and includes the fakeram's specified 35.3 mW; the spares' leakage at TT is 0.76 uW. Both revisions
 still code one tile per 16 cycles, with a latency of 41.23 and 42.24 cycles, and keep their scan chains of 1,482
 and 1,534 registers. The timing models in ``views/`` are new and the abstracts unchanged; the integration notes (section Changes from
-release 1.1) and the document Port changes of releases 1.2, 1.3 and 2.0 (section From release 1.1 to release 1.2) list what a chip team sees change at the
+release 1.1) and the document Port changes of releases 1.2 to 2.2 (section From release 1.1 to release 1.2) list what a chip team sees change at the
 ports.
 The chains' order changed, so scan patterns must be generated again.
 

@@ -165,6 +165,11 @@ aside, and 17 of 20 in control logic. The draw, the verdicts and the six survivo
 mutant for mutant, which a mutant check of release 1.2's sources (commit ad623aa) in the same sign-off version
 showed.
 
+For release 2.2 the four sign-off runs ``signoff-2.2`` measured both again with the padding register and the
+extended ``reset_core`` and ``gaps`` runs: 648 of 648 lines and 218 of 218 branches in the base, 710 of 710 and 232
+of 232 in the final revision, at 909 ps and at 833 ps, and 27 of 30 mutants caught (17 of 20 in control logic) in
+every run, with the same draw and the same six survivors in each revision as in releases 1.3 and 2.1.
+
 Neither draw holds a mutant of the raw comparison in ``band_stats`` (``tile_raw``). The only drawn mutant of the
 raw decision is number 106, the copy ``u_eg_coder.tile_raw`` stuck at 0, which the runs catch. The text of the
 comparison changed, but the draw did not move onto it, and sign-off gives no way to choose a mutant. We therefore

@@ -7,8 +7,10 @@ give the synthesis estimate at 10 orders, before any layout. The runs from hold-
 ``release-1.0.rst`` (release-trial, release-1.0), ``recovery-1.1.rst`` (hold-correlation-1, recovery-trials,
 recovery), ``release-1.1.rst`` (release-1.1), ``spares-1.2.rst`` (spares), ``release-1.2.rst`` (release-1.2),
 ``eco-1.3.rst`` (eco-1.3), ``top-trace-1.3.rst`` (top-trace-1.3), ``release-1.3.rst`` (release-1.3),
-``release-2.0.rst`` (release-2.0-a, release-2.0), ``release-2.1.rst`` (release-2.1) and ``grade-1200.rst``
-(grade-measure, grade-1 to grade-7, grade-signoff). Rows with two figures give the base revision first and the final
+``release-2.0.rst`` (release-2.0-a, release-2.0), ``release-2.1.rst`` (release-2.1), ``grade-1200.rst``
+(grade-measure, grade-1 to grade-7, grade-signoff) and ``padding-2.2.rst`` (padding-1, padding-2, signoff-2.2).
+From padding-1 on, a row with four figures gives the 1.1 GHz base, the 1.1 GHz final revision, the 1.2 GHz base and
+the 1.2 GHz final revision. Rows with two figures give the base revision first and the final
 revision second. A sign-off row with a count of checks ran only those checks (``--only``), and gives an area only
 where the placement check was among them. The hold-buffers run is the base revision's netlist with the pixel port
 branch.
@@ -60,4 +62,14 @@ release-2.0         29a47f8  release: 27 of 31    +21.0,    0.0       +6.9,  0  
                              fail
 release-2.1         35c9e0f  release pass, both   +21.0,    0.0       +6.9,  0         0      6,329,
                              grades' bench items  +12.4               +6.3                    6,581
+padding-1           073776e  sign-off, timing     +27.0,    0.0       +5.9,  n/a       n/a    n/a
+                             only, four layouts   +31.5,              +6.5,
+                                                  +9.6,               +7.3,
+                                                  +23.7               +6.4
+padding-2           5e15d2f  sign-off, timing     +14.5     0.0       +6.0   n/a       n/a    n/a
+                             only, 1.2 GHz base
+signoff-2.2         5e15d2f  sign-off pass, all   +27.0,    0.0       +5.9,  0         0      6,307,
+                             four                 +31.5,              +6.5,                   6,572,
+                                                  +14.5,              +6.0,                   6,323,
+                                                  +23.7               +6.4                    6,585
 ==================  =======  ===================  ========  ========  =====  ========  =====  ==========
