@@ -44,8 +44,8 @@ for the last two, which overlapped, in the working checkout of commit 5e15d2f an
 caught (17 of 20 in control logic) in each, the survivors being the six reasoned in each revision. The project's
 checks of both grades' layouts and the shared checks of the RTL and bench passed on those runs, 67 in
 all. CI's nine steps other than ``verify`` passed on clean clones of commits 93a0934 and af715d5 with an empty
-``HOME`` in about 6 minutes each; ``verify`` runs checks that each sign-off run above passed. ``make release`` was
-not run.
+``HOME`` in about 6 minutes each, and all ten steps of ``make ci`` (``.ci/run``) gave 10 passed, 0 failed in 11.2
+minutes on a clean clone of commit 2a6cf45. ``make release`` was not run.
 
 Open:
 
